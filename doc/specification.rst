@@ -273,7 +273,10 @@ Bit         Name       Meaning
 
 When WHOLE_ECC and INVALID are clear and WHOLE is clear, slot s holds seed s.
 A slot without a found interval (EMPTY, N, ECC, not searched) holds zeros.
-When WHOLE is set, slots 1 and 2 and every seed bit are zero.
+When WHOLE is set, slots 1 and 2 and every seed bit are zero. WHOLE_N and the
+seed N bits describe the read and are set wherever they apply, also with
+WHOLE_ECC, because no seed is searched then. A result with INVALID has no
+other bit set.
 
 4.4 Admission limit
 -------------------
