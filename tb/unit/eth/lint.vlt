@@ -1,0 +1,5 @@
+`verilator_config
+// primitive models are checked with the whole design, not here
+lint_off -rule DECLFILENAME -file "*tb/prims/ecp5_sim.v"
+// outputs left open on purpose: status of one-way crossings and unused FIFO reports
+lint_off -rule PINCONNECTEMPTY -file "*rtl/fmi_*.v"
