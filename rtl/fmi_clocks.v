@@ -4,8 +4,8 @@
 
 module fmi_clocks #(
     // capture phase per bank in eighths of a VCO cycle (1.875 ns / 8)
-    parameter CAPTURE_STEPS_A = 16,
-    parameter CAPTURE_STEPS_B = 16,
+    parameter CAPTURE_STEPS_A = 7,
+    parameter CAPTURE_STEPS_B = 7,
     // receive clock phase in eighths of a VCO cycle (1.6 ns / 8)
     parameter RX_STEPS        = 0
 ) (

@@ -80,7 +80,7 @@ module fmi_half #(
     wire [25:0]  rsp_super;
     wire         rsp_error;
 
-    fmi_bank #(.HALF(HALF)) bank (
+    fmi_bank bank (
         .clk_core          (clk_core),
         .clk_sram          (clk_sram),
         .clk_capture       (clk_capture),
