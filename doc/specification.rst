@@ -102,7 +102,8 @@ uncorrectable.
 ----------
 
 The superblock table holds 2,048 entries of 26 bits. Entry {b[8:0], x[1:0]}
-is the number of symbol x in BWT[0, b << 16), sentinel excluded.
+is the number of symbol x in BWT[0, min(b << 16, n + 1)), sentinel excluded,
+so entries past the end of the BWT hold the totals.
 
 The jump table holds 16,384 entries of 52 bits, {top[25:0], bot[25:0]} in
 bits 51..26 and 25..0. Entry w is the interval [top, bot) of the 7-base
@@ -216,7 +217,8 @@ Type   Name         Body
                     result frame number, arg = admission limit.
 ====== ============ ================================================================
 
-Reply status values are 0 accepted, 1 refused in this mode, 2 bad address or
+The count byte is zero in REG_READ, REG_WRITE and LOAD_CLOSE frames from the
+host. Reply status values are 0 accepted, 1 refused in this mode, 2 bad address or
 length, 3 checksum mismatch, 4 uncorrectable line in scan.
 
 4.2 Read record
@@ -237,8 +239,11 @@ Bytes       Field          Meaning
 then        positions      n_count bytes, ascending, each below L
 =========== ============== ====================================================
 
-A record with L outside 75 to 150, or a position not below L, is not searched
-and its result has INVALID set. Its size still follows from its header.
+The base code at a listed position is ignored, and the host writes 0 there
+and in the unused bits of the last base byte. A record with L outside 75 to
+150, or a position not below L, is not searched and its result has INVALID
+set, with lines = 0 and zero slots. Its size still follows from its header,
+ceil(L / 4) base bytes for the header's L.
 
 4.3 Result record
 -----------------

@@ -57,8 +57,9 @@ def read_record(id, bases, positions=None, length=None):
         positions = [int(p) for p in np.flatnonzero(codes > 3)]
     if length is None:
         length = codes.size
-    packed = bytearray(-(-codes.size // 4))
-    for i, code in enumerate(codes):
+    # the header length sizes the base field, also for an INVALID record
+    packed = bytearray(-(-length // 4))
+    for i, code in enumerate(codes[:length]):
         packed[i >> 2] |= (int(code) & 3 if code < 4 else 0) << 2 * (i & 3)
     record = struct.pack(">IBBH", id & 0xFFFFFFFF, length, len(positions), 0)
     return pad4(record + bytes(packed) + bytes(positions))
