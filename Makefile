@@ -17,10 +17,10 @@ RTL          := $(sort $(wildcard rtl/*.v))
 
 export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 
-.PHONY: test lint model-test unit sim synth pins pack model full pnr ooc clean
+.PHONY: test lint model-test unit synth pins pack mutation model full pnr ooc clean
 
 # ------------------------------------------------------------------ CI ----
-test: lint model-test unit sim synth pins pack
+test: lint model-test unit sim-top synth pins pack mutation
 	@echo "make test: all stages passed"
 
 # ---------------------------------------------------------------- lint ----
@@ -34,12 +34,40 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 # ---------------------------------------------------------- unit tests ----
-UNIT_DIRS := $(sort $(dir $(wildcard tb/unit/*/Makefile)))
-unit:
-	@for dir in $(UNIT_DIRS); do \
-	    echo "== unit $$dir"; \
-	    $(MAKE) -C $$dir BUILD=$(abspath $(BUILD))/unit/$$(basename $$dir) || exit 1; \
-	done
+UNITS := unit-bank unit-intake unit-lane unit-loader unit-eth unit-ctrl unit-result
+.PHONY: $(UNITS) unit-mutants
+
+unit: $(UNITS)
+
+unit-bank:
+	BUILD=$(abspath $(BUILD))/unit/bank tb/unit/bank/run.sh
+
+unit-intake:
+	$(MAKE) -C tb/unit/intake lint sim verilator BUILD=$(abspath $(BUILD))/unit/intake
+
+unit-lane:
+	$(MAKE) -C tb/unit/lane lint test BUILD=$(abspath $(BUILD))/unit/lane
+
+unit-loader:
+	OUT=$(abspath $(BUILD))/unit/loader tb/unit/loader/run.sh verilator
+
+unit-eth:
+	$(MAKE) -C tb/unit/eth lint sim cdc BUILD=$(abspath $(BUILD))/unit/eth
+
+unit-ctrl:
+	BUILD=$(abspath $(BUILD))/unit/ctrl tb/unit/ctrl/run.sh
+
+unit-result:
+	BUILD=$(abspath $(BUILD))/unit/result tb/unit/result/run.sh
+
+# each unit testbench against its own planted faults
+unit-mutants:
+	BUILD=$(abspath $(BUILD))/unit/bank tb/unit/bank/mutate.sh
+	$(MAKE) -C tb/unit/intake mutants BUILD=$(abspath $(BUILD))/unit/intake
+	$(MAKE) -C tb/unit/lane mutants BUILD=$(abspath $(BUILD))/unit/lane
+	OUT=$(abspath $(BUILD))/unit/loader tb/unit/loader/mutants.sh
+	$(MAKE) -C tb/unit/eth mutants BUILD=$(abspath $(BUILD))/unit/eth
+	$(PYTHON) tb/unit/ctrl/mutants.py
 
 # ------------------------------------------------------------ top sims ----
 -include tb/top/Makefile.inc
@@ -61,6 +89,10 @@ pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
 	    --log $(BUILD)/synth/pack.log
 	$(PYTHON) scripts/report_util.py --nextpnr $(BUILD)/synth/pack.log
+
+# ------------------------------------------------------ planted faults ----
+mutation:
+	$(PYTHON) scripts/mutate.py run --jobs 3
 
 # ------------------------------------------------------- Murphi models ----
 model:

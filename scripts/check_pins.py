@@ -13,6 +13,7 @@ TRELLIS = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
 VOLTS = {"LVCMOS25": 2.5, "LVCMOS33": 3.3, "LVCMOS18": 1.8, "LVCMOS15": 1.5, "LVCMOS12": 1.2}
 LEFT_BANKS = {0, 6, 7}
 RIGHT_BANKS = {1, 2, 3}
+CLOCKS = {"clk_25m": 25.0, "rgmii_rxc": 125.0}
 
 
 def load_balls(device, package):
@@ -30,6 +31,7 @@ def load_balls(device, package):
 def parse_lpf(path):
     locate = {}
     iotype = {}
+    frequency = {}
     errors = []
     statement = re.compile(r'^\s*(LOCATE|IOBUF|FREQUENCY)\s+(COMP|PORT|NET)\s+"([^"]+)"\s+(.*);\s*$')
     with open(path) as handle:
@@ -50,13 +52,19 @@ def parse_lpf(path):
                 if name in locate:
                     errors.append("%s:%d: %s located twice" % (path, number, name))
                 locate[name] = site.group(1)
+            elif kind == "FREQUENCY":
+                value = re.match(r"([\d.]+)\s*MHZ$", rest, re.I)
+                if not value:
+                    errors.append("%s:%d: bad FREQUENCY" % (path, number))
+                    continue
+                frequency[name] = float(value.group(1))
             elif kind == "IOBUF":
                 io = re.search(r"IO_TYPE=(\w+)", rest)
                 if not io:
                     errors.append("%s:%d: IOBUF without IO_TYPE" % (path, number))
                     continue
                 iotype[name] = io.group(1)
-    return locate, iotype, errors
+    return locate, iotype, frequency, errors
 
 
 def top_ports(path):
@@ -76,7 +84,10 @@ def top_ports(path):
 
 
 def check(lpf, ports, balls):
-    locate, iotype, errors = parse_lpf(lpf)
+    locate, iotype, frequency, errors = parse_lpf(lpf)
+    for clock, mhz in CLOCKS.items():
+        if frequency.get(clock) != mhz:
+            errors.append("%s must be constrained to %g MHz, found %s" % (clock, mhz, frequency.get(clock)))
     used = {}
     bank_volts = {}
     for port in ports:
