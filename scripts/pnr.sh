@@ -14,10 +14,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$json" --lpf constraints/fmi_pins.lpf \
     --placer static --seed "$seed" \
     --pre-place scripts/floorplan.py \
+    --post-route scripts/post_route.py \
     --report "$dir/report.json" --detailed-timing-report \
-    --placed-svg "$dir/placement.svg" \
     --textcfg "$dir/fmi_top.config" \
+    --write "$dir/placed.json" \
     --log "$dir/nextpnr.log"
 
 ecppack --compress "$dir/fmi_top.config" "$dir/fmi_top.bit"
 python3 scripts/report_util.py --nextpnr "$dir/nextpnr.log" | tee "$dir/summary.txt"
+python3 scripts/placement_png.py "$dir/placed.json" "$dir/placement.png"
