@@ -12,7 +12,7 @@ TOP          := fmi_top
 LPF          := constraints/fmi_pins.lpf
 DEVICE       := --85k --package CABGA554 --speed 7
 SEED         ?= 1
-PRIMS        := tb/prims/ecp5_sim.v
+PRIMS        := tb/prims/ecp5_sim.v tb/prims/ecp5_dp16kd_sim.v
 RTL          := $(sort $(wildcard rtl/*.v))
 
 export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)

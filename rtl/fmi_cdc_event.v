@@ -19,18 +19,23 @@ module fmi_cdc_event #(
     reg  [ADD_W:0]   pending;
     reg  [1:0]       spacing;
     reg  [COUNT_W-1:0] sent;
-    wire             send = pending != 0 && spacing == 2'd0;
+    reg              pending_seen;
+    wire             send = pending_seen && spacing == 2'd0;
 
     // Release one count every four source clocks, slower than the
     // destination drains them, so the Gray count never laps.
+    // pending_seen lags pending by a cycle. It can only be stale high right
+    // after a send, while the spacing holds the next one back.
     always @(posedge clk_src)
         if (rst_src) begin
-            pending <= {(ADD_W+1){1'b0}};
-            spacing <= 2'd0;
-            sent    <= {COUNT_W{1'b0}};
+            pending      <= {(ADD_W+1){1'b0}};
+            pending_seen <= 1'b0;
+            spacing      <= 2'd0;
+            sent         <= {COUNT_W{1'b0}};
         end else begin
-            pending <= pending - {{ADD_W{1'b0}}, send} + (add_en ? {1'b0, add} : {(ADD_W+1){1'b0}});
-            spacing <= (send || spacing != 2'd0) ? spacing + 2'd1 : 2'd0;
+            pending_seen <= pending != {(ADD_W+1){1'b0}};
+            pending      <= pending - {{ADD_W{1'b0}}, send} + (add_en ? {1'b0, add} : {(ADD_W+1){1'b0}});
+            spacing      <= (send || spacing != 2'd0) ? spacing + 2'd1 : 2'd0;
             if (send)
                 sent <= sent + 1'b1;
         end

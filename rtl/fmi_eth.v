@@ -385,12 +385,19 @@ module fmi_eth #(
     // frames discarded by a tx reset, both queues
     localparam DISCARD_W = (TX_CORE_ADDR_W > TX_CTRL_ADDR_W ? TX_CORE_ADDR_W : TX_CTRL_ADDR_W) + 1;
 
-    wire [DISCARD_W-1:0] discard_frames =
-          (tx_core_discard ? {{(DISCARD_W-TX_CORE_ADDR_W){1'b0}}, tx_core_discard_frames} : {DISCARD_W{1'b0}})
-        + (tx_ctrl_discard ? {{(DISCARD_W-TX_CTRL_ADDR_W){1'b0}}, tx_ctrl_discard_frames} : {DISCARD_W{1'b0}});
+    // Summed in a register of its own to keep the sum out of the event
+    // counter's adder. A queue reports zero frames outside a discard.
+    reg                 discard_any;
+    reg [DISCARD_W-1:0] discard_frames;
+
+    always @(posedge clk_tx) begin
+        discard_any    <= tx_core_discard || tx_ctrl_discard;
+        discard_frames <= {{(DISCARD_W-TX_CORE_ADDR_W){1'b0}}, tx_core_discard_frames}
+                        + {{(DISCARD_W-TX_CTRL_ADDR_W){1'b0}}, tx_ctrl_discard_frames};
+    end
 
     fmi_cdc_event #(.ADD_W(DISCARD_W)) ev_tx_discard_cross (
         .clk_src (clk_tx), .rst_src (global_tx),
-        .add_en (tx_core_discard || tx_ctrl_discard), .add (discard_frames),
+        .add_en (discard_any), .add (discard_frames),
         .clk_dst (clk_ctrl), .rst_dst (global_ctrl), .strobe (ev_tx_discard_reset));
 endmodule

@@ -54,12 +54,23 @@ module fmi_eth_rx (
 
     localparam [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
+    // type routing, decoded on the way in
+    reg [1:0] byte_route;
+    always @(*)
+        case (rx_byte)
+            `FMI_T_LOAD_LINES, `FMI_T_LOAD_JUMP, `FMI_T_LOAD_SUPER,
+            `FMI_T_LOAD_CLOSE, `FMI_T_READ_BATCH:                   byte_route = TO_CORE;
+            `FMI_T_REG_READ, `FMI_T_REG_WRITE, `FMI_T_FLASH:        byte_route = TO_CTRL;
+            default:                                                byte_route = TO_NONE;
+        endcase
+
     // input stage with byte flags
     reg  [7:0]  data;
     reg         valid;
     reg         error;
     reg         is_sfd;
     reg         is_preamble;
+    reg  [1:0]  route;
 
     always @(posedge clk_rx) begin
         data        <= rx_byte;
@@ -67,6 +78,7 @@ module fmi_eth_rx (
         error       <= rx_er;
         is_sfd      <= rx_byte == 8'hD5;
         is_preamble <= rx_byte == 8'h55;
+        route       <= byte_route;
     end
 
     // Both resets act one cycle late here. The FIFOs take them directly.
@@ -77,6 +89,7 @@ module fmi_eth_rx (
 
     reg  [1:0]  state;
     reg  [10:0] count;
+    reg  [43:0] position;   // one-hot count over the header bytes
     reg  [47:0] recent;
     reg  [31:0] crc;
     wire [31:0] crc_next;
@@ -100,10 +113,16 @@ module fmi_eth_rx (
     reg        port_ok;
     reg        length_ok;
     reg        checksum_ok;
+    reg        fields_ok;
+    reg [5:0]  mac_bytes;
+    reg [5:0]  broadcast_bytes;
+    reg [5:0]  ip_bytes;
     reg        arp_head_ok;
     reg        arp_fields_ok;
     reg        arp_target_ok;
     reg [15:0] ip_length;
+    reg [15:0] ip_payload;
+    reg        length_same;
     reg [15:0] udp_length;
     reg [19:0] sum;
     reg [16:0] sum_folded;
@@ -120,28 +139,16 @@ module fmi_eth_rx (
     reg        payload_done;
     reg        overflow;
     reg [10:0] payload_end;
+    reg [10:0] payload_last;
+    reg        last_word;    // count equals payload_end
     reg [10:0] minimum_count;
 
     wire data_byte  = state == DATA && valid;
     wire frame_end  = state == DATA && !valid;
     wire start      = valid && is_sfd && (state == IDLE || state == PREAMBLE);
-    wire [7:0] frame_type = data;
-
-    wire header_ok = mac_unicast && is_ipv4 && version_ok && fragment_ok && protocol_ok
-                  && address_ok && port_ok && length_ok && checksum_ok;
-
-    // type routing
-    reg [1:0] route;
-    always @(*)
-        case (frame_type)
-            `FMI_T_LOAD_LINES, `FMI_T_LOAD_JUMP, `FMI_T_LOAD_SUPER,
-            `FMI_T_LOAD_CLOSE, `FMI_T_READ_BATCH:                   route = TO_CORE;
-            `FMI_T_REG_READ, `FMI_T_REG_WRITE, `FMI_T_FLASH:        route = TO_CTRL;
-            default:                                                route = TO_NONE;
-        endcase
+    wire header_ok  = fields_ok && length_ok && length_same;
 
     wire word_end  = in_payload && count[1:0] == 2'b01;
-    wire last_word = count == payload_end;
     wire to_core   = destination == TO_CORE;
     wire to_ctrl   = destination == TO_CTRL;
     wire has_space = to_core ? core_space : ctrl_space;
@@ -172,6 +179,7 @@ module fmi_eth_rx (
     always @(posedge clk_rx)
         if (start) begin
             count        <= 11'd0;
+            position     <= 44'd1;
             crc          <= 32'hFFFFFFFF;
             error_seen   <= 1'b0;
             in_ip_header <= 1'b0;
@@ -180,19 +188,22 @@ module fmi_eth_rx (
             in_payload   <= 1'b0;
             payload_done <= 1'b0;
             overflow     <= 1'b0;
+            last_word    <= 1'b0;
         end else if (data_byte) begin
             if (count != 11'h7FF)
                 count <= count + 1'b1;
+            last_word <= count == payload_last;
+            position <= {position[42:0], 1'b0};
             crc <= crc_next;
             if (error)
                 error_seen <= 1'b1;
             if (in_ip_header && count[0])
                 sum <= sum + {4'd0, recent[7:0], data};
-            if (count == 11'd14)
+            if (position[14])
                 in_ip_header <= 1'b1;
-            if (count == 11'd34)
+            if (position[34])
                 in_ip_header <= 1'b0;
-            if (count == 11'd42 && header_ok && route != TO_NONE) begin
+            if (position[42] && header_ok && route != TO_NONE) begin
                 destination <= route;
                 in_payload  <= 1'b1;
             end
@@ -206,53 +217,84 @@ module fmi_eth_rx (
             end
         end
 
+    // per-byte matches, combined one byte later
+    function [5:0] bytes_equal;
+        input [47:0] a;
+        input [47:0] b;
+        integer i;
+        begin
+            for (i = 0; i < 6; i = i + 1)
+                bytes_equal[i] = a[8*i +: 8] == b[8*i +: 8];
+        end
+    endfunction
+
     // Fields are captured only while a frame is being received, so they
-    // need no start condition.
+    // need no start condition. Address comparisons take two bytes, one for
+    // the byte matches and one to combine them.
     always @(posedge clk_rx)
         if (data_byte) begin
             recent <= {recent[39:0], data};
-            case (count)
-                11'd6: begin
-                    mac_unicast   <= recent == cfg_mac;
-                    mac_broadcast <= &recent;
-                end
-                11'd12: source_mac <= recent;
-                11'd14: begin
-                    is_ipv4 <= recent[15:0] == 16'h0800;
-                    is_arp  <= recent[15:0] == 16'h0806;
-                end
-                11'd16: begin
-                    version_ok  <= recent[15:8] == 8'h45;
-                    arp_head_ok <= recent[15:0] == 16'h0001;
-                end
-                11'd18: ip_length <= recent[15:0];
-                11'd22: begin
-                    fragment_ok   <= recent[13:0] == 14'd0;
-                    arp_fields_ok <= recent == 48'h0800_0604_0001;
-                end
-                11'd24: protocol_ok <= recent[7:0] == 8'd17;
-                11'd28: arp_sender_mac <= recent;
-                11'd30: source_ip <= recent[31:0];
-                11'd32: arp_sender_ip <= recent[31:0];
-                11'd34: address_ok <= recent[31:0] == cfg_ip;
-                11'd35: sum_folded <= {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
-                11'd36: begin
-                    source_port <= recent[15:0];
-                    checksum_ok <= sum_folded[15:0] + {15'd0, sum_folded[16]} == 16'hFFFF;
-                end
-                11'd38: port_ok <= recent[15:0] == cfg_port;
-                11'd40: udp_length <= recent[15:0];
-                11'd41: begin
-                    length_ok   <= udp_length >= 16'd16 && udp_length <= 16'd1480
-                                && udp_length[1:0] == 2'b00 && ip_length == udp_length + 16'd20;
-                    payload_end <= udp_length[10:0] + 11'd33;
-                end
-                11'd42: begin
-                    arp_target_ok <= recent[31:0] == cfg_ip;
-                    minimum_count <= payload_end + 11'd5;
-                end
-                default: ;
-            endcase
+            if (position[6]) begin
+                mac_bytes       <= bytes_equal(recent, cfg_mac);
+                broadcast_bytes <= bytes_equal(recent, 48'hFFFF_FFFF_FFFF);
+            end
+            if (position[7]) begin
+                mac_unicast   <= &mac_bytes;
+                mac_broadcast <= &broadcast_bytes;
+            end
+            if (position[12])
+                source_mac <= recent;
+            if (position[14]) begin
+                is_ipv4 <= recent[15:0] == 16'h0800;
+                is_arp  <= recent[15:0] == 16'h0806;
+            end
+            if (position[16]) begin
+                version_ok  <= recent[15:8] == 8'h45;
+                arp_head_ok <= recent[15:0] == 16'h0001;
+            end
+            if (position[18])
+                ip_length <= recent[15:0];
+            if (position[22]) begin
+                fragment_ok   <= recent[13:0] == 14'd0;
+                arp_fields_ok <= recent == 48'h0800_0604_0001;
+            end
+            if (position[24])
+                protocol_ok <= recent[7:0] == 8'd17;
+            if (position[28])
+                arp_sender_mac <= recent;
+            if (position[30])
+                source_ip <= recent[31:0];
+            if (position[32])
+                arp_sender_ip <= recent[31:0];
+            if (position[34] || position[42])
+                ip_bytes <= bytes_equal({16'd0, recent[31:0]}, {16'd0, cfg_ip});
+            if (position[35]) begin
+                address_ok <= &ip_bytes;
+                sum_folded <= {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
+            end
+            if (position[36]) begin
+                source_port <= recent[15:0];
+                checksum_ok <= sum_folded[15:0] + {15'd0, sum_folded[16]} == 16'hFFFF;
+            end
+            if (position[38])
+                port_ok <= recent[15:0] == cfg_port;
+            if (position[40])
+                udp_length <= recent[15:0];
+            if (position[20])
+                ip_payload <= ip_length - 16'd20;
+            if (position[41]) begin
+                length_ok   <= udp_length >= 16'd16 && udp_length <= 16'd1480
+                            && udp_length[1:0] == 2'b00;
+                length_same <= ip_payload == udp_length;
+                fields_ok   <= mac_unicast && is_ipv4 && version_ok && fragment_ok && protocol_ok
+                            && address_ok && port_ok && checksum_ok;
+                payload_end  <= udp_length[10:0] + 11'd33;
+                payload_last <= udp_length[10:0] + 11'd32;
+            end
+            if (position[42])
+                minimum_count <= payload_end + 11'd5;
+            if (position[43])
+                arp_target_ok <= &ip_bytes;
         end
 
     // ------------------------------------------------------------------
@@ -267,8 +309,8 @@ module fmi_eth_rx (
     // ------------------------------------------------------------------
     // Frame verdict
     // ------------------------------------------------------------------
-    // Judged one cycle after the frame ends, from registered comparisons.
-    // Nothing they depend on changes before the next SFD.
+    // Judged in two steps after the frame ends, the comparisons first and
+    // their outcome next. Nothing they depend on changes before the next SFD.
     reg size_ok;
     reg judging;
 
@@ -285,9 +327,25 @@ module fmi_eth_rx (
         judging  <= frame_end;
     end
 
-    wire verdict = judging && !held;
-    wire deliver  = verdict && crc_good && size_ok && !arp_ok && udp_ok && !overflow;
-    wire answer   = verdict && crc_good && size_ok && arp_ok;
+    reg judged;
+    reg judged_deliver;
+    reg judged_answer;
+    reg judged_crc_error;
+    reg judged_drop_fifo;
+    reg judged_drop_other;
+
+    always @(posedge clk_rx) begin
+        judged            <= judging;
+        judged_deliver    <= crc_good && size_ok && !arp_ok && udp_ok && !overflow;
+        judged_answer     <= crc_good && size_ok && arp_ok;
+        judged_crc_error  <= !crc_good;
+        judged_drop_fifo  <= crc_good && size_ok && !arp_ok && udp_ok && overflow;
+        judged_drop_other <= crc_good && !(size_ok && (arp_ok || udp_ok));
+    end
+
+    wire verdict = judged && !held;
+    wire deliver = verdict && judged_deliver;
+    wire answer  = verdict && judged_answer;
     reg  learn;
 
     always @(posedge clk_rx)
@@ -304,13 +362,13 @@ module fmi_eth_rx (
         end else begin
             core_commit   <= deliver && to_core;
             ctrl_commit   <= deliver && to_ctrl;
-            wr_abort      <= verdict && !deliver;
+            wr_abort      <= verdict && !judged_deliver;
             arp_valid     <= answer && arp_ready;
             learn         <= deliver;
             ev_frame      <= deliver || answer;
-            ev_crc_error  <= verdict && !crc_good;
-            ev_drop_fifo  <= verdict && crc_good && size_ok && !arp_ok && udp_ok && overflow;
-            ev_drop_other <= verdict && crc_good && !(size_ok && (arp_ok || udp_ok));
+            ev_crc_error  <= verdict && judged_crc_error;
+            ev_drop_fifo  <= verdict && judged_drop_fifo;
+            ev_drop_other <= verdict && judged_drop_other;
         end
 
     always @(posedge clk_rx)

@@ -38,31 +38,37 @@ module fmi_eth_tx (
     output reg         ev_frame,
     output reg         ev_drop_link
 );
-    localparam [2:0] IDLE     = 3'd0,
-                     DROP     = 3'd1,
-                     PREPARE  = 3'd2,
-                     PREAMBLE = 3'd3,
-                     HEADER   = 3'd4,
-                     PAYLOAD  = 3'd5,
-                     PAD      = 3'd6,
-                     FCS      = 3'd7;
+    // one-hot state, bit positions
+    localparam IDLE     = 0,
+               DROP     = 1,
+               PREPARE  = 2,
+               PREAMBLE = 3,
+               HEADER   = 4,
+               PAYLOAD  = 5,
+               PAD      = 6,
+               FCS      = 7;
 
+    localparam [7:0] ONE       = 8'd1;
     localparam [3:0] GAP_BYTES = 4'd12;
 
-    reg  [2:0]   state;
+    reg  [7:0]   state;
     reg  [5:0]   index;
     reg  [10:0]  frame_bytes;
+    reg          body_ends;
     reg  [3:0]   gap;
     reg          from_ctrl;
     reg          prefer_ctrl;
     reg          sending_arp;
     reg  [8:0]   words_left;
+    reg          words_done;
     reg  [8:0]   words;
     reg  [15:0]  ident;
     reg  [335:0] header;
-    reg  [31:0]  word;
     reg  [31:0]  crc;
-    reg  [31:0]  fcs;
+    reg          prepare_go;
+    reg          preamble_last;
+    reg          header_last;
+    reg          fcs_last;
     wire [31:0]  crc_next;
 
     // pending ARP reply
@@ -79,45 +85,76 @@ module fmi_eth_tx (
             arp_pending <= 1'b1;
             arp_mac     <= arp_data[79:32];
             arp_ip      <= arp_data[31:0];
-        end else if (state == IDLE && arp_pending) begin
+        end else if (state[IDLE] && arp_pending) begin
             arp_pending <= 1'b0;
         end
 
     // ------------------------------------------------------------------
     // Source choice
     // ------------------------------------------------------------------
-    wire choose_arp  = state == IDLE && arp_pending;
-    wire choose_ctrl = state == IDLE && !arp_pending && ctrl_valid && (prefer_ctrl || !core_valid);
-    wire choose_core = state == IDLE && !arp_pending && core_valid && !(prefer_ctrl && ctrl_valid);
-    wire [8:0]  chosen = choose_ctrl ? ctrl_data[8:0] : core_data[8:0];
+    // The queue to serve next is picked a cycle ahead from words that are
+    // not being taken, so a picked prefix word is still waiting when IDLE
+    // acts on it.
+    reg        pick_ctrl;
+    reg        pick_core;
+    reg  [8:0] pick_words;
+    wire       waiting_ctrl = ctrl_valid && !ctrl_ready;
+    wire       waiting_core = core_valid && !core_ready;
+    wire       prefer_next  = waiting_ctrl && (prefer_ctrl || !waiting_core);
+
+    always @(posedge clk_tx) begin
+        pick_ctrl  <= prefer_next;
+        pick_core  <= waiting_core && !(prefer_ctrl && waiting_ctrl);
+        pick_words <= prefer_next ? ctrl_data[8:0] : core_data[8:0];
+    end
+
+    wire choose_arp  = state[IDLE] && arp_pending;
+    wire choose_ctrl = state[IDLE] && !arp_pending && pick_ctrl;
+    wire choose_core = state[IDLE] && !arp_pending && pick_core;
+    wire choose_udp  = choose_ctrl || choose_core;
+    wire can_send    = link_up && (choose_arp || peer_valid);
     wire [32:0] source_data = from_ctrl ? ctrl_data : core_data;
     wire        source_valid = from_ctrl ? ctrl_valid : core_valid;
 
-    // Word takes are decided a cycle ahead, so the FIFO read enable does not
-    // depend on the byte counters.
-    reg take_first;
-    reg take_next;
+    // DROP takes a word every other cycle and notes a last word in a
+    // register, so neither the ready nor the state enables wait on the queue
+    // outputs. It is left the cycle after the note.
+    reg  take_core;
+    reg  take_ctrl;
+    reg  drop_tail;
+    wire taking = take_core || take_ctrl;
+
+    always @(posedge clk_tx)
+        drop_tail <= !rst_tx && state[DROP] && taking && source_valid && source_data[32];
+
+    // Queue reads are registered one cycle ahead, the prefix word's too, so
+    // the queue read enable depends neither on the queue outputs nor on the
+    // byte counters. A take always meets a valid word except in DROP.
+    wire take_ahead = choose_udp
+                   || (state[DROP] && !taking && !drop_tail)
+                   || (state[HEADER] && index == 6'd40 && !sending_arp)
+                   || (state[PAYLOAD] && index[1:0] == 2'd2 && !words_done);
+    wire ctrl_ahead = choose_udp ? choose_ctrl : from_ctrl;
 
     always @(posedge clk_tx)
         if (rst_tx) begin
-            take_first <= 1'b0;
-            take_next  <= 1'b0;
+            take_core <= 1'b0;
+            take_ctrl <= 1'b0;
         end else begin
-            take_first <= state == HEADER && index == 6'd40 && !sending_arp;
-            take_next  <= state == PAYLOAD && index[1:0] == 2'd2 && words_left != 9'd0;
+            take_core <= take_ahead && !ctrl_ahead;
+            take_ctrl <= take_ahead && ctrl_ahead;
         end
 
-    wire take_word = (state == DROP && source_valid) || take_first || take_next;
-
-    assign core_ready = !rst_tx && (choose_core || (take_word && !from_ctrl));
-    assign ctrl_ready = !rst_tx && (choose_ctrl || (take_word && from_ctrl));
+    // No reset term here. A word taken in the first reset cycle is dropped
+    // when the queue read side takes the same reset one cycle later.
+    assign core_ready = take_core;
+    assign ctrl_ready = take_ctrl;
 
     // frame released, sent whole or dropped, reported one cycle later
     reg frame_done;
 
     always @(posedge clk_tx)
-        frame_done <= !rst_tx && ((state == FCS && index[1:0] == 2'd3 && !sending_arp)
-                               || (state == DROP && source_valid && source_data[32]));
+        frame_done <= !rst_tx && ((fcs_last && !sending_arp) || drop_tail);
 
     assign core_done = frame_done && !from_ctrl;
     assign ctrl_done = frame_done && from_ctrl;
@@ -125,18 +162,27 @@ module fmi_eth_tx (
     // ------------------------------------------------------------------
     // IPv4 header checksum
     // ------------------------------------------------------------------
+    // One adder per stage. The header is loaded seven or more cycles after
+    // words or ident changes, and the checksum follows them in five.
+    reg  [15:0] ip_length;
+    reg  [15:0] udp_length;
+    reg  [17:0] sum_ident;
+    reg  [16:0] sum_source;
+    reg  [16:0] sum_peer;
     reg  [17:0] sum_fixed;
     reg  [17:0] sum_address;
     reg  [18:0] sum_total;
     reg  [16:0] sum_folded;
     reg  [15:0] checksum;
-    wire [15:0] ip_length  = {5'd0, words, 2'b00} + 16'd28;
-    wire [15:0] udp_length = {5'd0, words, 2'b00} + 16'd8;
 
     always @(posedge clk_tx) begin
-        sum_fixed   <= 18'h0C511 + {2'd0, ip_length} + {2'd0, ident};
-        sum_address <= {2'd0, cfg_ip[31:16]} + {2'd0, cfg_ip[15:0]}
-                     + {2'd0, peer_ip[31:16]} + {2'd0, peer_ip[15:0]};
+        ip_length   <= {5'd0, words, 2'b00} + 16'd28;
+        udp_length  <= {5'd0, words, 2'b00} + 16'd8;
+        sum_ident   <= 18'h0C511 + {2'd0, ident};
+        sum_source  <= {1'b0, cfg_ip[31:16]} + {1'b0, cfg_ip[15:0]};
+        sum_peer    <= {1'b0, peer_ip[31:16]} + {1'b0, peer_ip[15:0]};
+        sum_fixed   <= sum_ident + {2'd0, ip_length};
+        sum_address <= {1'b0, sum_source} + {1'b0, sum_peer};
         sum_total   <= {1'b0, sum_fixed} + {1'b0, sum_address};
         sum_folded  <= {1'b0, sum_total[15:0]} + {14'd0, sum_total[18:16]};
         checksum    <= ~(sum_folded[15:0] + {15'd0, sum_folded[16]});
@@ -145,27 +191,28 @@ module fmi_eth_tx (
     // ------------------------------------------------------------------
     // Byte sequencer
     // ------------------------------------------------------------------
-    reg [7:0] next_byte;
-    always @(*)
-        case (state)
-            PREAMBLE: next_byte = index[2:0] == 3'd7 ? 8'hD5 : 8'h55;
-            HEADER:   next_byte = header[335:328];
-            PAYLOAD:  next_byte = word[31:24];
-            FCS:      next_byte = fcs[7:0];
-            default:  next_byte = 8'h00;
-        endcase
+    // The header register also carries the payload words in its top 32 bits
+    // and shifts in zeros for the padding, so the CRC takes its byte from a
+    // register and not from a multiplexer. A word is loaded only when one
+    // byte is left, so the bits below it are already zero.
+    wire [7:0] body_byte = header[335:328];
+    wire [7:0] next_byte = ({8{state[PREAMBLE]}} & (index[2:0] == 3'd7 ? 8'hD5 : 8'h55))
+                         | ({8{state[HEADER] || state[PAYLOAD] || state[PAD]}} & body_byte)
+                         | ({8{state[FCS]}} & ~crc[8*index[1:0] +: 8]);
 
     fmi_crc32 crc_step (
         .crc_in  (crc),
-        .data    (next_byte),
+        .data    (body_byte),
         .crc_out (crc_next)
     );
 
-    wire body_ends = frame_bytes >= 11'd59;
-
-    // header register, loaded during the preamble
+    // header and payload register, the header loaded during the preamble
     reg header_load;
-    reg header_move;
+    reg word_load;
+
+    always @(posedge clk_tx)
+        word_load <= !rst_tx && ((state[HEADER] && index == 6'd40 && !sending_arp)
+                              || (state[PAYLOAD] && index[1:0] == 2'd2 && !words_done));
 
     always @(posedge clk_tx)
         if (header_load) begin
@@ -178,133 +225,151 @@ module fmi_eth_tx (
                            8'h45, 8'h00, ip_length, ident, 16'h4000,
                            8'd64, 8'd17, checksum, cfg_ip, peer_ip,
                            cfg_port, peer_port, udp_length, 16'h0000};
-        end else if (header_move) begin
+        end else if (state[HEADER] || state[PAYLOAD] || state[PAD]) begin
             header <= {header[327:0], 8'h00};
+            if (word_load)
+                header[335:304] <= source_data[31:0];
+        end
+
+    // payload words still to load
+    always @(posedge clk_tx)
+        if (choose_arp || choose_udp) begin
+            words_left <= pick_words;
+            words_done <= pick_words == 9'd0;
+        end else if (word_load) begin
+            words_left <= words_left - 1'b1;
+            words_done <= words_left == 9'd1;
+        end
+
+    // body length, 59 bytes or more once body_ends is set
+    always @(posedge clk_tx)
+        if (state[PREAMBLE]) begin
+            frame_bytes <= 11'd0;
+            body_ends   <= 1'b0;
+        end else if (state[HEADER] || state[PAYLOAD] || state[PAD]) begin
+            frame_bytes <= frame_bytes + 1'b1;
+            if (frame_bytes == 11'd58)
+                body_ends <= 1'b1;
+        end
+
+    // The CRC register holds the final CRC through FCS, which sends it
+    // byte by byte, so the FCS needs no register of its own.
+    always @(posedge clk_tx)
+        if (state[PREAMBLE])
+            crc <= 32'hFFFFFFFF;
+        else if (state[HEADER] || state[PAYLOAD] || state[PAD])
+            crc <= crc_next;
+
+    // Step ends, registered a cycle ahead. PREPARE counts index up to 5 and
+    // holds it there until the gap has passed.
+    always @(posedge clk_tx) begin
+        prepare_go    <= state[PREPARE] && (index == 6'd4 || index == 6'd5) && gap[3:1] == 3'd0;
+        preamble_last <= state[PREAMBLE] && index[2:0] == 3'd6;
+        header_last   <= state[HEADER] && index == 6'd40;
+        fcs_last      <= state[FCS] && index[1:0] == 2'd2;
+    end
+
+    // frame choice
+    always @(posedge clk_tx)
+        if (rst_tx) begin
+            from_ctrl   <= 1'b0;
+            prefer_ctrl <= 1'b0;
+            sending_arp <= 1'b0;
+        end else if (choose_arp || choose_udp) begin
+            sending_arp <= choose_arp;
+            from_ctrl   <= choose_ctrl;
+            prefer_ctrl <= choose_core;
+            words       <= pick_words;
+        end
+
+    // frame end, gap and identification
+    always @(posedge clk_tx)
+        if (rst_tx) begin
+            gap      <= 4'd0;
+            ident    <= 16'd0;
+            ev_frame <= 1'b0;
+        end else begin
+            ev_frame <= fcs_last;
+            if (fcs_last)
+                gap <= GAP_BYTES;
+            else if (gap != 4'd0)
+                gap <= gap - 1'b1;
+            if (fcs_last && !sending_arp)
+                ident <= ident + 1'b1;
         end
 
     always @(posedge clk_tx)
         if (rst_tx) begin
-            state        <= IDLE;
+            state        <= ONE << IDLE;
             tx_en        <= 1'b0;
             tx_byte      <= 8'h00;
-            gap          <= 4'd0;
             index        <= 6'd0;
-            ident        <= 16'd0;
-            from_ctrl    <= 1'b0;
-            prefer_ctrl  <= 1'b0;
-            sending_arp  <= 1'b0;
             header_load  <= 1'b0;
-            header_move  <= 1'b0;
-            ev_frame     <= 1'b0;
             ev_drop_link <= 1'b0;
         end else begin
-            tx_en        <= state == PREAMBLE || state == HEADER || state == PAYLOAD
-                         || state == PAD || state == FCS;
+            tx_en        <= |state[FCS:PREAMBLE];
             tx_byte      <= next_byte;
-            ev_frame     <= 1'b0;
+            header_load  <= 1'b0;
             ev_drop_link <= 1'b0;
-            if (gap != 4'd0)
-                gap <= gap - 1'b1;
-            index <= index + 1'b1;
+            index        <= index + 1'b1;
 
-            case (state)
-                IDLE: begin
+            (* parallel_case *)
+            case (1'b1)
+                state[IDLE]: begin
                     index <= 6'd0;
-                    if (choose_arp || choose_ctrl || choose_core) begin
-                        sending_arp <= choose_arp;
-                        from_ctrl   <= choose_ctrl;
-                        prefer_ctrl <= choose_core;
-                        words       <= chosen[8:0];
-                        words_left  <= chosen[8:0];
-                        if (!link_up || (!choose_arp && !peer_valid)) begin
-                            state        <= choose_arp ? IDLE : DROP;
+                    if (choose_arp || choose_udp) begin
+                        if (!can_send) begin
+                            state        <= choose_arp ? ONE << IDLE : ONE << DROP;
                             ev_drop_link <= choose_arp;
                         end else begin
-                            state <= PREPARE;
+                            state <= ONE << PREPARE;
                         end
                     end
                 end
 
-                DROP:
-                    if (source_valid && source_data[32]) begin
-                        state        <= IDLE;
+                state[DROP]:
+                    if (drop_tail) begin
+                        state        <= ONE << IDLE;
                         ev_drop_link <= 1'b1;
                     end
 
-                PREPARE:
-                    if (index == 6'd5 && gap == 4'd0) begin
-                        state       <= PREAMBLE;
+                state[PREPARE]:
+                    if (prepare_go) begin
+                        state       <= ONE << PREAMBLE;
                         index       <= 6'd0;
                         header_load <= 1'b1;
                     end else if (index == 6'd5) begin
                         index <= index;
                     end
 
-                PREAMBLE: begin
-                    crc         <= 32'hFFFFFFFF;
-                    frame_bytes <= 11'd0;
-                    header_load <= 1'b0;
-                    if (index[2:0] == 3'd7) begin
-                        state       <= HEADER;
-                        index       <= 6'd0;
-                        header_move <= 1'b1;
-                    end
-                end
-
-                HEADER: begin
-                    crc         <= crc_next;
-                    frame_bytes <= frame_bytes + 1'b1;
-                    if (index == 6'd41) begin
-                        header_move <= 1'b0;
+                state[PREAMBLE]:
+                    if (preamble_last) begin
+                        state <= ONE << HEADER;
                         index <= 6'd0;
-                        if (sending_arp) begin
-                            state <= PAD;
-                        end else begin
-                            state      <= PAYLOAD;
-                            word       <= source_data[31:0];
-                            words_left <= words_left - 1'b1;
-                        end
                     end
-                end
 
-                PAYLOAD: begin
-                    crc         <= crc_next;
-                    frame_bytes <= frame_bytes + 1'b1;
-                    word        <= {word[23:0], 8'h00};
-                    if (index[1:0] == 2'd3) begin
-                        if (words_left != 9'd0) begin
-                            word       <= source_data[31:0];
-                            words_left <= words_left - 1'b1;
-                        end else if (body_ends) begin
-                            state <= FCS;
-                            fcs   <= ~crc_next;
+                state[HEADER]:
+                    if (header_last) begin
+                        state <= sending_arp ? ONE << PAD : ONE << PAYLOAD;
+                        index <= 6'd0;
+                    end
+
+                state[PAYLOAD]:
+                    if (index[1:0] == 2'd3 && words_done) begin
+                        state <= body_ends ? ONE << FCS : ONE << PAD;
+                        if (body_ends)
                             index <= 6'd0;
-                        end else begin
-                            state <= PAD;
-                        end
                     end
-                end
 
-                PAD: begin
-                    crc         <= crc_next;
-                    frame_bytes <= frame_bytes + 1'b1;
+                state[PAD]:
                     if (body_ends) begin
-                        state <= FCS;
-                        fcs   <= ~crc_next;
+                        state <= ONE << FCS;
                         index <= 6'd0;
                     end
-                end
 
-                default: begin
-                    fcs <= {8'h00, fcs[31:8]};
-                    if (index[1:0] == 2'd3) begin
-                        state    <= IDLE;
-                        gap      <= GAP_BYTES;
-                        ev_frame <= 1'b1;
-                        if (!sending_arp)
-                            ident <= ident + 1'b1;
-                    end
-                end
+                default:
+                    if (fcs_last)
+                        state <= ONE << IDLE;
             endcase
         end
 endmodule

@@ -65,7 +65,8 @@ module fmi_eth_txq #(
 
     wire write_word = accept && !oversize && !limit;
 
-    fmi_frame_fifo #(.ADDR_W(ADDR_W), .FRAME_W(ADDR_W)) fifo (
+    // The transmitter reads at 125 MHz, so the block RAM output register is used.
+    fmi_frame_fifo #(.ADDR_W(ADDR_W), .FRAME_W(ADDR_W), .OUTPUT_REG(1)) fifo (
         .clk_wr            (clk_wr),
         .rst_wr            (rst_wr),
         .global_wr         (global_wr),

@@ -143,14 +143,16 @@ before it starts. A frame longer than 368 words (the 1,472-byte UDP payload
 of a 1,500-byte MTU) is discarded at the queue.
 
 A pending ARP reply goes first. The core and ctrl queues are then served in
-turn. Every UDP frame carries cfg_mac, cfg_ip and cfg_port as its source, the
+turn. The next queue is picked one cycle ahead from the prefix words that are
+waiting, and every queue read is registered one cycle ahead, so a frame
+starts one cycle after its prefix word becomes visible. Every UDP frame carries cfg_mac, cfg_ip and cfg_port as its source, the
 learned peer as its destination, IPv4 identification counting frames, the DF
 flag, TTL 64 and a UDP checksum of zero. The IPv4 header checksum is computed
 before the preamble. Frames shorter than 60 bytes are padded with zeros, and
 at least 12 idle bytes separate frames.
 
 While link_up is low, and before a peer has been learned, queued frames are
-read and dropped whole.
+read and dropped whole, one word every other cycle.
 
 5 FIFO Sizes
 ------------
@@ -175,6 +177,14 @@ ctrl to tx  2 KiB  one full reply.
 The four FIFOs take 8 block RAMs. The sizes first proposed (16, 8, 2 and
 2 KiB) would take 14, more than the 10 that the requirements give the whole
 unit, register bus included.
+
+The two transmit queues are read at 125 MHz and use the block RAM output
+register as their second read stage, which cuts the clock-to-out from 5.0 ns
+to 0.8 ns. They are instantiated as DP16KD cells (two in 1,024 x 18 mode for
+core to tx, one in 36-bit mode for ctrl to tx). The receive FIFOs are read at
+66.67 and 50 MHz and are left to synthesis, which maps no output register.
+A writer sees space while fewer than DEPTH - 3 words are used, against a
+read pointer that is up to two cycles old.
 
 6 Clock Crossings and Resets
 ----------------------------
@@ -234,6 +244,10 @@ rst_tx      The core to tx and ctrl to tx readers skip to the last committed fra
             ctrl_tx_ready are low while tx is in reset, two writer cycles late.
 rst_global  Both sides of every FIFO and crossing are zeroed.
 =========== =================================================================================
+
+The read side of every FIFO drops its valid output in the first reset cycle
+and moves its pointers one cycle later. A word taken in that cycle is
+dropped with the rest.
 
 Zeroing both sides is safe only if neither side runs while the other is
 still zero. The ctrl domain therefore holds a global request until every
@@ -296,7 +310,46 @@ board skew TXD to TXC                           -0.10 (a)
 margin                                          0.15
 =============================================== ==========
 
-8 Verification
+8 Out-of-Context Timing
+-----------------------
+
+The unit is placed and routed alone (make -C tb/unit/eth ooc) with fabric
+registers standing in for the DDR cells, at 167 MHz with the static placer
+on seeds 1 to 3 by default. rx and tx must reach 167 MHz, core 89 MHz and
+ctrl 67 MHz on every seed. The paths removed to get there are listed in the
+following table.
+
+================================= ==================================================
+Path before                       Change
+================================= ==================================================
+words to IPv4 checksum, three     one adder per pipeline stage, lengths registered
+chained adders
+queue valid to queue read enable  every queue read registered a cycle ahead, the next
+through the transmit choice       queue picked a cycle ahead, one-hot transmit state
+block RAM clock-to-out, 5.0 ns    output register of the block RAM (tx queues)
+header and payload byte mux to    payload words carried in the header shift register
+CRC and FCS                       and the FCS sent from the CRC register
+header byte count decode to field one-hot byte position, per-byte address matches
+capture enables (rx)              combined a byte later, IP length check split
+frame verdict (rx)                outcome registered before the commit and events
+FIFO fill and empty comparisons   space limit and next read pointer registered
+discard count and event sums      counts registered before they are added
+================================= ==================================================
+
+The figures from the three default seeds and two more are given in the
+following table, in MHz.
+
+====== ======= ======= ======== ========
+Seed   clk_rx  clk_tx  clk_core clk_ctrl
+====== ======= ======= ======== ========
+1      202.6   177.1   144.7    132.9
+2      194.7   171.7   135.1    111.2
+3      207.5   176.4   137.4    121.4
+4      195.5   186.5   134.6    107.2
+5      191.8   182.6   135.4    101.0
+====== ======= ======= ======== ========
+
+9 Verification
 --------------
 
 The unit testbench drives the RGMII pins from its own PHY model with frames
@@ -329,3 +382,10 @@ and with jumps from 0 to 5. With jumps the step check fires and the
 synchronizer model produces torn values, while the handshake delivers none.
 Three mutated copies of the unit (commit pointer through a Gray synchronizer,
 IPv4 checksum constant, discard count) must each fail the testbench.
+
+The testbench runs on Icarus with a behavioural DP16KD model for the transmit
+queues. It also builds on Verilator 5.046 when C++ output splitting is turned
+off (--output-split 0 --output-split-cfuncs 0), but there the core and ctrl
+reset steps still fail, because stimulus around the reset pulses depends on
+the order in which the simulator resumes processes. Icarus is the reference
+until that is fixed.

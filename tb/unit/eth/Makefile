@@ -3,9 +3,9 @@
 # ============================================================================
 ROOT  := $(abspath ../../..)
 RTL   := $(ROOT)/rtl
-BUILD := $(ROOT)/build/eth
+BUILD ?= $(ROOT)/build/eth
 HERE  := $(ROOT)/tb/unit/eth
-PRIMS := $(ROOT)/tb/prims/ecp5_sim.v
+PRIMS := $(ROOT)/tb/prims/ecp5_sim.v $(ROOT)/tb/prims/ecp5_dp16kd_sim.v
 export TMPDIR := /tmp
 
 ETH_FILES = fmi_eth.v fmi_eth_rx.v fmi_eth_tx.v fmi_eth_txq.v fmi_frame_fifo.v \
@@ -63,16 +63,23 @@ mutants: $(BUILD)/cases/rx_cases.svh
 	    fi; \
 	done
 
-# out-of-context timing with fabric stand-ins for the DDR cells
+# out-of-context timing with fabric stand-ins for the DDR cells, one
+# placement per seed side by side
+SEEDS ?= 1 2 3
+
 ooc:
 	mkdir -p $(BUILD)/ooc
 	yosys -q -l $(BUILD)/ooc/yosys.log -p "read_verilog $(HERE)/ooc_io_cells.v; \
 	    read_verilog -I$(RTL) $(ETH_RTL); \
 	    chtype -map IDDRX1F ooc_iddrx1f; chtype -map ODDRX1F ooc_oddrx1f; \
 	    synth_ecp5 -nowidelut -top fmi_eth -json $(BUILD)/ooc/fmi_eth.json; stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/ooc/fmi_eth.json \
-	    --out-of-context --freq 167 --placer static --threads 1 > $(BUILD)/ooc/nextpnr.log 2>&1 || true
-	grep -E "Max frequency|TRELLIS_COMB|DP16KD" $(BUILD)/ooc/nextpnr.log
+	for s in $(SEEDS); do \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/ooc/fmi_eth.json \
+	        --out-of-context --freq 167 --placer static --threads 1 --seed $$s \
+	        > $(BUILD)/ooc/nextpnr_$$s.log 2>&1 & \
+	done; wait
+	grep -E "TRELLIS_COMB|DP16KD" $(BUILD)/ooc/nextpnr_$(firstword $(SEEDS)).log
+	python3 $(HERE)/ooc_check.py $(BUILD)/ooc $(SEEDS)
 
 pack:
 	mkdir -p $(BUILD)/pack

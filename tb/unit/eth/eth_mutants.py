@@ -34,8 +34,8 @@ MUTANTS = {
     "ip_checksum": ("fmi_eth_tx.v", "18'h0C511", "18'h0C512"),
     # frames discarded by a read-side reset counted one short
     "discard_count": ("fmi_frame_fifo.v",
-                      "rd_discard_frames <= frames_seen - frames_read - {{(FRAME_W-1){1'b0}}, rd_frame_done};",
-                      "rd_discard_frames <= frames_seen - frames_read - 1'b1;"),
+                      "wire [FRAME_W-1:0] unread_frames = frames_seen - frames_read;",
+                      "wire [FRAME_W-1:0] unread_frames = frames_seen - frames_read - 1'b1;"),
 }
 
 

@@ -249,6 +249,22 @@ module tb_fmi_eth;
     int  core_tag = 16'h1000, ctrl_tag = 16'h2000;
     bit  source_gaps = 0;
 
+    // Handshakes and resets as the DUT saw them at the edge. The senders read
+    // these just after the edge, so the outcome does not depend on the order
+    // in which a simulator resumes them.
+    bit  core_tx_taken, core_reset_seen;
+    bit  ctrl_tx_taken, ctrl_reset_seen;
+
+    always @(posedge clk_core) begin
+        core_tx_taken   <= core_tx_valid && core_tx_ready;
+        core_reset_seen <= rst_core;
+    end
+
+    always @(posedge clk_ctrl) begin
+        ctrl_tx_taken   <= ctrl_tx_valid && ctrl_tx_ready;
+        ctrl_reset_seen <= rst_ctrl;
+    end
+
     task automatic core_send(input int words);
         int tag = core_tag++;
         int i = 0;
@@ -257,18 +273,19 @@ module tb_fmi_eth;
             core_tx_data  = {tag[15:0], i[15:0]};
             core_tx_last  = i == words - 1;
             @(posedge clk_core);
-            if (rst_core) begin
+            #1;
+            if (core_reset_seen) begin
                 core_tx_valid = 0;
                 return;
             end
-            if (core_tx_ready) begin
+            if (core_tx_taken) begin
                 i++;
                 if (source_gaps && ($urandom % 3) == 0) begin
                     core_tx_valid = 0;
                     @(posedge clk_core);
+                    #1;
                 end
             end
-            #1;
         end
         core_tx_valid = 0;
         core_tx_last  = 0;
@@ -286,18 +303,19 @@ module tb_fmi_eth;
             ctrl_tx_data  = {tag[15:0], i[15:0]};
             ctrl_tx_last  = i == words - 1;
             @(posedge clk_ctrl);
-            if (rst_ctrl) begin
+            #1;
+            if (ctrl_reset_seen) begin
                 ctrl_tx_valid = 0;
                 return;
             end
-            if (ctrl_tx_ready) begin
+            if (ctrl_tx_taken) begin
                 i++;
                 if (source_gaps && ($urandom % 3) == 0) begin
                     ctrl_tx_valid = 0;
                     @(posedge clk_ctrl);
+                    #1;
                 end
             end
-            #1;
         end
         ctrl_tx_valid = 0;
         ctrl_tx_last  = 0;
@@ -633,7 +651,7 @@ module tb_fmi_eth;
             for (int i = 0; i < 8; i++) core_send(100);
             begin
                 wait (n_tx_frame - base_tx_frame >= 1);
-                wait (dut.transmitter.state == 5);
+                wait (dut.transmitter.state[dut.transmitter.PAYLOAD]);
                 repeat (400) @(posedge clk_tx);
                 pulse_tx_reset(30);
             end
