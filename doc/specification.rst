@@ -1,12 +1,12 @@
-==========================================
-vetchling-fmi FM-index seeding engine
-==========================================
-
-.. Working specification. Sections 1 to 9 fix the formats and the unit
-.. interfaces that every RTL unit, the reference model and the testbench share.
+===========================
+vetchling-fmi Specification
+===========================
 
 1 Design
 ========
+
+1.1 Function
+------------
 
 The engine is a Gigabit Ethernet function on an LFE5U-85F, speed grade 7,
 CABGA554. The host loads an FM-index of up to 32,000,000 bases into two
@@ -14,12 +14,59 @@ external 2M x 72 pipelined synchronous SRAM banks, each holding a full copy,
 and into block RAM tables. It then streams reads of 75 to 150 bases in UDP
 frames. For every read the card returns the suffix-array interval of the whole
 read or, when that interval is empty, the intervals of three non-overlapping
-seeds.
+seeds. Locating and verifying hits stay on the host.
 
 The device is split into two halves. Each half owns one SRAM bank, one bank
-controller, one whole-read lane and one seed lane. Read intake, the shared
-tables, result assembly and the index loader sit between the halves. The
-Ethernet MAC sits near the PHY on the bottom edge.
+controller, one whole-read lane and one seed lane, placed beside its bank.
+Read intake, the shared tables, result assembly and the index loader sit
+between the halves. The Ethernet unit sits near the PHY on the bottom edge,
+and the control unit near the configuration bank.
+
+A read is admitted into one of 256 result slots and dispatched to the
+whole-read lane of the half with more free contexts. The lane searches it
+backwards from its last base. When the whole-read interval becomes empty, the
+read passes to the seed lane of the same half, which searches the two seeds
+that the whole-read search has not already covered. Results are released to
+the host in read order.
+
+1.2 Units
+---------
+
+The units, their modules and their clocks are given in the following table.
+
+=============================== ============== ===== ========== ===============
+Unit                            Module         Count Place      Clock
+=============================== ============== ===== ========== ===============
+Ethernet MAC, UDP framing       fmi_eth        1     bottom     rx, tx, core,
+                                                                ctrl
+Control unit, register bus      fmi_ctrl       1     bottom     ctrl, core
+Read intake and dispatch        fmi_intake     1     middle     core
+Shared tables                   fmi_tables     1     middle     core
+SRAM bank controller            fmi_bank       2     own half   core, sram,
+                                                                capture
+Whole-read lane                 fmi_lane       2     own half   core
+Seed lane                       fmi_lane       2     own half   core
+Result assembly                 fmi_result     1     middle     core
+Index loader and self-test      fmi_loader     1     middle     core
+Core register file              fmi_core_regs  1     middle     core
+Reset generation                fmi_reset      1     free       every domain
+=============================== ============== ===== ========== ===============
+
+Every core unit runs on the core clock with a synchronous active-high reset
+(core reset). Streams transfer when valid and ready are both high. The shared
+constants are held in rtl/fmi_defs.vh and are given in the following table.
+
+=================== ======= ====================================================
+Constant            Value   Meaning
+=================== ======= ====================================================
+FMI_BANK_LATENCY    8       core cycles from lane grant to rsp_valid
+FMI_MNT_LATENCY     8       core cycles from accepted maintenance read to data
+FMI_TABLE_LATENCY   2       core cycles from table address to table data
+FMI_BASE_LATENCY    3       core cycles from base_rd_en to base_rd_data
+FMI_INPUT_WORDS     16,384  input buffer, 32-bit words
+FMI_RESULT_SLOTS    256     reorder buffer slots
+FMI_UDP_PORT        7400    default UDP port of the card
+=================== ======= ====================================================
 
 2 Index Format
 ==============
@@ -29,12 +76,13 @@ Ethernet MAC sits near the PHY on the bottom edge.
 
 The text is a genome followed directly by its reverse complement, terminated
 by the sentinel. Its length n (bases, sentinel excluded) must satisfy
-n <= 2^25 - 2 = 33,554,430. The customer's 32 million bases are read as
-32 x 10^6, which is 4.9 % below that limit. The BWT has n + 1 positions.
-Bases are coded A = 0, C = 1, G = 2, T = 3. The sentinel is stored as code 0
-in the BWT and is never counted as an A.
+n <= 2^25 - 2 = 33,554,430, so that occ(x, n) always has a line to read. The
+customer's 32 million bases are read as 32 x 10^6, which leaves 1,554,430
+bases spare. The BWT has n + 1 positions. Bases are coded A = 0, C = 1, G = 2,
+T = 3. The sentinel is stored as code 0 in the BWT and is never counted as an
+A.
 
-The following registers describe the text.
+The text is described by the registers in the following table.
 
 =============== ====== =================================================
 Setting         Width  Meaning
@@ -57,7 +105,7 @@ table.
 ====== ======== ====================================================
 Word   Bits     Field
 ====== ======== ====================================================
-0      15..0    A count: A symbols in BWT[sb_start, 32j)
+0      15..0    A count, A symbols in BWT[sb_start, 32j)
 0      31..16   C count
 0      47..32   G count
 0      63..48   tag, line address bits 19..4
@@ -96,7 +144,8 @@ corrected and counted. Every other syndrome is uncorrectable. The address
 columns are independent and of even weight, so every non-zero error in
 a[4:0] gives an even, non-zero syndrome and is uncorrectable. A tag that does
 not equal the expected line bits 19..4 after correction is also
-uncorrectable.
+uncorrectable. The address bits are not stored, and eight check bits cannot
+cover all 21 of them, which is why the tag checks the upper line bits.
 
 2.4 Tables
 ----------
@@ -146,11 +195,11 @@ count. Jump lookups are not counted.
 -------------------
 
 For a read of length L, k = floor(L / 3). Seed 0 is [0, k), seed 1 is
-[k, 2k) and seed 2 is [2k, L).
+[k, 2k) and seed 2 is [2k, L), so the remainder goes to the last seed.
 
 The whole-read search covers [0, L). Immediately after the step at p = 2k
 the interval is recorded as the seed 2 interval. If the search becomes empty
-before p = 2k, seed 2 is empty.
+before p = 2k, seed 2 is empty. The outcome is one of the following:
 
 * When the whole read is non-empty, the result is the whole-read interval and
   no seed is searched.
@@ -172,8 +221,8 @@ no such base. A seed that holds one is flagged N and not searched.
 
 An uncorrectable line in the whole-read search ends the read. Its result has
 WHOLE_ECC set and no interval, and no seed is searched. An uncorrectable line
-in a seed search ends that seed with its ECC flag set and no interval. The
-lines of the failing step are counted.
+in a seed search ends that seed with its ECC flag set and no interval, and the
+read goes on with the next seed. The lines of the failing step are counted.
 
 4 Host Protocol
 ===============
@@ -181,9 +230,10 @@ lines of the failing step are counted.
 4.1 Frames
 ----------
 
-All traffic is IPv4 UDP to the card's port (default 7400). Every UDP payload
-starts with an eight-byte header and is a multiple of four bytes long.
-Multi-byte fields are big-endian. The header is given in the following table.
+All traffic is IPv4 UDP to the card's port (7400 after the global reset).
+Every UDP payload starts with an eight-byte header and is a multiple of four
+bytes long. Multi-byte fields are big-endian. The header is given in the
+following table.
 
 ====== ===== =====================================================
 Byte   Name  Meaning
@@ -194,14 +244,16 @@ Byte   Name  Meaning
 4..7   arg   type-specific
 ====== ===== =====================================================
 
-The frame types are listed in the following table.
+The frame types are listed in the following table. A reply has the type of
+its frame with bit 7 set and echoes its seq and arg.
 
 ====== ============ ================================================================
 Type   Name         Body
 ====== ============ ================================================================
-0x01   REG_READ     arg = register address. Reply 0x81 with count = status, arg =
-                    address, body = 4-byte value.
-0x02   REG_WRITE    arg = register address, body = 4-byte value. Reply 0x82.
+0x01   REG_READ     arg = register address, no body. Reply 0x81, count = status,
+                    body = 4-byte value.
+0x02   REG_WRITE    arg = register address, body = 4-byte value. Reply 0x82,
+                    count = status, no body.
 0x10   LOAD_LINES   arg = first line, count = 1 to 64 lines of 16 bytes (word 0
                     data, word 1 data). Reply 0x90, count = status.
 0x11   LOAD_JUMP    arg = first entry, count = 1 to 128 entries of 8 bytes (top,
@@ -210,16 +262,27 @@ Type   Name         Body
                     count). Reply 0x92.
 0x13   LOAD_CLOSE   body = 8-byte checksum. Reply 0x93 after the scan, count =
                     status, body = the checksums of bank A and bank B.
-0x20   FLASH        flash access, section 8. Reply 0xA0.
+0x20   FLASH        flash access, section 4.9. Reply 0xA0.
 0x30   READ_BATCH   count = 0 to 255 read records, arg = host's running total of
                     record words sent, this batch included. count = 0 is a probe.
+                    No reply.
 0xB0   RESULT_BATCH card to host, count = 0 to 45 result records, seq = card's
                     result frame number, arg = admission limit.
 ====== ============ ================================================================
 
 The count byte is zero in REG_READ, REG_WRITE and LOAD_CLOSE frames from the
-host. Reply status values are 0 accepted, 1 refused in this mode, 2 bad address or
-length, 3 checksum mismatch, 4 uncorrectable line in scan.
+host. The reply status values are given in the following table.
+
+====== =====================================================================
+Status Meaning
+====== =====================================================================
+0      accepted and executed
+1      refused in the present mode or state, nothing executed
+2      bad address, length, operation or body
+3      LOAD_CLOSE checksum mismatch
+4      uncorrectable line in the LOAD_CLOSE scan
+5      the flash stayed busy for 5 s
+====== =====================================================================
 
 4.2 Read record
 ---------------
@@ -243,7 +306,8 @@ The base code at a listed position is ignored, and the host writes 0 there
 and in the unused bits of the last base byte. A record with L outside 75 to
 150, or a position not below L, is not searched and its result has INVALID
 set, with lines = 0 and zero slots. Its size still follows from its header,
-ceil(L / 4) base bytes for the header's L.
+ceil(L / 4) base bytes for the header's L. A 75-base record without N takes
+7 words and a 150-base record 12.
 
 4.3 Result record
 -----------------
@@ -276,172 +340,2531 @@ Bit         Name       Meaning
 7 + 4s      REP        seed s interval size exceeds REP_LIMIT
 =========== ========== =========================================================
 
-When WHOLE_ECC and INVALID are clear and WHOLE is clear, slot s holds seed s.
-A slot without a found interval (EMPTY, N, ECC, not searched) holds zeros.
-When WHOLE is set, slots 1 and 2 and every seed bit are zero. WHOLE_N and the
-seed N bits describe the read and are set wherever they apply, also with
-WHOLE_ECC, because no seed is searched then. A result with INVALID has no
-other bit set.
+When WHOLE_ECC, INVALID and WHOLE are clear, slot s holds seed s. A slot
+without a found interval (EMPTY, N, ECC, not searched) holds zeros. When
+WHOLE is set, slots 1 and 2 and every seed bit are zero. WHOLE_N and the seed
+N bits describe the read and are set wherever they apply, also with
+WHOLE_ECC, because no seed is searched then. A result with INVALID has status
+0x0008 and no other bit set.
 
-4.4 Admission limit
+4.4 Result frames
+-----------------
+
+A RESULT_BATCH frame is a two-word header followed by the records, eight
+words each, as given in the following table.
+
+================ ===========================================================
+Word             Contents
+================ ===========================================================
+0                0xB0, record count, result frame number (16 bits)
+1                admission limit when this word is sent (section 4.5)
+2 + 8r           record r, id
+3 + 8r           record r, status (bits 31..16) and lines (bits 15..0)
+4 + 8r to 9 + 8r record r, slot 0 top, slot 0 bot, slot 1 top, slot 1 bot,
+                 slot 2 top, slot 2 bot, each zero-extended from 26 bits
+================ ===========================================================
+
+Records leave in admission order, which is the order of the records in the
+input stream. The frame number starts at zero after the core reset and counts
+result frames. A frame opens when the builder is idle and one of the
+conditions in the following table holds. The record count is fixed when the
+frame opens, as the smaller of the ready run and 45, where the ready run is
+the number of finished reads that follow the last released one without a
+gap.
+
+=============================================== ======================================
+Condition                                       Frame
+=============================================== ======================================
+ready run of 45 or more                         45 records
+ready run of at least 1, flush timer expired    the ready run
+probe pending                                   the ready run, possibly no record
+=============================================== ======================================
+
+The flush timer counts the cycles in which at least one record is ready. It
+restarts when a result frame opens and expires after 256 core cycles
+(3.84 us). A probe is answered by the first result frame that opens after the
+probe arrives, and probes that arrive before that frame opens share it. When
+a load reply and a result frame are both due, they alternate.
+
+Forty-five records make a 1,448-byte UDP payload, the most that fits a
+1,500-byte packet. At the peak rate of one read every 55 core cycles, a frame
+carries about five records after the flush time, which holds no more than
+five slots back from release. Waiting for a full frame at that rate would
+take 2,475 cycles and hold 45 slots.
+
+4.5 Admission limit
 -------------------
 
 Reads are buffered ahead of admission in an input buffer of 16,384 words
 (64 KiB). Credit is counted in 32-bit words of read records. Every READ_BATCH
 carries the host's running total T of record words sent, the batch included.
-The card keeps the latest T received (serial-number maximum, 32 bits) and
-reports::
+The card keeps the latest T received and reports::
 
-    limit = T_latest - buffered_words + 16384
+    limit = T_latest - buffered_words + 16384   (mod 2^32)
 
-in every RESULT_BATCH, where buffered_words is the record words in the input
-buffer not yet admitted. The host keeps its running total at or below the
-latest limit. Reads lost on the link, batches dropped whole and reads cleared
-by a core reset are in T but never buffered, so they cost no credit. A probe
-(count = 0) updates T_latest and makes the card send a RESULT_BATCH, empty
-if no result is due. T_latest is cleared only by the global reset. A batch
-that does not fit the free buffer space is dropped whole and counted.
+in every RESULT_BATCH, where buffered_words is the number of record words in
+the input buffer not yet admitted. A new T replaces T_latest only when
+T - T_latest, as a signed 32-bit value, is above zero. The host keeps its
+running total at or below the latest limit, and a host that does so never
+has a batch dropped as full. Reads lost on the link, batches dropped whole
+and reads cleared by a core reset are in T but never buffered, so they cost
+no credit. A probe (count = 0) updates T_latest and makes the card send a
+RESULT_BATCH, empty if no result is due. A host that is short of credit must
+probe, because the card sends no frame while nothing is released. T_latest
+is cleared only by the global reset. The limit never decreases except at the
+global reset.
+
+A batch is checked while it arrives and is kept only when it is well formed,
+the core is in search mode with no load request pending, INDEX_VALID is set
+and every word fits. Otherwise it is dropped whole and counted. A batch is
+well formed when its count records, each sized from its own header, end
+exactly on the last word of the frame. The verdict is taken after the last
+word in the order of the following table, and only the first matching row
+applies.
+
+============================== =========================== ====================
+Condition                      Action                      Counter
+============================== =========================== ====================
+not well formed                dropped, T_latest unchanged FRAME_UNKNOWN
+count = 0                      T_latest updated, probe     none
+load requested or in force     dropped, T_latest updated   BATCH_DROP_LOAD
+INDEX_VALID clear              dropped, T_latest updated   BATCH_DROP_INVALID
+a word did not fit             dropped, T_latest updated   BATCH_DROP_FULL
+otherwise                      kept, T_latest updated      none
+============================== =========================== ====================
+
+A probe is honoured in either mode. A malformed batch leaves T_latest alone
+because its arg field cannot be trusted, and the next good batch carries the
+host's total anyway.
+
+4.6 Load frames
+---------------
+
+Load frames are accepted only while load mode is in force (section 6). In
+search mode, and while a change to load mode is pending, every load frame is
+refused with status 1, nothing is written and LOAD_REFUSED counts it. The mode
+is taken when the header is checked, so a frame either completes in load mode
+or is refused as a whole. The header and body rules are given in the
+following table. A frame that breaks one gets status 2.
+
+============ ============================== =========================================
+Type         Header                         Body
+============ ============================== =========================================
+LOAD_LINES   count 1 to 64,                 16 bytes per line, exactly count lines
+             first + count <= 2^20
+LOAD_JUMP    count 1 to 128,                8 bytes per entry, top and bot below 2^26
+             first + count <= 16,384
+LOAD_SUPER   count 1 to 128,                8 bytes per entry, first word zero,
+             first + count <= 2,048         count below 2^26
+LOAD_CLOSE   count and arg ignored          exactly 8 bytes
+============ ============================== =========================================
+
+A frame with a bad header writes nothing. A frame that ends early keeps the
+lines or entries received before its end, and a frame with surplus words has
+them discarded. An entry with an out-of-range value is skipped while the rest
+of its frame is written. A frame that ends after its first word gets status 2
+with the type and seq it carries and an arg of zero. The card writes the check bits of
+every line itself (section 2.3) into both banks.
+
+The reply to a LOAD_LINES frame is sent after the last line has been written
+to both banks, so a host that has its reply can rely on the data being in the
+SRAM. Load frames are idempotent, and a frame whose reply is lost is simply
+sent again. Frames are executed one at a time in arrival order.
+
+4.7 Load close
+--------------
+
+A LOAD_CLOSE with a well-formed body starts a scan. Lines 0 to
+TEXT_LENGTH >> 5, which is ceil((n + 1) / 32) lines, are read from both banks.
+The checksum is a 64-bit rotate-XOR, acc = rotl(acc, 1) ^ v, starting at
+zero, over word 0 then word 1 corrected data of each line in order, then the
+jump entries 0 to 16,383 as (top << 32) | bot, then the superblock entries 0
+to 2,047. The card computes it once through each bank, with the same tables.
+The outcome is given in the following table.
+
+=================================================== ====== =================
+Condition                                           Status INDEX_VALID
+=================================================== ====== =================
+any line of either bank was uncorrectable           4      unchanged (clear)
+both checksums equal the host's value               0      set
+otherwise                                           3      unchanged (clear)
+=================================================== ====== =================
+
+A corrected single error does not change the checksum or the status. Without
+stalls the scan takes one core cycle per line plus one per table entry, which
+for 32 x 10^6 bases is 1,000,001 + 18,432 cycles, or 15.3 ms. The reply body
+holds the checksum of bank A and then that of bank B, and the same values are
+kept in the CHECKSUM registers until the next scan.
+
+4.8 Register frames
+-------------------
+
+REG_READ and REG_WRITE reach the registers of the control unit at addresses
+0x000 to 0x0FF and those of the core at 0x100 to 0x1FF. The register maps are
+given in the Interface Specification, section 3. A register address must be
+a multiple of four. A REG_READ reply always carries a body word, which is
+zero when the status is not 0. A REG_WRITE reply is the eight-byte header
+alone. A frame of a known type that ends after its first word is answered
+with status 2, and a frame of another type is dropped without a reply. Reads
+and writes of an undefined address, writes to a read-only register, unaligned
+addresses and addresses above 0x1FF give status 2. A REG_READ with a body or
+a REG_WRITE without exactly one body word gives status 2. The control unit
+executes one register or flash frame at a time, in arrival order, and a
+register write has executed when its reply is sent.
+
+4.9 Flash frames
+----------------
+
+The FLASH frame carries the operation in arg bits 26..24 and the flash byte
+address in bits 23..0, with bits 31..27 zero. The count field is the number
+of data words. The reply echoes seq and arg and carries the status in its
+count field. The operations are given in the following table.
+
+==== ============= ======= ===================================================
+Op   Name          count   Action and reply body
+==== ============= ======= ===================================================
+0    READ          1..64   read count words from address, reply body count
+                           words, first flash byte in bits 31..24
+1    PROGRAM       1..64   body of count words programmed from address, which
+                           must not cross a 256-byte page
+2    ERASE_SECTOR  0       erase the 4 KiB sector holding address
+3    ERASE_BLOCK   0       erase the 64 KiB block holding address
+4    READ_ID       any     reply body one word, the first four bytes that
+                           command 9Fh returns
+==== ============= ======= ===================================================
+
+PROGRAM and erase replies are sent when the flash has cleared its busy bit.
+A FLASH frame gets status 1 while the boot logic owns the flash (power-on
+check, boot log write or hand-over), status 2 for a bad operation, count or
+body length, a page crossing, or a program or erase outside 0x400000 to
+0x7FFFFF, and status 5 when the flash stays busy for 250,000,000 ctrl cycles
+(5 s). The address check is made in the flash engine itself, for host and
+boot requests alike, so the golden region cannot be erased or programmed
+through any path.
 
 5 Units and Interfaces
 ======================
-
-All core units run on the core clock with a synchronous active-high reset
-(core reset). Streams transfer when valid and ready are both high. Fixed
-latencies are constants in rtl/fmi_defs.vh.
 
 5.1 Frame streams
 -----------------
 
 Frames cross between units as 32-bit word streams with the first byte in bits
 31..24: data[31:0], last, valid, ready. A stream carries the UDP payload only.
-Four of them exist: rx to core (read batches and load frames), rx to ctrl
-(register and flash frames), core to tx (result batches and load replies) and
-ctrl to tx (register and flash replies). The transmitter addresses every
-frame to the source of the last valid frame received.
+Four of them exist, as given in the following table. The Ethernet unit
+addresses every frame it sends to the source of the last frame committed to
+a stream (the learned peer).
 
-5.2 Bank controller to lanes
+=============== ================================================ ==========
+Stream          Frames                                           FIFO
+=============== ================================================ ==========
+rx to core      READ_BATCH, LOAD_LINES to LOAD_CLOSE             8 KiB
+rx to ctrl      REG_READ, REG_WRITE, FLASH                       2 KiB
+core to tx      RESULT_BATCH and load replies                    4 KiB
+ctrl to tx      register and flash replies                       2 KiB
+=============== ================================================ ==========
+
+5.2 Read intake and dispatch
 ----------------------------
 
-Each bank controller serves two request ports, the whole-read lane and the
-seed lane of its half, with work-conserving round robin: a port with no
-request leaves its turn to the other. One request is granted per core cycle.
-The request port is given in the following table.
+5.2.1 Design
+~~~~~~~~~~~~
 
-=============== ===== =========== ==================================================
-Signal          Width Direction   Meaning
-=============== ===== =========== ==================================================
-req_valid       1     lane out    request present
-req_ready       1     lane in     granted this cycle
-req_line        20    lane out    line address
-req_symbol      2     lane out    symbol x, selects the superblock entry
-req_tag         8     lane out    returned with the response
-rsp_valid       1     lane in     response, exactly BANK_LATENCY cycles after grant
-rsp_tag         8     lane in
-rsp_word0       64    lane in     corrected word 0 data
-rsp_word1       64    lane in     corrected word 1 data
-rsp_super       26    lane in     SB[{req_line[19:11], req_symbol}]
-rsp_error       1     lane in     uncorrectable or tag mismatch
-=============== ===== =========== ==================================================
+The intake (fmi_intake) takes the rx to core stream. Load frames pass through
+it whole to the loader. Read batches are checked while they arrive (section
+4.5) and written into the input buffer, a block RAM of 16,384 words.
 
-Responses return in grant order and cannot be stalled.
+An admission parser reads the buffer one record at a time. It takes the
+record's first word only when a result slot is free, so a record that has left
+the buffer has been admitted. While the record streams past, its bases are
+written into the base store, its position list gives the N flags and the
+INVALID test, and the eight bases ending each of the three search strings are
+captured. A second stage then sends the id to the result unit, makes the three
+jump lookups and dispatches the descriptor, or writes an INVALID result. The
+two stages overlap, so one read is parsed while the previous one is looked up
+and dispatched.
 
-5.3 Bank controller maintenance port
-------------------------------------
+5.2.2 Ports
+~~~~~~~~~~~
 
-In load mode (load_mode high) lane requests are never granted and the loader
-owns the bank through the maintenance port. A write stores one raw 72-bit
-word per core cycle. A read returns one line, raw and decoded.
+The ports are given in the following table.
 
-=================== ===== =========== =============================================
-Signal              Width Direction   Meaning
-=================== ===== =========== =============================================
-mnt_valid           1     in          command present
-mnt_ready           1     out         accepted
-mnt_write           1     in          1 write word, 0 read line
-mnt_addr            21    in          word address (reads use bit 0 = 0)
-mnt_wdata           72    in          raw word, check bits in 71..64
-mnt_rsp_valid       1     out         read data, MNT_LATENCY cycles after accept
-mnt_rsp_raw         144   out         word 1 in 143..72, word 0 in 71..0
-mnt_rsp_data        128   out         corrected data, word 1 in 127..64
-mnt_rsp_corrected   1     out         a single error was corrected
-mnt_rsp_error       1     out         uncorrectable or tag mismatch
-=================== ===== =========== =============================================
+====================== ===== ====== ============================================
+Signal                 Width Dir    Meaning
+====================== ===== ====== ============================================
+rst                    1     in     core reset
+rst_global             1     in     global reset, clears T_latest
+rx_data, rx_last       33    in     rx to core frame stream
+rx_valid, rx_ready     2     in/out
+ld_data, ld_last       33    out    frames of types 0x10 to 0x13, whole
+ld_valid, ld_ready     2     out/in
+mode_load              1     in     load mode requested or in force
+index_valid            1     in     INDEX_VALID
+rep_limit              26    in     REP_LIMIT, latched per read
+adm_valid              1     out    one cycle per admitted record
+adm_slot, adm_id       40    out    result slot and read id
+release_pulse          1     in     one slot released by the result unit
+jump_addr, jump_data   66    out/in jump table port, FMI_TABLE_LATENCY
+disp_valid             2     out    descriptor for half A (bit 0) or B (bit 1)
+disp_ready             2     in
+disp_desc              208   out    descriptor, section 5.2.4
+free_a, free_b         12    in     free whole-read contexts of each half
+base_rd_en/slot/pos_a  17    in     base store read, half A
+base_rd_data_a         2     out    FMI_BASE_LATENCY cycles after base_rd_en_a
+base_rd_en/slot/pos_b  17    in     base store read, half B
+base_rd_data_b         2     out    FMI_BASE_LATENCY cycles after base_rd_en_b
+res_valid, res_ready   2     out/in INVALID results, section 5.6
+res_slot ... res_bot   196   out
+credit_limit           32    out    admission limit, section 4.5
+probe_req              1     out    one cycle per probe
+empty                  1     out    nothing buffered, parsed or dispatched
+ev_*                   6     out    event strobes, one cycle each
+====================== ===== ====== ============================================
 
-5.4 Shared tables
------------------
+5.2.3 Frame routing and input buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The superblock table gives each bank controller one read port (sb_addr[10:0],
-sb_data[25:0], TABLE_LATENCY cycles). The jump table has one read port for the
-intake (jump_addr[13:0], jump_data[51:0], TABLE_LATENCY cycles). In load mode
-the loader writes and scans both tables through a port of its own
-(tbl_sel: 0 jump, 1 superblock).
+The first word of a frame selects its route. Types 0x10 to 0x13 go to the
+loader stream with their header. Type 0x30 goes to the batch check and the
+input buffer. Any other type is dropped and strobes ev_frame_unknown. Events
+are strobed one or two cycles after the last word of the frame.
 
-5.5 Intake to lanes
+Record words are written at a speculative pointer. A kept batch moves the
+commit pointer to it, and a dropped batch moves it back, so the admission side
+sees whole batches only. A word fits while fewer than 16,384 words lie between
+the speculative pointer and the words read so far. After one word fails to fit,
+the rest of that batch is not written either. buffered_words is the number of
+committed words that the parser has not yet read, which are exactly the words
+of records not yet admitted. T_latest and the commit pointer change in the
+same cycle, and credit_limit is registered, so it is always a consistent
+value. mode_load and index_valid are sampled at the verdict.
+
+5.2.4 Admission and descriptor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records are admitted in buffer order into slot s = admitted count mod 256
+while fewer than 256 admitted records are unreleased. Each release_pulse frees
+one slot. adm_valid is strobed for every record, INVALID ones included,
+together with ev_read_admitted.
+
+An INVALID record gets a result with status 0x0008 and zero lines and
+intervals on the res port, held until res_ready, and ev_record_invalid is
+strobed. Its bases are written only when L is in range, and it makes no
+lookup.
+
+The descriptor travels with the read into the seed lane. Its layout is given
+in the following table, from bit 0 upwards, with k = floor(L / 3).
+
+============ ===== ========== ================================== ===============
+Field        Width Bits       Value                              Zero when
+============ ===== ========== ================================== ===============
+slot         8     7..0       result slot
+length       8     15..8      L
+flags[0]     1     16         any position listed
+flags[1]     1     17         a position below k
+flags[2]     1     18         a position in [k, 2k)
+flags[3]     1     19         a position in [2k, L)
+rep_limit    26    45..20     REP_LIMIT at admission
+jump_whole   52    97..46     jump entry of read[L-7, L)         flags[3] set
+jump_seed0   52    149..98    jump entry of read[k-7, k)         flags[1] set
+jump_seed1   52    201..150   jump entry of read[2k-7, 2k)       flags[2] set
+first_whole  2     203..202   read[L-8]                          flags[3] set
+first_seed0  2     205..204   read[k-8]                          flags[1] set
+first_seed1  2     207..206   read[2k-8]                         flags[2] set
+============ ===== ========== ================================== ===============
+
+The whole-read string is tested against seed 2 because a read with a non-ACGT
+base is searched only over seed 2 (section 3.3). The three jump addresses go
+out on consecutive cycles and their entries are taken FMI_TABLE_LATENCY
+cycles later.
+
+5.2.5 Dispatch and base store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor goes to the half with more free whole-read contexts. On equal
+counts the choice alternates, starting with half A after reset. The choice is
+made from free_a and free_b in the cycle before disp_valid rises, and
+disp_valid and disp_desc then hold until the chosen half takes the
+descriptor. While both counts are zero, nothing is offered.
+
+Each half has its own copy of the base store, written together at admission
+with sixteen bases per word. A copy holds positions 0 to 127 of every slot in
+a 2,048 x 32 array and positions 128 to 159 in a 512 x 32 array, five block
+RAMs in all. A read returns base_rd_data exactly FMI_BASE_LATENCY cycles after
+base_rd_en and holds it until the next read returns. Positions of 160 and
+above are never written and read back an alias. A slot is rewritten only after
+its release, so a lane never sees a later read's bases. The read port of a
+half is shared by its two lanes. A lane drives it only in a cycle in which the
+bank controller grants it the first line of a step, so the two lanes never
+drive it together and the half combines them with an OR.
+
+5.2.6 Reset
+~~~~~~~~~~~
+
+The core reset empties the input buffer, the parser and the dispatch stage and
+sets the admitted and released counts to zero, so the next record takes slot 0.
+Records that were buffered are lost and cost no credit. rx_ready is low while
+rst is high and can be high in the first cycle after it, when the next word is
+taken as the first word of a frame. ld_valid is low during reset. T_latest is
+cleared only by rst_global. The input buffer and base store contents are not
+cleared.
+
+empty is high when no committed word is unread, the parser waits for a record
+and no descriptor or INVALID result is pending. A batch still arriving is not
+counted, so empty is a drain condition only while mode_load is held high, in
+which case that batch will be dropped.
+
+5.2.7 Rate
+~~~~~~~~~~
+
+The parser takes one record in its record words plus two cycles. The lookup
+and dispatch stage takes eight cycles when the lane is ready. The cycles per
+read are given in the following table, against the budget of 55 core cycles
+for 1.2 million reads per second.
+
+=============================== ============ ==================
+Read                            Record words Cycles per read
+=============================== ============ ==================
+75 bases, no N                  7            9
+150 bases, no N                 12           14
+150 bases, 40 positions listed  22           24
+=============================== ============ ==================
+
+5.3 Search lanes
+----------------
+
+5.3.1 Design
+~~~~~~~~~~~~
+
+Both lanes of a half are the module fmi_lane. With SEED_LANE = 0 it is the
+whole-read lane, fed by the intake. With SEED_LANE = 1 it is the seed lane,
+fed by the handoff of the whole-read lane of the same half. Each lane holds 32
+contexts, one read per context.
+
+The search state of a step travels as a token through a ring made of the
+request queue, the bank, a five-stage rank pipeline and two decide stages, and
+comes back to the request queue as the next step. The state that the response
+needs (line addresses, offsets, symbol, position, line count) is written into
+a 32-entry step store when the step is queued and read back by the response
+tag. Data that stays fixed for a read is kept per context, the descriptor in
+the whole-read lane and the admission record and seed 0 start in the seed
+lane.
+
+A step issues one request when its bounds share a line and two requests
+otherwise, on consecutive grants of the lane. The first request of a step also
+reads the next base of the read from the base store, so the symbol of the
+next step is in the context before the step completes. A two-line step
+completes when its second bound has been ranked. The bound that arrives first
+is held per context with its error flag. The lane offers a request in every
+cycle in which its queue holds one, and holds it unchanged until it is
+granted. The queue never fills, because a context has at most one step queued
+or in flight. Interleaving many reads to cover the memory latency, and keeping
+the seed 2 interval from the whole-read search, follow FPGA Implementation of
+a Short Read Mapping Accelerator, sections 3.1 and 3.3.
+
+5.3.2 Ports
+~~~~~~~~~~~
+
+The ports are given in the following table.
+
+==================== ===== ====== =================================================
+Signal               Width Dir    Meaning
+==================== ===== ====== =================================================
+clk, rst             2     in     core clock and core reset
+in_valid, in_ready   2     in/out read in, refused while rst is high
+in_desc              208   in     descriptor (section 5.2.4)
+in_lines             16    in     lines read so far, seed lane only
+in_seed2             52    in     seed 2 interval, seed lane only
+in_seed2_empty       1     in     seed 2 has no interval, seed lane only
+free_contexts        6     out    contexts not in use, 0 to 32
+ho_valid, ho_ready   2     out/in handoff, whole-read lane only
+ho_desc              208   out    descriptor as admitted
+ho_lines             16    out    lines read by the whole-read search
+ho_seed2             52    out    seed 2 interval, top in 51..26, bot in 25..0
+ho_seed2_empty       1     out    seed 2 has no interval (empty or not searched)
+req_valid, req_ready 2     out/in bank request (section 5.4)
+req_line             20    out    line address
+req_symbol           2     out    symbol x, selects the superblock entry
+req_tag              8     out    context and bound, below
+rsp_valid            1     in     this lane's response
+rsp_tag              8     in     tag of the request served
+rsp_word0, rsp_word1 128   in     corrected line data
+rsp_super            26    in     superblock count of the line and symbol
+rsp_error            1     in     uncorrectable line or tag mismatch
+base_rd_en           1     out    base read, only with the grant of a first line
+base_rd_slot         8     out    result slot of the read
+base_rd_pos          8     out    position of the next step's base
+base_rd_data         2     in     FMI_BASE_LATENCY cycles after base_rd_en
+c_table              104   in     C(A) in 25..0 up to C(T) in 103..78
+sentinel             25    in     SENTINEL
+res_valid, res_ready 2     out/in finished result (section 5.6)
+res_slot             8     out    result slot
+res_status           16    out    status bits of section 4.3
+res_lines            16    out    lines of the whole read and its seeds
+res_top, res_bot     156   out    three bounds each, slot 0 in 25..0
+idle                 1     out    no context in use
+ev_step              1     out    one cycle per completed step
+==================== ===== ====== =================================================
+
+base_rd_en is a function of req_ready in the same cycle. The tag of a request
+is given in the following table. A response carries the tag back and selects
+the context and the bound that its line serves.
+
+====== ===============================================================
+Bits   Field
+====== ===============================================================
+4..0   context
+6..5   0 both bounds in this line, 1 top bound, 2 bottom bound
+7      zero
+====== ===============================================================
+
+5.3.3 Search of a read
+~~~~~~~~~~~~~~~~~~~~~~
+
+The whole-read lane starts a read at the jump interval of its last seven bases
+and the first symbol from the descriptor, and steps from position L - 8 down
+to 0. The interval after the step at position 2k is kept as seed 2. A read
+whose search reaches position 0 with a non-empty interval is finished in the
+whole-read lane with WHOLE. A read whose search becomes empty is handed over
+with its line count and seed 2. ho_seed2_empty is set when seed 2 has no
+interval, because the search became empty at a position of 2k or above or
+because seed 2 was not searched.
+
+The seed lane takes a read from the handoff, searches seed 1 from position
+2k - 8 down to k and then seed 0 from k - 8 down to 0, each from its jump
+interval and first symbol. It then reads back the three intervals, forms the
+REP flags with the repetitive limit of the descriptor and releases the result.
+The status bits that each lane can set are given in the following table.
+
+=============== ============================ =================================
+Outcome         Lane                         Status bits
+=============== ============================ =================================
+whole match     whole-read                   WHOLE, slot 0 holds the interval
+whole ECC       whole-read                   WHOLE_ECC, WHOLE_N and the seed N
+                                             bits from the descriptor flags
+seeds           seed                         WHOLE_N, and per seed one of
+                                             EMPTY, N or ECC, or REP when the
+                                             interval size exceeds the limit
+=============== ============================ =================================
+
+5.3.4 Step pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The stages of one step are given in the following table, in cycles from the
+grant of the request that completes the step.
+
+====== ============ =====================================================
+Cycle  Stage        Work
+====== ============ =====================================================
+0      issue        request granted, next base read on a first line
+3      base         next symbol written into the context
+8      response     bank response at the port (FMI_BANK_LATENCY)
+9      input        response registered, step store read by tag
+10     rank 1       symbol matches below both offsets, C(x), sentinel tests
+11     rank 2       byte counts, SB + C(x), 32 (j & 2047) - G - s(j)
+12     rank 3       offset counts, line count of x with T derived
+13     rank 4       line count + offset count - e(x, j, m)
+14     rank 5       both bounds formed, the first bound of two held
+15     decide 0     empty test, bot' - 1, position tests
+16     decide 1     next lines and offsets, queue and store writes
+17     queue        next request stored
+18     queue        next request fetched
+19     issue        next request at the port
+====== ============ =====================================================
+
+With a free bank the next request of the same context is granted 19 cycles
+after the previous one, so one lane needs at least 19 ready contexts to
+request a line in every cycle. 32 contexts leave the margin for two-line steps
+and for grants lost to the other lane of the half. A completed step and a new
+read share the decide stages. A new read enters only in a cycle without a
+completed step, so responses are never stalled, and a lane that is granted
+every cycle can delay admission only while the bank is busy with its own
+requests.
+
+5.3.5 Special cases
+~~~~~~~~~~~~~~~~~~~
+
+A read with a non-ACGT base is searched in the whole-read lane over seed 2
+only, from L - 8 down to 2k, and is handed over whatever the outcome. When
+seed 2 holds the base, the read is handed over at once with no line read. In
+the seed lane, a seed flagged N is not searched.
+
+A jump interval with top >= bot ends its search at once with no line read.
+In the whole-read lane this hands the read over with seed 2 empty. In the seed
+lane the seed is EMPTY.
+
+An uncorrectable line ends the step that read it once both lines of the step
+have returned. In the whole-read lane the read is finished with WHOLE_ECC and
+no seed is searched. In the seed lane the seed gets ECC and the read goes on
+with the next seed.
+
+The core reset empties every context, the queues and the output stage. A read
+offered during the reset is not accepted, and the lane accepts a read in the
+first cycle after the reset ends.
+
+5.4 Bank controller
 -------------------
 
-The intake admits a read into result slot s = admitted count mod 256, looks
-up the three jump intervals and dispatches the read to the whole-read lane of
-the half with more free contexts. The bases stay in the intake's base store,
-one copy per half, read by the lanes of that half.
+5.4.1 Design
+~~~~~~~~~~~~
 
-The descriptor is given in the following table. It travels with the read into
-the seed lane.
+Each half has one bank controller (fmi_bank). It grants one line read per
+core cycle to the whole-read lane or the seed lane of its half, drives the
+SRAM through the I/O cells of fmi_sram_io, checks and corrects both words of
+the line with fmi_secded_decode, and returns the corrected line with the
+superblock count of the request. In load mode the lanes are closed and the
+loader reads and writes the bank through the maintenance port.
 
-=================== ===== ====================================================
-Field               Width Meaning
-=================== ===== ====================================================
-slot                8     result slot
-length              8     L
-flags               4     N in whole read, N in seeds 0, 1, 2
-rep_limit           26    latched REP_LIMIT
-jump_whole          52    jump entry of read[L-7, L)
-jump_seed0          52    jump entry of read[k-7, k)
-jump_seed1          52    jump entry of read[2k-7, 2k)
-first_whole         2     read[L-8]
-first_seed0         2     read[k-8]
-first_seed1         2     read[2k-8]
-=================== ===== ====================================================
+A line read moves through a fixed pipeline, so every response leaves exactly
+FMI_BANK_LATENCY core cycles after its grant and responses keep grant order.
+Responses cannot be stalled. The stages are given in the following table,
+counted in core clock edges after the grant cycle. A maintenance read takes
+the same path, FMI_MNT_LATENCY cycles.
 
-The base store read port of a half is shared by its two lanes. A lane drives
-it only in a cycle in which the bank controller grants it the first line of a
-step, so the two lanes never drive it together. base_rd_en, base_rd_slot[7:0]
-and base_rd_pos[7:0] give base_rd_data[1:0] BASE_LATENCY cycles later.
+===== ============================================================================
+Edge  Stage
+===== ============================================================================
+1     issue registers, superblock address registered onto sb_addr
+2     ODDRX1F cells drive address and control for the whole core cycle
+4     superblock count registered from sb_data
+5     IDDRX1F outputs hold word 0 and word 1 (capture clock, phase 1.641 ns)
+6     core registers take both raw words
+7     syndrome registers, one per word
+8     corrected words, flags and events registered onto the response ports
+===== ============================================================================
 
-5.6 Whole-read lane to seed lane
---------------------------------
+5.4.2 Ports
+~~~~~~~~~~~
 
-A whole-read lane that finishes a read with an empty or N-limited whole-read
-search hands it to the seed lane of its half with the descriptor, the line
-count so far and the seed 2 result (interval and empty flag).
+All ports are synchronous to clk_core except the SRAM pins and the two SRAM
+clocks. The lane ports are packed, with the whole-read lane at index 0 and the
+seed lane at index 1. The ports are given in the following table.
 
-5.7 Lanes to result assembly
-----------------------------
+==================== ===== ====== ===================================================
+Signal               Width Dir    Meaning
+==================== ===== ====== ===================================================
+clk_core             1     in     66.67 MHz core clock
+clk_sram             1     in     133.33 MHz, phase-aligned with clk_core
+clk_capture          1     in     66.67 MHz, clk_core delayed by the capture phase
+rst                  1     in     core reset
+load_mode            1     in     closes the lanes, opens the maintenance port
+req_valid            2     in     request per lane
+req_ready            2     out    grant per lane, combinational
+req_line             40    in     line address, lane 1 in 39..20
+req_symbol           4     in     symbol x, lane 1 in 3..2
+req_tag              16    in     request tag, lane 1 in 15..8
+rsp_valid            2     out    response per lane
+rsp_tag              8     out    tag of the granted request
+rsp_word0            64    out    corrected word 0 data
+rsp_word1            64    out    corrected word 1 data
+rsp_super            26    out    SB[{req_line[19:11], req_symbol}]
+rsp_error            1     out    uncorrectable word or tag mismatch
+sb_addr              11    out    superblock table address, registered
+sb_data              26    in     superblock count, FMI_TABLE_LATENCY later
+mnt_valid            1     in     maintenance command present
+mnt_ready            1     out    command accepted, combinational
+mnt_write            1     in     1 write one word, 0 read one line
+mnt_addr             21    in     word address, bit 0 ignored on reads
+mnt_wdata            72    in     raw word, check bits in 71..64
+mnt_rsp_valid        1     out    maintenance read data
+mnt_rsp_raw          144   out    raw word 1 in 143..72, word 0 in 71..0
+mnt_rsp_data         128   out    corrected data, word 1 in 127..64
+mnt_rsp_corrected    1     out    a single error was corrected in either word
+mnt_rsp_error        1     out    uncorrectable word or tag mismatch
+ev_corrected         1     out    one pulse per corrected word
+ev_uncorrectable     1     out    one pulse per uncorrectable line
+ev_line              1     out    one pulse per lane response
+sram_addr            21    out    SRAM address
+sram_ce_n            1     out    chip enable
+sram_we_n            1     out    write enable
+sram_adv_ld_n        1     out    0 load, 1 advance the burst
+sram_oe_n            1     out    output enable, high while the FPGA drives DQ
+sram_clk             1     out    forwarded SRAM clock
+sram_dq              72    inout  data, check bits in 71..64
+==================== ===== ====== ===================================================
 
-Every lane and the intake (for INVALID records) write finished results into
-the reorder buffer by slot: res_valid, res_ready, res_slot[7:0],
-res_status[15:0], res_lines[15:0], res_top0..2[25:0], res_bot0..2[25:0].
-The intake writes the read id at admission (adm_valid, adm_slot, adm_id). The
-result unit releases slots in order, pulses release once per slot and builds
-RESULT_BATCH frames on the core to tx stream.
+5.4.3 Arbitration
+~~~~~~~~~~~~~~~~~
+
+The arbiter is a work-conserving round robin. In a cycle in which the lanes
+are open, a lane that requests alone is granted, and when both request the
+lane not granted last is granted. A lane with no request therefore leaves
+every cycle to the other, and two busy lanes alternate. A fixed alternation
+would cap a whole-read lane at half a bank, below the target rate. The lanes
+are closed while rst or load_mode is high and in the cycle after an accepted
+maintenance write. After a core reset the whole-read lane wins the first tie,
+and a request present in the first cycle after the reset is granted in that
+cycle.
+
+5.4.4 Maintenance port
+~~~~~~~~~~~~~~~~~~~~~~
+
+The maintenance port is open only in load mode and outside reset. A write
+stores one raw 72-bit word per core cycle. A read fetches the line at
+mnt_addr[20:1] and returns it raw and decoded, with the same checks as a lane
+read. Changing the direction of the DQ bus costs one idle core cycle (section
+9.1.7), so mnt_ready is low for a write in the cycle after an accepted read
+and for a read in the cycle after an accepted write. Commands in one
+direction are accepted on every cycle.
+
+5.4.5 Error correction
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each word is decoded against the expected low address bits, {line[3:0], 0}
+for word 0 and {line[3:0], 1} for word 1, with the columns of section 2.3. The
+decoder registers the syndrome and corrects in the next stage. The line is
+flagged on rsp_error (or mnt_rsp_error) when either word is uncorrectable or
+when the corrected tag in word 0 bits 63..48 differs from line[19:4]. A
+flagged line still carries its data, which the lanes ignore.
+
+The events count lane and maintenance reads alike. ev_corrected pulses once
+per corrected word. When both words of a line are corrected, the second pulse
+is held in an eight-bit backlog and leaves on a later cycle, so the count
+stays exact unless more than 255 pulses are waiting. ev_uncorrectable pulses
+once per flagged line and ev_line once per lane response.
+
+5.4.6 Reset
+~~~~~~~~~~~
+
+A core reset clears the pipeline valid bits, the arbiter, the backlog and the
+DQ drive, so reads in flight give no response and the SRAM is deselected from
+the next cycle. The SRAM contents are untouched.
+
+5.5 Shared tables
+-----------------
+
+fmi_tables holds the jump table and the superblock table in block RAM. Every
+read port returns its data FMI_TABLE_LATENCY cycles after the address. The
+ports are given in the following table.
+
+=========== ===== ==== ========================================================
+Signal      Width Dir  Meaning
+=========== ===== ==== ========================================================
+clk         1     in   core clock
+rst         1     in   core reset, clears only the loader read valid
+load_mode   1     in   opens the loader port
+jump_addr   14    in   intake read address
+jump_data   52    out  {top, bot}
+sb_addr_a   11    in   bank A read address
+sb_data_a   26    out  superblock count for bank A
+sb_addr_b   11    in   bank B read address
+sb_data_b   26    out  superblock count for bank B
+tbl_valid   1     in   loader command, ignored outside load mode
+tbl_write   1     in   1 write, 0 read
+tbl_sel     1     in   0 jump table, 1 superblock table
+tbl_addr    14    in   entry, bits 10..0 for the superblock table
+tbl_wdata   52    in   entry, bits 25..0 for the superblock table
+tbl_rvalid  1     out  loader read data valid
+tbl_rdata   52    out  entry read, superblock counts zero-extended
+=========== ===== ==== ========================================================
+
+The jump table is 16,384 x 52 in 48 DP16KD blocks in 2K x 9 true dual-port
+mode, 8 blocks deep and 6 wide. This is the same block count as 1K x 18 mode
+and halves the read multiplexer. Port A serves the intake and port B the
+loader. The superblock table is 2,048 x 26 in 3 blocks in 2K x 9 true
+dual-port mode, with port A for bank A and port B for bank B. In load mode
+port B is switched to the loader, which is safe because the banks issue no
+reads then. The two ports of a table never meet on one entry in one cycle, so
+read-during-write behaviour is left undefined. A core reset keeps both
+tables.
+
+5.6 Result assembly
+-------------------
+
+5.6.1 Design
+~~~~~~~~~~~~
+
+The result unit (fmi_result) holds the reorder buffer of 256 slots and
+releases finished reads in admission order. Each slot has an entry in the id
+store, written by the intake at admission, an entry in the result store,
+written by the lanes and the intake when the read finishes, and a done bit.
+Both stores are block RAM. A head pointer counts released reads, and a scan
+pointer runs ahead of it over finished slots, so the distance between them is
+the ready run. The frame builder turns that run into RESULT_BATCH frames
+(section 4.4) and interleaves the loader's replies on the core to tx stream.
+Every word leaves through one output register.
+
+5.6.2 Ports
+~~~~~~~~~~~
+
+Writer w of the result port uses bit w of res_valid and res_ready and the
+w-th field of each packed bus (res_slot[8w+7:8w] and so on). Writers 0 and 2
+are the whole-read lanes of halves A and B, writers 1 and 3 their seed lanes,
+and writer 4 is the intake with INVALID records. The ports are given in the
+following table.
+
+=================== ======= ====== ==================================================
+Signal              Width   Dir    Meaning
+=================== ======= ====== ==================================================
+adm_valid           1       in     a read is admitted this cycle, always accepted
+adm_slot            8       in     its slot, the admitted count mod 256
+adm_id              32      in     its host id
+res_valid           5       in     writer offers a finished result
+res_ready           5       out    writer's result is taken this cycle
+res_slot            5 x 8   in     slot of the result
+res_status          5 x 16  in     status bits of the result record
+res_lines           5 x 16  in     index lines read
+res_top, res_bot    5 x 78  in     three 26-bit bounds per writer, slot 0 in 25..0
+release_pulse       1       out    one cycle per released read, in slot order
+empty               1       out    no admitted read held and no frame in progress
+credit_limit        32      in     admission limit from the intake
+probe_req           1       in     one-cycle pulse, a RESULT_BATCH is due
+reply_valid         1       in     a loader reply is offered
+reply_ready         1       out    the reply is taken
+reply_type          8       in     reply frame type
+reply_status        8       in     status, sent in the count byte
+reply_seq           16      in     sequence number of the frame answered
+reply_arg           32      in     arg word of the reply
+reply_body          128     in     body words, the first in bits 127..96
+reply_body_words    3       in     body words to send, values above 4 send 4
+tx_data, tx_last    32, 1   out    core to tx frame stream
+tx_valid, tx_ready  1, 1    out/in
+ev_result_frame     1       out    one cycle per RESULT_BATCH frame completed
+ev_reply_frame      1       out    one cycle per reply frame completed
+=================== ======= ====== ==================================================
+
+5.6.3 Writing and release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five writers are served round robin, starting with the writer after the
+one granted last. One result is taken per cycle, with res_ready asserted
+combinationally for the granted writer. The result passes through a write
+stage, so it reaches the result store and sets the slot's done bit one cycle
+after the handshake. A writer must hold its offer until it is taken, may offer
+a slot only from the cycle after that slot's admission, and offers each
+admitted read exactly once. The intake admits a read only into a free slot,
+so a writer never waits on the buffer itself, only a few cycles behind the
+other writers.
+
+The scan pointer advances by one slot per cycle while the slot under it is
+done. It stops when the run reaches 256 slots, because its slot then aliases
+the head slot. A read is released when its record is fetched, that is, read
+from both stores into their output registers, which then hold the record
+while its eight words are sent. The fetch clears the done bit and advances
+the head pointer, and release_pulse follows one cycle later. The next record
+is fetched in the cycle that loads header word 1 or the last word of the
+previous record, so a frame streams one word per cycle whenever tx_ready is
+high. A full frame takes 363 cycles (one to decide, two for the header, 360
+for the records), so the builder is busy 15 % of the time at the peak rate.
+
+The intake may admit into the released slot in the same cycle in which it
+sees release_pulse. Because the pulse is registered, that admission is never
+in the cycle of the fetch, so the id store is never written and read at one
+address in one cycle. A result write and a fetch never meet on one slot
+either, because a slot is fetched only when done and written again only after
+a new admission.
+
+A reply frame is the header {reply_type, reply_status, reply_seq}, then
+reply_arg, then the body words. The loader must hold the reply stable while
+reply_valid is high. reply_ready is asserted in the cycle the last word of
+the reply enters the output register. Back-pressure on tx_ready stalls the
+output register and with it the fetches. No record is dropped. The slots then
+fill, release_pulse stops and the intake stops admitting at 256 reads held.
+
+5.6.4 Reset
+~~~~~~~~~~~
+
+The core reset clears the done bits, the pointers, the builder, the flush
+timer, the pending probe and the frame number. The stores are not cleared.
+While rst is high res_ready, reply_ready, tx_valid and release_pulse are low,
+and every port works in the first cycle after reset. A frame cut by the reset
+ends without tx_last, and the core to tx FIFO drops the uncommitted words of
+that frame when the core reset is asserted.
+
+5.7 Index loader and self-test
+------------------------------
+
+5.7.1 Design
+~~~~~~~~~~~~
+
+The loader (fmi_loader) takes the load frames that the intake passes on
+whole (sections 4.6 and 4.7). It writes index lines into both SRAM banks
+through their maintenance ports, writes the jump and superblock tables
+through its table port, scans banks and tables for LOAD_CLOSE and runs the
+memory self-test. Every frame is answered on the reply port of the result
+unit.
+
+One command register drives both maintenance ports. Each bank accepts the
+command in its own cycle, and the next command is issued once both have taken
+it, so the banks receive the same words in the same order and a stalled bank
+holds the other. Line data are encoded by fmi_secded_encode. Without stalls
+each bank takes one word per core cycle, twice the rate at which a 32-bit
+frame stream delivers them. A frame is checked when its header has arrived
+and is then written as its body streams in. Table writes take effect one
+cycle after the entry's last word.
+
+5.7.2 Ports
+~~~~~~~~~~~
+
+The maintenance signals exist once per bank, with the suffix _a or _b. The
+ports are given in the following table.
+
+======================= ===== ====== ===============================================
+Signal                  Width Dir    Meaning
+======================= ===== ====== ===============================================
+rst                     1     in     core reset
+ld_data, ld_last        33    in     load frames, types 0x10 to 0x13
+ld_valid, ld_ready      2     in/out
+load_mode               1     in     load mode in force
+text_length             25    in     TEXT_LENGTH, sets the scan range
+mnt_valid, mnt_ready    2     out/in maintenance command (section 5.4)
+mnt_write, mnt_addr     22    out    same command to both banks
+mnt_wdata               72    out    raw word, check bits in 71..64
+mnt_rsp_valid           1     in     line response
+mnt_rsp_raw             144   in     raw line, used by the self-test
+mnt_rsp_data            128   in     corrected line, used by the scan
+mnt_rsp_corrected       1     in     single error corrected in the line
+mnt_rsp_error           1     in     uncorrectable line or tag mismatch
+tbl_valid, tbl_write    2     out    table access, one per cycle, never stalled
+tbl_sel, tbl_addr       15    out    0 jump, 1 superblock, entry
+tbl_wdata               52    out    {top, bot} or {26'd0, count}
+tbl_rvalid, tbl_rdata   53    in     read data in request order
+reply_valid             1     out    reply held until reply_ready
+reply_ready             1     in
+reply_type              8     out    frame type with bit 7 set
+reply_status            8     out    status of section 4.1
+reply_seq, reply_arg    48    out    seq and arg of the frame
+reply_body              128   out    checksum A in 127..64, checksum B in 63..0
+reply_body_words        3     out    4 for a scanned LOAD_CLOSE, else 0
+selftest_start          1     in     one-cycle request, taken in load mode only
+busy                    1     out    frame, scan or self-test in progress
+close_done              1     out    one cycle at the end of a scan
+close_match             1     out    with close_done, both checksums match
+selftest_done           1     out    one cycle at the end of the self-test
+selftest_fail           2     out    bit 0 bank A, bit 1 bank B failed
+selftest_fail_addr_a/b  42    out    first failing word address per bank
+checksum_a, checksum_b  128   out    checksums of the last scan
+ev_load_refused         1     out    one cycle per frame refused in search mode
+ev_ecc_corrected_scan   1     out    one cycle per scanned line with a correction
+======================= ===== ====== ===============================================
+
+5.7.3 Scan
+~~~~~~~~~~
+
+The corrected data of each bank is folded into its own accumulator, word 0
+first. The 16,384 jump entries and then the 2,048 superblock entries are read
+once through the table port and folded into both accumulators, the
+superblock entries from tbl_rdata[25:0]. close_done pulses once at the end,
+and checksum_a and checksum_b hold the two results until the next scan. When
+a self-test is waiting behind the scan, close_match stays low even on a
+match.
+
+5.7.4 Self-test
+~~~~~~~~~~~~~~~
+
+The self-test is March C- on both banks at once, raw, with no check bits
+computed. Each line of two words is one 144-bit cell, and the background is
+all zeros or all ones over every bit, check bits included. The elements are
+given in the following table, for lines 0 to 2^20 - 1.
+
+======= ========== ======================================
+Element Order      Operations on each line
+======= ========== ======================================
+M0      ascending  write 0
+M1      ascending  read and expect 0, write 1
+M2      ascending  read and expect 1, write 0
+M3      descending read and expect 0, write 1
+M4      descending read and expect 1, write 0
+M5      ascending  read and expect 0
+======= ========== ======================================
+
+Within a line the read is issued first and then word 0 and word 1 are
+written. Read data reflect the SRAM before the write, because the bank
+executes maintenance commands in order. An element starts after every read of
+the one before it has returned, so each response belongs to a known line and
+expectation. For each bank the first failing line in test order is recorded.
+The reported word address is that of word 0 when word 0 differs, else that of
+word 1. The test detects stuck-at, transition and address-decoder faults and
+coupling faults between different lines. Coupling between bits of one line is
+not covered by the solid backgrounds.
+
+The test issues 15 x 2^20 commands per bank and takes 0.24 s without stalls.
+It leaves both banks at zero, so INDEX_VALID is cleared by it (section 6). A
+start request that arrives during a frame is held and taken at the end of
+that frame, and no new frame is accepted while a start is held. Simulation
+may shorten the test through the parameter SELFTEST_WORD_BITS, which the
+device leaves at 21.
+
+5.7.5 Reset
+~~~~~~~~~~~
+
+The core reset returns the loader to idle from any state. The frame in
+progress gets no reply, a command that a bank has not yet accepted is
+dropped, and lines already written stay in the SRAM. The intake is reset at
+the same time, so the next word after reset is the header of a new frame. A
+scan or self-test in progress is abandoned without close_done or
+selftest_done. While reset is asserted, ld_ready, mnt_valid, tbl_valid and
+reply_valid are low.
+
+5.8 Core register file
+----------------------
+
+5.8.1 Design
+~~~~~~~~~~~~
+
+The core register file (fmi_core_regs) holds the index settings, the mode
+control of section 6, INDEX_VALID, the self-test control and the event
+counters. The control unit reaches it through the register bridge (section
+5.10.3), and a core register at offset R has the register address 0x100 + R.
+The register map is given in the Interface Specification, section 3.3.
+
+A request is a one-cycle creg_valid. creg_ack follows exactly two cycles
+later with creg_status and, for a read, creg_rdata. A write takes effect at
+the clock edge that samples creg_valid, which is the cycle in which the bridge
+records the request as executed, so a core reset between a write and its
+acknowledge cannot make the bridge repeat it. A request in a reset cycle is
+ignored and never acknowledged. A request with a status other than 0 has no
+effect. The status values are 0 done, 1 refused in this mode and 2 bad
+address. Each event strobe is registered once before it is counted, so a
+counter lags its event by two cycles.
+
+5.8.2 Ports
+~~~~~~~~~~~
+
+The ports are given in the following table.
+
+======================= ===== ====== ===============================================
+Signal                  Width Dir    Meaning
+======================= ===== ====== ===============================================
+rst                     1     in     core reset
+rst_global              1     in     global reset in the core domain
+creg_valid, creg_write  2     in     one-cycle request
+creg_addr, creg_wdata   40    in     offset and write data
+creg_ack                1     out    two cycles after creg_valid
+creg_rdata, creg_status 34    out    read data and status
+intake_empty            1     in     intake holds no read
+lanes_idle              4     in     whole-read A, seed A, whole-read B, seed B
+result_empty            1     in     reorder buffer empty
+loader_busy             1     in     loader busy output
+load_mode               1     out    load mode in force
+mode_load_req           1     out    load mode requested or in force
+index_valid             1     out    INDEX_VALID
+c_table                 104   out    C(T), C(G), C(C), C(A) from bit 103 down
+sentinel, text_length   50    out    SENTINEL, TEXT_LENGTH
+rep_limit               26    out    REP_LIMIT
+selftest_start          1     out    one cycle per accepted start
+close_done, close_match 2     in     from the loader
+selftest_done           1     in     from the loader
+selftest_fail           2     in     from the loader
+selftest_fail_addr_a/b  42    in     from the loader
+checksum_a, checksum_b  128   in     from the loader
+ev_*                    20    in     event strobes, one cycle each
+======================= ===== ====== ===============================================
+
+5.9 Ethernet unit
+-----------------
+
+5.9.1 Design
+~~~~~~~~~~~~
+
+The Ethernet unit (fmi_eth) terminates the RGMII link at 1000 Mb/s and
+carries UDP payloads between the wire and the four word streams. The receiver
+checks every frame, writes the payload of a frame for the card into the rx to
+core or rx to ctrl frame FIFO and makes it visible only when its FCS has
+checked good. The transmitter takes whole frames from the core to tx and ctrl
+to tx queues and answers ARP requests. The four FIFOs are the clock crossings
+of the data path. Pointers and configuration cross as held registers under a
+four-phase handshake, and events cross as Gray counts.
+
+5.9.2 Ports and parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports are given in the following table. Every input is synchronous to the
+clock named for its group.
+
+===================== ===== ===== ============================================
+Port                  Width Dir   Meaning
+===================== ===== ===== ============================================
+clk_rx                1     in    125 MHz from the rx PLL, fed from RXC
+clk_tx                1     in    125 MHz from the tx PLL
+clk_core              1     in    66.67 MHz
+clk_ctrl              1     in    50 MHz
+rst_rx, rst_tx        1     in    domain resets, synchronous, active high
+rst_core, rst_ctrl    1     in    domain resets, synchronous, active high
+rst_global            1     in    global reset, ctrl domain
+rgmii_rxc             1     in    RXC pin, not used as a clock in this unit
+rgmii_rxd, rx_ctl     4, 1  in    RGMII receive data and control
+rgmii_txc             1     out   forwarded transmit clock
+rgmii_txd, tx_ctl     4, 1  out   RGMII transmit data and control
+core_rx_*             32+3        stream to core (data, last, valid, ready)
+core_tx_*             32+3        stream from core
+ctrl_rx_*             32+3        stream to ctrl
+ctrl_tx_*             32+3        stream from ctrl
+cfg_mac               48    in    card MAC address, ctrl domain
+cfg_ip                32    in    card IPv4 address, ctrl domain
+cfg_port              16    in    card UDP port, ctrl domain
+link_up               1     in    PHY reports a 1000 Mb/s link, ctrl domain
+ev_*                  1     out   event strobes, ctrl domain
+===================== ===== ===== ============================================
+
+The FIFO depths are parameters, in words of 33 bits (data and last). They are
+given in the following table.
+
+=============== ======= ====== =========================================
+Parameter       Default Words  FIFO
+=============== ======= ====== =========================================
+RX_CORE_ADDR_W  11      2,048  rx to core, 8 KiB
+RX_CTRL_ADDR_W  9       512    rx to ctrl, 2 KiB
+TX_CORE_ADDR_W  10      1,024  core to tx, 4 KiB
+TX_CTRL_ADDR_W  9       512    ctrl to tx, 2 KiB
+=============== ======= ====== =========================================
+
+5.9.3 Receive
+~~~~~~~~~~~~~
+
+The receiver takes one byte per clk_rx cycle from the IDDRX1F cells. A frame
+starts at the SFD (0xD5) after any number of preamble bytes and ends when
+RX_DV falls. The frame checks are given in the Interface Specification,
+section 2.1. Payload words are written while the frame arrives. At the end of
+the frame the write side either commits them, which makes the frame visible
+to the reader, or rolls the write pointer back to the last committed frame.
+The source MAC, IPv4 address and UDP port of every committed frame become the
+learned peer. A frame that meets a full FIFO is dropped whole. A writer sees
+space while fewer than DEPTH - 3 words are used, against a read pointer that
+is up to two cycles old. One ARP request can wait for its reply at a time.
+
+Every frame that reaches the SFD and ends outside a receive reset raises
+exactly one receive event. Each event is one clk_ctrl strobe. Events are
+released at most one per four source cycles and cross as 4-bit Gray counts,
+so a burst arrives spread out but complete. A frame cut by a receive reset
+raises no event.
+
+5.9.4 Transmit
+~~~~~~~~~~~~~~
+
+Each queue stores a frame behind one prefix word that holds its payload word
+count, written when the last word is taken. The frame becomes visible to the
+transmitter only then, so the transmitter knows the IPv4 and UDP lengths
+before it starts. A frame longer than 368 words (the 1,472-byte UDP payload of
+a 1,500-byte MTU) is discarded at the queue.
+
+A pending ARP reply goes first. The core and ctrl queues are then served in
+turn. The next queue is picked one cycle ahead from the prefix words that are
+waiting, and every queue read is registered one cycle ahead, so a frame
+starts one cycle after its prefix word becomes visible. The IPv4 header
+checksum is computed before the preamble. Frames shorter than 60 bytes are
+padded with zeros, and at least 12 idle bytes separate frames. While link_up
+is low, and before a peer has been learned, queued frames are read and dropped
+whole, one word every other cycle.
+
+The two transmit queues are read at 125 MHz and use the block RAM output
+register as their second read stage, which cuts the clock-to-out from 5.0 ns
+to 0.8 ns. They are DP16KD cells, two in 1,024 x 18 mode for core to tx and
+one in 36-bit mode for ctrl to tx. The receive FIFOs are read at 66.67 and
+50 MHz and are left to synthesis, which maps no output register.
+
+5.10 Control unit
+-----------------
+
+5.10.1 Design
+~~~~~~~~~~~~~
+
+The control unit (fmi_ctrl) runs on the 50 MHz ctrl clock. It takes REG_READ,
+REG_WRITE and FLASH frames from the rx to ctrl stream, executes them one at a
+time and sends each reply on the ctrl to tx stream. Registers at 0x000 to
+0x0FF are its own. Registers at 0x100 to 0x1FF belong to the core and are
+reached through the register bridge (fmi_reg_bridge). The unit also holds the
+MDIO master (fmi_mdio), the quad SPI flash engine (fmi_qspi), the boot and
+update logic (fmi_boot) and the clock and link monitor (fmi_monitor). Reset
+generation (fmi_reset) is a separate module at the top level, because it
+drives the reset of the control unit itself. Both FPGA images are built from
+the same source. The parameter IMAGE is 0 in the golden image and 1 in the
+update image, and only the boot logic differs.
+
+5.10.2 Ports
+~~~~~~~~~~~~
+
+Every port is in the ctrl domain except where the table says otherwise. The
+ports are given in the following table.
+
+======================== ===== ====== ==================================================
+Signal                   Width Dir    Meaning
+======================== ===== ====== ==================================================
+clk_ctrl, rst_ctrl       2     in     ctrl clock and global reset
+cmd_data, cmd_last       33    in     command frames
+cmd_valid, cmd_ready     2     in/out
+rep_data, rep_last       33    out    replies
+rep_valid, rep_ready     2     out/in
+clk_core, rst_core       2     in     core clock and core reset
+rst_core_global          1     in     global reset in the core domain
+creg_valid               1     out    core domain, one cycle per request
+creg_write               1     out    core domain
+creg_addr                8     out    core domain, register address minus 0x100
+creg_wdata               32    out    core domain
+creg_ack                 1     in     core domain, one cycle
+creg_rdata, creg_status  34    in     core domain, valid with creg_ack
+mdc                      1     out    MDIO clock
+mdio_i, mdio_o, mdio_oe  3     in/out MDIO, open drain with a board pull-up
+phy_rst_oe               1     out    pulls the PHY reset low while high
+flash_cs_n, flash_clk    2     out    flash select (CSSPIN) and clock (to USRMCLK)
+flash_dq_i               4     in     D0 to D3
+flash_dq_o, flash_dq_oe  8     out    D0 to D3
+programn_n               1     out    low to reconfigure, held until it happens
+rxc_raw                  1     in     RXC pin before the rx PLL
+pll_lock_core .. _rx     4     in     asynchronous PLL lock outputs
+link_up                  1     out    PHY reports a 1000 Mb/s link
+rx_enable                1     out    RXC stable and link up, to fmi_reset
+reset_request            4     out    one-cycle requests: core, rx, tx, global
+ev_rx_frame .. drop_link 7     in     one-cycle event strobes from the MAC
+cfg_mac, cfg_ip          80    out    card MAC and IPv4 address
+cfg_port                 16    out    card UDP port
+index_valid, load_mode   2     in     core domain levels, synchronized inside
+led_link, led_index      2     out    status lights, active high
+led_mode, led_error      2     out    load mode, fault
+======================== ===== ====== ==================================================
+
+MAC, IP and UDP port are held in the ctrl domain and change only when written,
+and the Ethernet unit takes them as static values.
+
+5.10.3 Register bridge
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core register access is one request and one acknowledge. The ctrl side
+stores the write flag, address and data, then toggles a request sequence bit.
+The core side sees the toggle through a two-register synchronizer, copies the
+request into its creg registers and raises creg_valid for one cycle. When
+creg_ack arrives it captures creg_rdata and creg_status and sets its
+acknowledge bit equal to the request bit, which the ctrl side sees through its
+own synchronizer. The payload registers on each side hold still from the
+toggle until the other side has used them.
+
+The core side records a request as done in the cycle it issues it, and that
+record is cleared only by the global reset, never by the core reset. A core
+reset between issue and acknowledge therefore closes the request without a
+second issue. After a global reset the core side takes the current request bit
+as done before it accepts anything, so a request that was open across the
+global reset is closed as refused and never executed. A request with no
+acknowledge within 65,535 ctrl cycles is answered with status 1. The time-out
+leaves the request open, and the next access waits until it is closed before
+it toggles the bit, so the payload of an open request is never changed. The
+outcomes of an access that meets a reset are given in the Interface
+Specification, section 4.2.
+
+5.10.4 MDIO
+~~~~~~~~~~~
+
+The MDIO master uses clause 22 frames with a 32-bit preamble. MDC is the ctrl
+clock divided by 24 (2.08 MHz). After the PHY reset ends, the master polls the
+PHY every 65,536 ctrl cycles (1.3 ms), reading BMSR (register 1) and then the
+speed register given in MDIO_CONFIG. link_up is set after a poll in which all
+of the following hold:
+
+* the PHY drove the turnaround bit low in both reads,
+* BMSR bit 2 (link status) and bit 5 (auto-negotiation complete) are set,
+* the speed register ANDed with the speed mask equals the speed match.
+
+The default speed check reads the 1000BASE-T status register (register 10)
+and requires bit 11 (link partner 1000BASE-T full duplex) set and bit 15
+(master-slave configuration fault) clear. This assumes that the PHY
+advertises 1000BASE-T full duplex in register 9, as PHYs do after reset. A
+PHY that reports the resolved speed in a vendor register is handled by
+writing that register number, mask and match value. BMSR link status latches
+low, so a link drop between two polls clears link_up for at least one poll
+interval. A missing PHY reads as all ones with no turnaround and never sets
+link_up. A host access through MDIO_COMMAND runs between polls. The PHY reset
+is held for 524,288 ctrl cycles (10.5 ms) after the global reset and after a
+request through the RESET register, and polling is off during that time.
+
+5.10.5 Clock and link monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A four-bit counter clocked by rxc_raw runs from configuration with no reset,
+so it counts whenever RXC runs, whatever the state of the rx reset or the rx
+PLL. Its bit 3 passes through a three-register synchronizer into the ctrl
+domain, where every change is an RXC edge. RXC is absent after 64 ctrl cycles
+(1.28 us) without an edge, twenty times the normal edge spacing of 64 ns.
+RXC is stable after 131,072 ctrl cycles (2.62 ms) of continuous presence. The
+rx reset waits for this, for link_up and for the rx PLL lock. The four PLL
+lock signals pass through two-register synchronizers into STATUS.
+
+The status lights are given in the following table.
+
+============== ============= ===============================================
+Pin            Signal        Lit when
+============== ============= ===============================================
+status_led[0]  led_link      link_up
+status_led[1]  led_index     INDEX_VALID
+status_led[2]  led_error     a PLL is unlocked, a boot log write failed or
+                             a hand-over was withheld
+============== ============= ===============================================
+
+led_mode is not brought to a ball, and the mode is read from CORE_STATUS.
 
 6 Modes
 =======
 
-The core is in search mode or load mode. A MODE_REQUEST write asks for a
-change. A change to load mode completes only when the intake, all 128 lane
-contexts and the reorder buffer are empty. A change to search mode completes
-when the loader is idle. In search mode load frames are refused, and writes to
-C(x), SENTINEL and TEXT_LENGTH are refused. In load mode read batches are
-dropped and counted.
+The core is in search mode or load mode. In search mode the lanes own the
+banks, load frames are refused and writes to C(x), SENTINEL and TEXT_LENGTH
+are refused. In load mode read batches are dropped and counted, and only the
+loader and the self-test use the banks, so the DQ bus turns around only
+between modes. REP_LIMIT can be written in either mode, because it is
+latched with each read at admission.
 
-INDEX_VALID is set only by a LOAD_CLOSE whose checksum equals the card's scan
-of both banks and both tables. It is cleared by the global reset, by entering
-load mode and by the self-test. While it is clear, read batches are dropped
-and counted.
+MODE_REQUEST holds the requested mode and load_mode the mode in force.
+mode_load_req is high while either is load, so the intake drops read batches
+from the moment load mode is asked for until search mode is back in force. A
+change to load mode completes when intake_empty, all four lanes_idle bits and
+result_empty have been high together for four consecutive cycles. The extra
+cycles cover a read that is held for a cycle in a register between two units
+whose empty flags are already high. A change to search mode completes in the
+first cycle in which loader_busy is low, and the loader returns to idle for
+at least one cycle between frames. The settings are written only when load
+mode is in force and no change is pending. No mode change completes while the
+core reset is asserted.
 
-The load-close checksum is a 64-bit rotate-XOR, acc = rotl(acc, 1) ^ v,
-starting at zero, over word 0 then word 1 data of lines 0 to
-ceil((n + 1) / 32) - 1, then the jump entries 0 to 16,383 as
-(top << 32) | bot, then the superblock entries 0 to 2,047. The card computes
-it once through each bank (with the same tables) and sets INDEX_VALID only
-when both equal the host's value and no line was uncorrectable.
+INDEX_VALID is set only by a LOAD_CLOSE whose checksum matches (section 4.7).
+While it is clear, read batches are dropped and counted. The rules for
+INDEX_VALID are given in the following table. A clear wins over a set in the
+same cycle.
+
+===================================================== ======
+Event                                                 Effect
+===================================================== ======
+close_done with close_match, in load mode             set
+global reset                                          clear
+load mode comes into force                            clear
+self-test start accepted                              clear
+selftest_done                                         clear
+loader_busy rises in load mode                        clear
+===================================================== ======
+
+The last rule makes any frame after a successful close, including a repeated
+LOAD_CLOSE, clear INDEX_VALID until a scan of the new contents matches.
+Without it, lines written after a close would be searched under a valid
+index. Every frame gives a rising edge of loader_busy.
+
+7 Clocks and Resets
+===================
+
+7.1 Clocks
+----------
+
+The clocks follow from the rates. They are given in the following table.
+
+========== ============ ========================= ======================================
+Clock      Frequency    Source                    Use
+========== ============ ========================= ======================================
+ref        25 MHz       oscillator on W2          PLL references
+core       66.67 MHz    core PLL, CLKOS           search logic, bank controller fabric
+sram       133.33 MHz   core PLL, CLKOP           forwarded SRAM clocks only
+capture A  66.67 MHz    core PLL, CLKOS2          read-data input cells of bank A,
+                                                  1.641 ns after core
+capture B  66.67 MHz    core PLL, CLKOS3          read-data input cells of bank B,
+                                                  1.641 ns after core
+ctrl       50 MHz       ctrl PLL, CLKOS           control unit, register bus, MDIO,
+                                                  flash, monitors
+tx         125 MHz      ctrl PLL, CLKOP           MAC transmit, TXC
+rx         125 MHz      rx PLL from RXC           MAC receive
+========== ============ ========================= ======================================
+
+No fabric logic runs at 133.33 MHz. The PHY adds the RGMII clock delays in
+both directions, so no 90 degree transmit clock is needed. The PLL settings
+of fmi_clocks are given in the following table. Every PLL feeds back from
+CLKOP.
+
+========== ========= ======= ======= ========= =========================================
+PLL        Input     CLKI    CLKFB   VCO       Outputs (divider)
+                     divider divider
+========== ========= ======= ======= ========= =========================================
+core       25 MHz    3       16      533.33    CLKOP 4, 133.33 MHz sram. CLKOS, CLKOS2
+           (W2)                      MHz       and CLKOS3 8, 66.67 MHz core and capture
+ctrl, tx   25 MHz    1       5       500 MHz   CLKOP 4, 125 MHz tx. CLKOS 10, 50 MHz ctrl
+rx         125 MHz   1       1       625 MHz   CLKOP 5, 125 MHz rx
+           (RXC)
+========== ========= ======= ======= ========= =========================================
+
+The sram and core outputs of the core PLL have zero phase, so every core edge
+is also an sram edge. The capture phase is set per bank by CAPTURE_STEPS_A
+and CAPTURE_STEPS_B in eighths of a VCO cycle (0.234 ns). Both are 7, which
+gives 1.641 ns, 39.4 degrees of the core clock (section 9.1.5). The rx phase
+is set by RX_STEPS in eighths of the 1.6 ns VCO cycle (0.2 ns) and is 0 until
+the routed RXC delay has been measured (section 9.2). The core PLL sits in
+the lower-left corner (EHXPLL_LL), the ctrl PLL in the upper left (EHXPLL_UL)
+and the rx PLL in the lower right (EHXPLL_LR), next to the RXC ball. No
+bottom ball is clock-capable, so RXC reaches the rx PLL through fabric
+routing. The rx PLL is never reset by any reset of the design.
+
+7.2 Clock crossings
+-------------------
+
+Every crossing between domains is listed in the following table with its
+method and the bound on its routed delay. Routed delays are read from the
+full design after every place and route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 36 22
+
+   * - Signal
+     - Path
+     - Method
+     - Bound
+   * - FIFO committed pointer and frame count
+     - rx to core, rx to ctrl
+     - held register, four-phase handshake
+     - 1 destination period
+   * - FIFO read pointer
+     - core, ctrl to rx
+     - held register, four-phase handshake
+     - 8 ns
+   * - FIFO committed pointer and frame count
+     - core, ctrl to tx
+     - held register, four-phase handshake
+     - 8 ns
+   * - FIFO read pointer
+     - tx to core, ctrl
+     - held register, four-phase handshake
+     - 1 destination period
+   * - FIFO words
+     - any
+     - block RAM, ordered by the pointers
+     - none
+   * - cfg_mac, cfg_ip, cfg_port
+     - ctrl to rx, tx
+     - held register, four-phase handshake
+     - 8 ns
+   * - learned peer
+     - rx to tx
+     - held register, four-phase handshake
+     - 8 ns
+   * - ARP request
+     - rx to tx
+     - handshake, one slot
+     - 8 ns
+   * - link_up
+     - ctrl to tx
+     - two-register synchronizer
+     - none
+   * - tx in reset
+     - tx to core, ctrl
+     - two-register synchronizer
+     - none
+   * - global reset request and taken
+     - ctrl to rx, tx, core and back
+     - two-register synchronizer each way
+     - none
+   * - Ethernet events
+     - rx, tx to ctrl
+     - 4-bit Gray count
+     - 8 ns bit skew
+   * - request_seq
+     - ctrl to core
+     - two-register synchronizer
+     - none
+   * - request payload
+     - ctrl to core
+     - held from toggle to acknowledge
+     - 2 core cycles
+   * - ack_seq
+     - core to ctrl
+     - two-register synchronizer
+     - none
+   * - reply payload
+     - core to ctrl
+     - held from acknowledge to next toggle
+     - 2 ctrl cycles
+   * - index_valid, load_mode
+     - core to ctrl
+     - two-register synchronizer
+     - none
+   * - core reset request
+     - ctrl to core
+     - two-register synchronizer, then one register
+     - none
+   * - RXC counter bit 3
+     - RXC to ctrl
+     - three-register synchronizer, edge detect
+     - none
+   * - PLL lock
+     - PLL to ctrl
+     - two-register synchronizers
+     - none
+   * - reset causes
+     - any to each domain
+     - asynchronous assertion, release through three registers
+     - none
+   * - read data
+     - capture to core
+     - IDDRX1F output to plain core register
+     - 13.04 ns, skew 1.96 ns
+   * - mdio_i
+     - pin to ctrl
+     - two-register synchronizer
+     - none
+   * - flash_dq_i
+     - pin to ctrl
+     - sampled on the ctrl edge that lowers SCK
+     - flash budget, section 9.3
+
+A Gray synchronizer would sample a pointer jump torn (0 to 5 is Gray 000 to
+111, and 100 can be caught), and a commit moves a write pointer by a whole
+frame, so every pointer crosses as a held register. The destination captures
+it two synchronizer stages after the request, while it is stable. A handshake
+updates its destination about four destination and four source cycles after
+a change, so a writer sees freed space and a reader sees a committed frame a
+little over 100 ns late at most. Gray synchronizers carry only event counts,
+which move by one step per source cycle, and a simulation check reports any
+larger step. The bridge payload bounds were 1.3 ns and 1.6 ns routed out of
+context.
+
+The capture-to-core transfer is a crossing between two phases of one PLL.
+nextpnr does not model the PLL phase, so the routed delay of every
+read_first and read_second path into raw_word0 and raw_word1 must be checked
+against 13.04 ns and the clock skew against 1.96 ns (section 9.1.6). No logic
+is placed on this path.
+
+7.3 Reset plan
+--------------
+
+Each reset is asserted asynchronously and released through a three-register
+synchronizer on its own clock, so it ends on a clock edge of its domain. The
+resets are given in the following table.
+
+================= ================================================ ===========================
+Reset             Asserted by                                      Released
+================= ================================================ ===========================
+rst_ctrl          global reset, from configuration, ctrl PLL       3 ctrl edges after the
+                  unlocked, RESET bit 3                            cause ends
+rst_core_global   rst_ctrl, core PLL unlocked                      3 core edges
+rst_core          rst_core_global, RESET bit 0                     1 core edge after
+                                                                   rst_core_global, or 3 core
+                                                                   edges after a request ends
+rst_rx            rst_ctrl, rx PLL unlocked, RXC absent or not     3 rx edges
+                  yet stable, link_up low, RESET bit 1
+rst_tx            rst_ctrl, tx PLL unlocked, RESET bit 2           3 tx edges
+================= ================================================ ===========================
+
+A request from RESET lasts 64 ctrl cycles (1.28 us). The global request is
+stretched by a counter with no reset of its own, because the reset it starts
+clears the register that asked for it. A core reset request is synchronized
+into the core domain and asserted on a core clock edge, so the core and the
+bridge see it in the same cycle. The core reset is asserted asynchronously
+only through the global reset. The rx PLL and the RXC counter are outside
+every reset, so the rx reset always ends once RXC has returned for the stable
+time, the PHY reports a link and the rx PLL has locked.
+
+Zeroing both sides of a FIFO is safe only if neither side runs while the
+other is still zero. The ctrl domain therefore holds a global request until
+every other domain reports that it has taken it, and only then releases it.
+A domain whose clock has stopped (rx without RXC) delays the release until
+its clock returns.
+
+7.4 Reset of one domain
+-----------------------
+
+A reset on one side of a FIFO moves only its own pointer, forward, so neither
+side sees a pointer move backwards. The effect of each reset alone is given in
+the following table.
+
+=============== ================================================================================
+Reset           Effect
+=============== ================================================================================
+rst_core        Clears the intake, lanes, bank pipelines, result unit, loader, core counters, the
+                checksum and self-test registers, the drain count and the result frame number. Buffered and admitted reads are lost
+                and cost no credit, and the next read takes slot 0. A load frame in progress
+                gets no reply. Keeps MODE_REQUEST, the mode in force, INDEX_VALID, the
+                settings, REP_LIMIT, T_latest, the tables and the SRAM contents. The rx to core
+                reader skips to the last committed frame it has seen, and the skipped frames
+                are lost uncounted. The core to tx writer drops its open frame, and a frame
+                whose last word was taken is still committed. An open register access ends as
+                given in the Interface Specification, section 4.2.
+rst_core_global As rst_core, and also clears the settings, MODE_REQUEST, the mode in force,
+                INDEX_VALID and T_latest, sets REP_LIMIT to 64 and closes an open register
+                access as refused. The SRAM and table contents are kept.
+rst_rx          The receiver goes idle. The rx to core and rx to ctrl write pointers return to
+                the last committed frame, so a partial frame is lost uncounted. A commit issued
+                in the first reset cycle still completes. The learned peer is kept.
+rst_tx          The core to tx and ctrl to tx readers skip to the last committed frame they
+                have seen, and every frame skipped or cut on the wire is counted in
+                TX_DISCARD_RESET. A pending ARP reply is dropped. core_tx_ready and
+                ctrl_tx_ready are low while tx is in reset, two writer cycles late.
+rst_ctrl        Global. Resets every domain and zeroes both sides of every FIFO and crossing.
+                The ctrl registers return to their reset values, the boot check runs again,
+                the PHY is reset and the learned peer is forgotten.
+=============== ================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The read
+side of every FIFO drops its valid output in the first reset cycle and moves
+its pointers one cycle later, and a word taken in that cycle is dropped with
+the rest. Every port accepts a transfer in the first cycle after its reset
+ends. The ports that are held are given in the following table.
+
+================================== ===================================================
+Reset                              Ports held
+================================== ===================================================
+rst_core                           rx_ready of the intake, in_ready of the lanes,
+                                   res_ready, reply_ready, tx_valid, ld_ready,
+                                   mnt_valid, tbl_valid, reply_valid, creg_ack,
+                                   req_ready of the banks
+rst_ctrl                           cmd_ready and rep_valid of the control unit, and
+                                   every port of every other domain
+rst_rx                             the RGMII receive pins are ignored and nothing is
+                                   committed to the rx to core and rx to ctrl FIFOs
+rst_tx                             core_tx_ready, ctrl_tx_ready, and the RGMII
+                                   transmit pins stay idle
+================================== ===================================================
+
+7.5 Loss of RXC or link
+-----------------------
+
+When RXC stops or the PHY reports no 1000 Mb/s link, the rx domain is held in
+reset and a partial frame is lost. Reads already admitted finish, and their
+results are sent, or dropped and counted in TX_DROP_LINK while the link is
+down. The index, tables and settings are kept. When RXC has been present for
+2.62 ms, the rx PLL has locked and the PHY again reports a 1000 Mb/s link, the
+rx reset ends and intake resumes. The host repeats the batches whose results
+it did not receive.
+
+8 Pins and Banks
+================
+
+8.1 Bank plan
+-------------
+
+Each SRAM bank stays in one half of the device on 2.5 V banks, because the
+memories are length-matched, and the PHY has the bottom edge to itself. The
+balls are allocated by scripts/pinplan.py from the Trellis I/O database for
+the LFE5U-85F in CABGA554, which writes constraints/fmi_pins.lpf. The LPF is
+the authority for every ball. The bank plan is given in the following table.
+
+====== ============ ===== ====== ========= ==================================================
+Bank   Region       Balls Used   VCCIO     Contents (LVCMOS25 or LVCMOS33)
+====== ============ ===== ====== ========= ==================================================
+7      left         32    32     2.5 V     SRAM A DQ (32)
+6      left         48    41     2.5 V     SRAM A DQ (40), 25 MHz oscillator on W2
+0      left, top    32    26     2.5 V     SRAM A address (21), CE, WE, ADV/LD, OE, clock
+2      right        32    32     2.5 V     SRAM B DQ (32)
+3      right        48    40     2.5 V     SRAM B DQ (40)
+1      right, top   40    26     2.5 V     SRAM B address (21), CE, WE, ADV/LD, OE, clock
+4      bottom right 14    14     2.5 V     RGMII (12) with RXC and TXC, MDC, MDIO
+8      bottom left  13    10     3.3 V     flash select and D0 to D3, PHY reset, PROGRAMN
+                                           drive, three status lights
+====== ============ ===== ====== ========= ==================================================
+
+Each SRAM uses 72 DQ, 21 address, CE, WE, ADV/LD, OE and its clock, 98 balls.
+CEN and the byte writes are tied active and MODE and ZZ are strapped on the
+board. The flash clock leaves on the dedicated CCLK ball through USRMCLK and
+takes no user ball. The total is 98 x 2 + 14 + 1 + 5 + 5 = 221 of 259 user
+balls, with the PHY's 15 split as 14 in bank 4 and its reset in bank 8, the
+flash taking 5 and the clock and status group 5. The requirements estimate
+about 226 balls. The difference is the flash clock, which they count as a
+user ball, and the rounding of their SRAM figure.
+
+8.2 Fixed balls
+---------------
+
+The balls fixed by the board and the configuration logic are given in the
+following table.
+
+================ ====== ===================== ============================================
+Port             Ball   Ball function         Note
+================ ====== ===================== ============================================
+clk_25m          W2     LLC_GPLL0T_IN         lower-left PLL input, LVCMOS25
+flash_cs_n       AA2    CSSPIN                master SPI boot select
+flash_dq[0]      AE2    D0/MOSI               configuration D0
+flash_dq[1]      AD2    D1/MISO               configuration D1
+flash_dq[2]      AF2    D2                    configuration D2
+flash_dq[3]      AE1    D3                    configuration D3
+phy_reset_n      AA1    D7                    open drain (OPENDRAIN=ON)
+programn_out     AB1    D6                    pulled low to reconfigure, else released
+status_led[0]    AC1    D5                    link
+status_led[1]    AD1    D4                    INDEX_VALID
+status_led[2]    AD3    WRITEN                fault
+================ ====== ===================== ============================================
+
+The balls W3 (the complement input of the oscillator PLL), AB2 (SN/CSN), AC2
+(CS1N) and AB3 (DOUT/CSON) are left free, because they keep a sysCONFIG
+meaning after wake-up or pair with the reference clock ball. phy_mdio has a
+pull-up (PULLMODE=UP). The LPF constrains clk_25m to 25 MHz and rgmii_rxc to
+125 MHz, and the PLL outputs are derived from them.
+
+8.3 Pin checks
+--------------
+
+scripts/check_pins.py reads the LPF and the port list of the synthesized
+device top and fails on any of the conditions in the following table.
+
+========================================= ===========================================
+Check                                     Failure
+========================================= ===========================================
+every LPF line parses                     an unparsed line or a bad statement
+clock constraints                         clk_25m not 25 MHz or rgmii_rxc not 125 MHz
+every port bit has a ball and a standard  a port bit without LOCATE or IO_TYPE
+every located name is a top port          a LOCATE for an unknown port
+every ball is a user I/O of the package   a ball missing from the Trellis database
+one port per ball                         a ball used twice
+one VCCIO per bank                        a bank that mixes I/O voltages
+SRAM A on banks 0, 6, 7 at 2.5 V          an SRAM A ball elsewhere
+SRAM B on banks 1, 2, 3 at 2.5 V          an SRAM B ball elsewhere
+RGMII, MDC and MDIO on bank 4             a PHY signal elsewhere
+PHY reset on bank 4 or 8                  the PHY reset elsewhere
+flash select on the CSSPIN ball           any other ball (the SN/CSN ball included)
+flash_dq[i] on configuration ball Di      any other ball
+clk_25m on a PLL input ball               any other ball
+========================================= ===========================================
+
+The planted cases of scripts/check_pins_cases.py must each fail the check,
+among them RXC moved to W25 on the right edge.
+
+9 External Interface Timing Budgets
+===================================
+
+9.1 SRAM
+--------
+
+9.1.1 Slots
+~~~~~~~~~~~
+
+Address and control leave through ODDRX1F cells on clk_core, so each core
+cycle carries two SRAM cycles with their own control values. The forwarded
+clock is an ODDRX1F on clk_sram driving 0 then 1, which places its rising
+edges 3.75 ns into each half of the core cycle, in the middle of the address
+eye. Read data enters through IDDRX1F cells on the capture clock of the bank.
+Write data and its enable come from fabric registers on clk_core, because the
+DQ cell already holds the IDDRX1F and an ECP5 I/O cell has one clock. The
+control values per half cycle are given in the following table.
+
+============== ================== ==================
+Operation      First half         Second half
+============== ================== ==================
+line read      load, read, A      advance
+word write     deselect           load, write, A
+idle           deselect           deselect
+============== ================== ==================
+
+A line is a two-word burst from an even address, so word 1 is read at the
+address that the SRAM counter gives, which is A + 1 in both burst orders.
+Write data is driven during the whole core cycle after the write command, and
+the SRAM takes it two SRAM cycles after the command.
+
+9.1.2 Figures
+~~~~~~~~~~~~~
+
+The figures used are given in the following table. Figures marked (a) are
+assumed for a typical 133 MHz pipelined burst SRAM on a length-matched board
+and must be replaced by the data sheet and board values. ECP5 figures are the
+speed grade 7 delays of the Trellis timing database for LVCMOS25, which
+nextpnr also uses.
+
+================================= ================= =====================================
+Figure                            Value             Source
+================================= ================= =====================================
+SRAM clock to output, tCO         4.2 ns max        (a)
+SRAM output hold, tDOH            1.5 ns min        (a)
+SRAM input setup, tS              1.5 ns            (a)
+SRAM input hold, tH               0.5 ns            (a)
+SRAM clock to low-Z, tCLZ         1.0 ns min        (a)
+SRAM clock to high-Z, tCHZ        3.0 ns max        (a)
+Board flight, each way            1.0 ns            (a), equal for clock and signals
+ODDRX1F clock to output           0.863 ns          Trellis database
+LVCMOS25 output buffer            1.842 ns          Trellis database
+LVCMOS25 tristate buffer          2.050 ns max      Trellis database
+LVCMOS25 input buffer             0.857 to 0.940 ns Trellis database
+IDDRX1F setup, hold               0.353, 0.215 ns   Trellis database
+IDDRX1F clock to output           0.318 ns          Trellis database
+Fabric register to DQ pad         2.3 to 7.8 ns     (a), to be read from the routed design
+Clock insertion at the I/O cells  equal             (a), for the cells of one half
+================================= ================= =====================================
+
+9.1.3 Address and control
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock and address pass through the same ODDRX1F and output buffer, 2.705 ns,
+and the same flight, so they arrive together and the clock edge sits in the
+middle of each 7.5 ns half cycle. Setup and hold at the SRAM are both
+3.75 ns, against 1.5 ns and 0.5 ns, leaving 2.25 ns and 3.25 ns for pin skew.
+
+9.1.4 Read capture
+~~~~~~~~~~~~~~~~~~
+
+Times are taken from the core edge that starts the ODDRX1F cycle of a read.
+The SRAM sees its load edge at 3.75 + 2.705 + 1.0 = 7.455 ns. Word 0 is
+driven two SRAM cycles later and is valid at the IDDRX1F input from
+7.455 + 15 + 4.2 + 1.0 + 0.940 = 28.595 ns to
+7.455 + 22.5 + 1.5 + 1.0 + 0.857 = 33.312 ns. With the cell setup and hold,
+the rising capture edge must fall between 28.948 ns and 33.097 ns, that is
+between -1.052 ns and +3.097 ns around the second following core edge. Word 1
+follows 7.5 ns later and is taken on the falling capture edge with the same
+margins.
+
+9.1.5 Capture phase
+~~~~~~~~~~~~~~~~~~~
+
+The pipeline also needs the IDDRX1F outputs to change after that core edge,
+so the capture phase must be positive. The phase is set to 1.641 ns (seven
+fine steps of the 533.33 MHz VCO), which leaves 2.69 ns of setup and 1.46 ns
+of hold at the capture cell.
+
+9.1.6 Capture to core transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IDDRX1F outputs change 1.641 + 0.318 = 1.959 ns after a core edge and are
+taken by plain core registers at the next core edge. The transfer therefore
+has the period minus the phase, 15 - 1.641 = 13.36 ns, less the 0.318 ns
+clock to output, that is 13.04 ns for routing and setup, and 1.96 ns of hold
+less the clock skew between the two nets. These two bounds are checked on the
+routed design (section 7.2).
+
+9.1.7 Write slot and bus turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write command is placed in the second half of its core cycle, so the SRAM
+command edge is at 11.25 + 2.705 + 1.0 = 14.955 ns and the data is sampled at
+29.955 ns. The data register is loaded at the 15 ns core edge and the data
+reaches the SRAM between 18.3 ns and 23.8 ns, valid until 33.3 ns. Setup is
+6.15 ns against 1.5 ns and hold 3.35 ns against 0.5 ns. A write in the first
+half would be sampled at 22.455 ns, before the slowest data arrives, which is
+why the second half is used.
+
+After a read in core cycle n the SRAM drives DQ from 23.5 ns and releases it
+tCHZ after the edge that follows word 1, at 40.5 ns. Write data from a write
+command in cycle n + 1 would reach the SRAM at 33.3 ns, so one idle core cycle
+is needed, and from cycle n + 2 it arrives at 48.3 ns, 7.8 ns after release.
+After a write in cycle m the FPGA releases DQ by 15 + 15 + 8.05 + 1.0 =
+39.05 ns. A read in cycle m + 1 would see the SRAM drive from 38.5 ns, so one
+idle core cycle is needed here too, and a read in cycle m + 2 starts 14.4 ns
+after release. The controller inserts exactly one idle cycle at each change
+of direction. sram_oe_n is high while the FPGA drives the bus.
+
+9.2 RGMII
+---------
+
+The PHY adds the RGMII clock delays in both directions (internal-delay mode,
+set by MDIO or straps). The FPGA sends TXC edge-aligned with TXD from ODDRX1F
+cells on clk_tx. Figures marked (a) below are assumed and must be replaced by
+the PHY and device data sheet values.
+
+RXC reaches the rx PLL through fabric routing, and the PLL does not
+compensate that route or the clock tree after it. The IDDRX1F cells therefore
+sample at the RXC edge plus the route delay plus the tree delay plus the PLL
+phase. The phase is chosen so that this sum is a whole number of 8 ns
+periods, and the route delay is read from every routed run. The receive
+window is shared out as shown in the following table.
+
+=============================================== ==========
+Item                                            ns
+=============================================== ==========
+data valid around each RXC edge at the pins     2.00 (a)
+IDDRX1F setup plus hold                         -0.60 (a)
+PLL phase step, half of 0.2 ns, both sides      -0.20
+PLL output jitter                               -0.20 (a)
+board skew RXD to RXC                           -0.20 (a)
+route and tree delay spread over PVT, 8 % of 4  -0.64 (a)
+margin                                          0.16
+=============================================== ==========
+
+The margin is small and depends on the route spread, which is the largest
+term. The rx PLL should sit as close to the RXC ball as the floorplan allows.
+
+With the PHY delaying TXC, the FPGA must hold TXD and TX_CTL within 0.5 ns of
+TXC at its pins (edge-aligned transmit skew). The transmit budget is given in
+the following table.
+
+=============================================== ==========
+Item                                            ns
+=============================================== ==========
+allowed skew TXD to TXC at the pins             0.50 (a)
+ODDRX1F output skew within bank 4               -0.25 (a)
+board skew TXD to TXC                           -0.10 (a)
+margin                                          0.15
+=============================================== ==========
+
+9.3 QSPI flash
+--------------
+
+The flash clock is the ctrl clock divided by two (25 MHz, 40 ns). The engine
+changes D0 and CS on the edge that takes SCK low and samples input data on
+the next edge that takes SCK low, one full SCK period after the flash
+launched it. The budget is given in the following table. Figures marked (a)
+are assumed and must be confirmed against the flash data sheet and the routed
+design.
+
+=================================================== ========= ==========
+Item                                                ns        Source
+=================================================== ========= ==========
+write setup, half period                            20.0
+skew between CCLK and D0 outputs                    -5.0      (a)
+flash input setup                                   -3.0      (a)
+write margin                                        12.0
+read, full period from launching to sampling edge   40.0
+fabric to CCLK pin through USRMCLK                  -10.0     (a)
+flash clock to output valid                         -8.0      (a)
+board, pad and route to the sampling register       -6.0      (a)
+register setup                                      -0.5
+read margin                                         15.5
+read hold, CCLK delay plus flash output hold        > 2.0     (a)
+CS setup and hold around SCK                        20.0
+CS high between commands                            100.0
+=================================================== ========= ==========
+
+9.4 MDIO
+--------
+
+MDC has a period of 480 ns against the 400 ns minimum. MDIO is changed on the
+falling edge of MDC, 240 ns before the PHY samples it. The PHY drives read
+data up to 300 ns after a rising edge of MDC. The master uses the value
+synchronized two ctrl cycles before the next rising edge, 420 ns after the
+launching edge, which leaves 120 ns. After every frame the master leaves the
+line released for two bit times (960 ns), because the PHY may still drive the
+last data bit for 300 ns. The MDIO pins are treated as asynchronous to the
+ctrl clock and need no constraint.
+
+10 Errors and ECC Behaviour
+===========================
+
+10.1 Index lines
+----------------
+
+Every line read, by a lane or by the loader, is decoded as in section 2.3.
+The outcome of each kind of error is given in the following table.
+
+=================================== =========================================================
+Error                               Outcome
+=================================== =========================================================
+single bit in data or check bits    corrected, counted once per word in CORRECTED_A or _B,
+                                    result unchanged
+two bits in one word                uncorrectable, the line is flagged
+error in the coded address bits     uncorrectable (even, non-zero syndrome)
+upper address bits (19..5)          tag mismatch after correction, uncorrectable
+flagged line in a whole-read step   WHOLE_ECC, no interval, no seed searched
+flagged line in a seed step         ECC for that seed, no interval, the next seed is searched
+flagged line in the LOAD_CLOSE scan status 4, INDEX_VALID stays clear
+=================================== =========================================================
+
+A flagged line is counted once in UNCORRECTABLE_A or _B and never yields an
+interval. An error in the coded address bits together with one data bit error
+is beyond SECDED and is miscorrected in about 55 % of cases, and such a line
+can yield a wrong interval. Line corrections found by the scan are counted
+like those of the lanes.
+
+10.2 Frames
+-----------
+
+A frame with a bad FCS or RX_ER is dropped and counted in RX_CRC_ERRORS.
+Frames that are not for the card, or have a bad header, length or type, are
+dropped and counted in RX_DROP_OTHER, and a good frame that meets a full FIFO
+in RX_DROP_FIFO. None of them is answered. A READ_BATCH that is not well
+formed is counted in FRAME_UNKNOWN and leaves T_latest alone. A read record
+that fails its own checks gives an INVALID result. Register, load and flash
+frames with a bad header or body are answered with status 2 as far as their
+header allows (sections 4.6, 4.8 and 4.9).
+
+10.3 Transmit losses
+--------------------
+
+Result and reply frames are never dropped inside the core. The transmitter
+drops whole frames while link_up is low or no peer has been learned and
+counts them in TX_DROP_LINK. A tx reset discards the frames not yet sent
+whole and counts them in TX_DISCARD_RESET, so the host can match the count
+against the missing frame numbers. A lost result frame shows as a gap in the
+RESULT_BATCH frame numbers, and the host sends those reads again.
+
+11 Boot and Field Update
+========================
+
+11.1 Flash map
+--------------
+
+The flash holds a golden image at offset 0 and an update image in a fixed
+slot. It is at least 64 Mbit with three-byte addresses. The map is given in
+the following table.
+
+================== ============= ==========================================
+Address            Size          Contents
+================== ============= ==========================================
+0x000000           4 MiB         golden image, never written by the card
+0x400000           4 MiB - 4 KiB update image
+0x7FF000           16 bytes      update header
+0x7FF100           12 bytes      boot log
+================== ============= ==========================================
+
+The golden bitstream is packed with the update image address as its boot
+address (ecppack --bootaddr 0x400000) and the update bitstream with boot
+address 0. PROGRAMN then loads the update image from the golden image and the
+golden image from the update image. This, and the fall-back to offset 0 when
+the update bitstream fails its own CRC, are taken from the ECP5 sysCONFIG
+usage guide and are assumed, not tested on hardware. The flash protection
+bits are expected to cover the golden region as well as the address check of
+section 4.9.
+
+The header is given in the following table. Words are big-endian.
+
+======= ================ ====================================================
+Bytes   Field            Value
+======= ================ ====================================================
+0..3    magic            0x464D4955
+4..7    length           image length in bytes, 1 to 0x3FF000
+8..11   image CRC        CRC-32 of the image bytes
+12..15  header CRC       CRC-32 of bytes 0 to 11
+======= ================ ====================================================
+
+CRC-32 is the reflected polynomial 0xEDB88320 with initial value 0xFFFFFFFF
+and a final inversion, as in zlib. The boot log is given in the following
+table. Log bits are only ever programmed from 1 to 0.
+
+======= ================ ====================================================
+Bytes   Field            Meaning
+======= ================ ====================================================
+0..3    confirm          confirmed when any bit is 0
+4..11   attempt bits     one bit per hand-over before confirmation, taken
+                         from bit 0 of byte 4 upwards
+======= ================ ====================================================
+
+11.2 Boot
+---------
+
+At power-on the golden image waits until the flash reports that it is not
+busy, because a global reset does not reach the flash and an erase may still
+be running. It then reads the header and the boot log, and when the header is
+valid it computes the image CRC with quad reads. The header is valid when its
+magic and header CRC match and its length is in range. The golden image then
+hands over when the header is valid, the image CRC matches and either of the
+following holds:
+
+* the log is confirmed, or
+* fewer than three attempt bits are programmed and a free attempt bit remains.
+
+In the second case it first programs the lowest free attempt bit and reads it
+back, and it stops if the bit did not take. Before the hand-over it sends 66h
+and 99h to return the flash to plain SPI read mode, waits 4,096 ctrl cycles
+(82 us) and then holds programn_n low. When the rule does not allow a
+hand-over the golden image stays and serves the host. A confirmed image costs
+no flash write at power-on.
+
+The update image reads the log at power-on. If it is not confirmed, it
+programs byte 0 of the log to 00h once its first reply has been accepted on
+the reply stream, and reads it back. One confirmation therefore keeps an image
+valid until its header sector is erased, and a power cycle without the host
+does not disable a good update. Before its first confirmation an image gets
+three attempts. An image that configures but has not yet met the host
+survives two power cycles without it, while a well-formed image that cannot
+configure is tried three times in a row and then left. The RETRY key in the
+golden image runs the whole check again with the attempt limit lifted for
+that run. It spends one attempt bit, so the 64 bits allow 61 retries before
+the header sector has to be rewritten. The REBOOT key in the update image
+resets the flash and drives PROGRAMN, which loads the golden image. The keys
+and the boot status bits are given in the Interface Specification, section
+3.2.
+
+11.3 Field update
+-----------------
+
+An update is written by the host in the following order, and can be
+interrupted at any point:
+
+1. erase the header sector at 0x7FF000, which also erases the log,
+2. erase the image area,
+3. program the image,
+4. program the 16-byte header.
+
+Until step 4 is complete the header is blank or its CRC fails, so the golden
+image stays. The card can be updated from either image. From the update
+image, REBOOT then starts the golden image, which checks the new header.
+
+The flash engine uses the commands 06h write enable, 02h page program, 20h
+sector erase, D8h block erase, 05h status poll, 9Fh identification, 6Bh quad
+output read (or 0Bh fast read when FLASH_CONFIG bit 0 is clear), and 66h with
+99h for the reset before a hand-over. Quad reads assume that the quad enable
+bit of the flash is set at board production. D2 and D3 are driven high (write
+protect and hold inactive) during every single-line transfer, so the
+single-line commands work with the bit clear.
+
+The field upgrade adds reseeding of repetitive seeds inside the seed lanes,
+within a tenth more logic, at the same clocks, pins and rate, and is shipped
+through the update slot.
+
+12 Derived Sizes
+================
+
+12.1 Line rate
+--------------
+
+SRAM runs at 133.33 MHz and a 144-bit line takes two SRAM cycles, so each
+bank gives one line per core cycle, 66.67 million lines per second, and the
+two banks 133.33 million. The target of 85 million lines per second is
+63.75 % of that. The requirements' figure of 93 million lines per second at
+70 % efficiency is 0.7 x 133.33 million. In search mode the banks issue only
+reads, the DQ bus never turns round, and the work-conserving arbiter gives a
+lone lane every cycle, so the rate runs of section 14.3 reach 99.3 % to
+99.9 % of the two-bank cap.
+
+12.2 Lines and reads per second
+-------------------------------
+
+A read of length L takes L - 7 steps in its whole-read search and k - 7 in
+each of seeds 0 and 1, one or two lines per step. A 150-base read that needs
+two lines on every step therefore reads 2 x 143 = 286 lines for the whole
+read and 2 x 2 x 43 = 172 for seeds 0 and 1, 458 in all, or 185,600 reads per
+second at 85 million lines per second. The requirements count the third seed
+as well, 286 + 258 = 544 lines, which gives at least 156,000 reads per
+second. The design takes seed 2 from the whole-read search (section 3.2), so
+544 lines is never reached, and the requirements' 156,000 reads per second
+stays the committed minimum.
+
+The peak read rate comes from the cheapest read, a 75-base exact match of
+72.8 lines on average (section 13.6), which gives 1.17 million reads per
+second at 85 million lines per second. Intake parsing, dispatch, result
+release and the transmit path are therefore sized for 1.2 million reads per
+second, one read every 55 core cycles. A 75-base record is 28 bytes, so the
+input at that rate is 33.6 MB/s, and at the requirements' minimum of 156,000
+reads per second of 150-base records (48 bytes) it is 7.5 MB/s. The
+requirements give about 7.3 MB/s for the latter.
+
+Results at 1.2 million records of 32 bytes per second in frames of 45
+records are 26,700 frames of 1,448 payload bytes per second. On the wire each
+takes 1,514 byte times with preamble and gap, so results use 40.4 MB/s, 32 %
+of the 125 MB/s link.
+
+12.3 Buffers and contexts
+-------------------------
+
+The sizes of the buffers and the reasons for them are given in the following
+table.
+
+==================== =========== =====================================================
+Buffer               Size        Reason
+==================== =========== =====================================================
+lane contexts        32 per lane the step loop is 19 cycles, so 19 contexts keep a
+                                 lane requesting every cycle, and 13 more cover
+                                 two-line steps and grants lost to the other lane
+reorder buffer       256 slots   covers the 128 lane contexts, the reads between
+                                 intake and lanes and the spread of completion
+                                 times. The rate runs used 110.8 on average
+input buffer         16,384      1.95 ms of input at 1.2 million 75-base reads per
+                     words       second, 2,340 75-base or 1,365 150-base records
+rx to core FIFO      8 KiB       five full frames. The intake drains 66.7 M words/s
+                                 against the link's 31.25 M, so the FIFO fills only
+                                 while the intake stalls
+rx to ctrl FIFO      2 KiB       one full frame, register and flash frames are
+                                 acknowledged
+core to tx FIFO      4 KiB       two result frames of 363 words, so one is written
+                                 while one is sent (12.1 us on the wire against
+                                 37.5 us between frames at the peak rate)
+ctrl to tx FIFO      2 KiB       one full reply
+==================== =========== =====================================================
+
+The index uses 1,000,001 of the 1,048,576 lines for 32 x 10^6 bases, that is
+2,000,002 of the 2,097,152 words of each bank and 489 of the 512 superblocks.
+
+12.4 Block RAM and logic
+------------------------
+
+The block RAM of each unit is given in the following table against the
+requirements' estimate. The figures are those of the out-of-context runs of
+section 14.5 and agree with the 121 DP16KD of the whole-design synthesis.
+
+================================= =========== ========= ===================================
+Unit                              Estimate    Design    Contents
+================================= =========== ========= ===================================
+Ethernet MAC and register bus     10          9         8 frame FIFOs, 1 in the control unit
+Read intake and dispatch          8           42        32 input buffer, 10 base store
+Shared tables                     72          51        48 jump table, 3 superblock table
+Bank controller, 2                8           0
+Whole-read lane, 2                20          12        handoff descriptors
+Seed lane, 2                      20          0
+Result assembly                   10          7         1 id store, 6 result store
+Index loader and self-test        2           0
+Total                             150         121       of 208
+================================= =========== ========= ===================================
+
+The input buffer of section 4.5 alone takes four times the requirements'
+estimate for the intake, and the tables take less than estimated because
+2K x 9 mode packs the jump table into 48 blocks. The requirements' total of
+150 blocks stays the budget, and the design is 29 blocks below it.
+
+The logic of each unit is given in the following table against the
+requirements' estimate in LUT4. The unit figures are those of the unit's
+out-of-context run and count what that run reports, as noted.
+
+================================= =========== ===============================================
+Unit                              Estimate    Design
+================================= =========== ===============================================
+Ethernet MAC and register bus     4,000       control unit 3,050 LUT4 with carry, reset 78
+                                              LUT4, Ethernet unit not reported
+Read intake and dispatch          2,500       1,142 LUT4 and 242 carry cells
+Shared tables                     1,200       676 logic cells
+Bank controller, each             2,200       628 logic cells, I/O cells as registers
+Whole-read lane, each             7,000       3,113 logic cells, 136 of them RAM write
+Seed lane, each                   7,500       4,374 logic cells, 246 of them RAM write
+Result assembly                   3,000       2,208 LUT4 and 52 carry cells
+Index loader and self-test        1,000       not reported
+Total                             45,100      17,711 LUT4, 2,805 CCU2C, 772 TRELLIS_DPR16X4
+                                              and 19,393 flip-flops in the whole design
+================================= =========== ===============================================
+
+The whole-design figures come from yosys synth_ecp5 -nowidelut on fmi_top,
+before place and route. The device holds 83,640 LUT4.
+
+13 Reference Model and Workloads
+================================
+
+13.1 Model
+----------
+
+The reference model is the Python package fmimodel. It builds the index from
+a synthetic genome, writes the SRAM and table images, makes workloads and
+predicts every result record bit for bit, line count included. It follows
+sections 2 to 6 and is the source of every expected value in the testbenches.
+It needs Python 3.11, numpy and pydivsufsort, at the versions pinned in
+model/requirements.txt, and runs as ``python3 -m fmimodel`` with model/ on
+PYTHONPATH. Its commands are given in the following table.
+
+=========== ====================================================================
+Command     Action
+=========== ====================================================================
+build       make the genome, text and index, write the arrays and images
+workload    write a read set of one kind from a seed
+predict     write the result of every read and print the mapping rates
+stats       print the mapping rates of a prediction file
+check       run the self-consistency checks on a fresh or a built index
+=========== ====================================================================
+
+A full-size index is built by
+``python3 -m fmimodel build --genome-bases 16000000 --seed 1 --out DIR``,
+which gives n = 32,000,000. The CI index uses ``--genome-bases 50000
+--seed 1`` (n = 100,000, 3,126 lines). The prediction command takes
+``--rep-limit`` for REP_LIMIT, 64 unless set, and ``--bad-lines`` for the
+lines whose reads are to be treated as uncorrectable.
+
+13.2 Synthetic genome
+---------------------
+
+The genome is drawn base by base, uniformly and independently, from a
+generator seeded by the build seed. Repeat families are then planted at
+random positions, copies never overlapping. Each family has a random
+consensus. Each copy is a mutated consensus, with every base substituted at
+the family's divergence, and is inserted in either orientation with equal
+probability. A tandem copy is an array of units, each unit mutated on its
+own. The families at 16,000,000 bases are given in the following table.
+
+=========== ======= ======= ======== ========== ==========
+Family      Unit    Copies  Units    Divergence Bases
+=========== ======= ======= ======== ========== ==========
+operon      5,000   8       1        0.1 %      40,000
+insertion   1,300   40      1        1 %        52,000
+dispersed   200     1,000   1        3 %        200,000
+exact       120     300     1        0          36,000
+tandem      30      50      40       1 %        60,000
+=========== ======= ======= ======== ========== ==========
+
+The families take 388,000 bases, 2.4 % of the genome. For a shorter genome
+the copy count is scaled by its length over 16,000,000 and rounded, with at
+least two copies per family, and a genome whose repeats would exceed half its
+length is refused. The text is the genome followed by its reverse complement.
+
+13.3 Index build and images
+---------------------------
+
+The suffix array of the text is computed by divsufsort and the sentinel
+suffix is placed first. BWT position i holds the base before suffix SA[i],
+and the position whose suffix starts the text holds the sentinel. Lines,
+check bits and tables then follow sections 2.2 to 2.4. The jump table is
+taken from the suffix array by grouping suffixes on their first seven bases.
+The build writes index.json and settings.json (settings, line count,
+load-close checksum), the arrays as .npy files and the three images.
+
+The images are read with $readmemh. Each starts with one comment line naming
+its generator and then holds one entry per line in address order from zero,
+in lower-case hexadecimal without a prefix. The formats are given in the
+following table.
+
+=========== ====== ========== ============================================
+Image       Digits Entries    Entry
+=========== ====== ========== ============================================
+sram.hex    18     2 x lines  {check[7:0], data[63:0]} of word address a
+jump.hex    13     16,384     {top[25:0], bot[25:0]}
+super.hex   7      2,048      count in bits 25..0
+=========== ====== ========== ============================================
+
+Only the loaded lines, 0 to ceil((n + 1) / 32) - 1, are in sram.hex.
+
+13.4 Workloads
+--------------
+
+Every workload is deterministic from its seed and the genome. A read is
+drawn from a uniform position of the genome and taken from the reverse
+strand with probability one half. The kinds are given in the following
+table.
+
+=========== ====================================================================
+Kind        Reads
+=========== ====================================================================
+mixed       lengths uniform in 75 to 150, mixed sources and changes below
+exact75     75 bases, exact
+exact150    150 bases, exact
+lengths     every length 75 to 150 in nine variants, in order
+=========== ====================================================================
+
+In the mixed kind 2 % of the reads are random sequence, 10 % are drawn across
+the middle of a planted repeat copy and the rest from the whole genome. Then
+30 % of the reads receive 1, 2 or 3 substitutions (equally likely) at
+distinct random positions, and 5 % receive one N. Half of those N are placed
+at a seed edge (0, k - 1, k, 2k - 1, 2k or L - 1) and half at a random
+position. The nine variants of the lengths kind are the exact read, one
+substitution at k - 1, k, 2k - 1 or 2k, and one N at the same four
+positions. A read file has one comment line naming its generator, then one
+read per line with the id, the bases and the origin separated by tabs.
+
+13.5 Predictions and mapping classes
+------------------------------------
+
+A prediction file has two comment lines, then one line per read with the read
+id, the status in four hexadecimal digits, the lines and the top and bot of
+slots 0, 1 and 2, separated by spaces. A read is counted in exactly one
+mapping class. A read with WHOLE set is mapped whole. Otherwise it is seeded
+when a slot holds an interval without REP, repetitive when every slot
+interval has REP, and unmapped when no slot holds an interval. Reads with
+WHOLE_ECC or INVALID are counted apart.
+
+The check command confirms the following on a fresh 80,000-base text or, by
+sampling a million positions, on a built index:
+
+* occ(x, i) by the line rule of section 2.5, with the top and the bot line
+  choice, equals a running count of the BWT with the sentinel excluded,
+* every jump entry equals seven backward steps from [0, n + 1),
+* every line decodes clean with its tag,
+* the vector checksum equals a plain rotate-XOR loop,
+* every single error in data or check bits is corrected, every double error
+  and every non-zero address error is uncorrectable,
+* string searches give exactly the occurrences found by scanning the text,
+  and the lockstep search equals a scalar search in interval and lines,
+* read results equal separate searches of the whole read and of each seed.
+
+13.6 Measured workloads
+-----------------------
+
+The lines per read measured by the model on the full index are given in the
+following table, with the read rate they give at 85 million lines per second.
+
+=========== ========= ============= ========== ================
+Workload    Reads     Mean lines    Max lines  Reads per second
+=========== ========= ============= ========== ================
+exact75     10,000    72.8          136        1,167,000
+exact150    10,000    148.0         286        574,000
+mixed       100,000   105.3         367        807,000
+=========== ========= ============= ========== ================
+
+The mixed workload at REP_LIMIT = 64 maps 65.7 % of its reads whole, 30.3 %
+by seeds, 0.7 % to repetitive seeds only, and leaves 3.4 % unmapped.
+
+14 Verification and Flow
+========================
+
+14.1 Unit testbenches
+---------------------
+
+Every unit has a self-checking testbench under tb/unit, run by ``make unit``.
+The benches of the bank, intake, lane, loader, Ethernet and control units are
+also run on planted faults of their own, each of which must be caught
+(``make unit-mutants``). The benches are given in the following table.
+
+=========== ======================================================================
+Unit        Main cases
+=========== ======================================================================
+bank        arbitration with one idle lane and both busy, random traffic against
+            a cycle-exact scoreboard, every single, double and coded address
+            error, stuck and XOR address pins, tag mismatch, maintenance writes
+            and reads with turnaround, mode changes. Its SRAM model passes for
+            capture phases from 0 to 3.09 ns and fails at 3.11 ns.
+intake      every length with N at the seed edges, INVALID records with the
+            result port stalled, frame routing and bad batches, drops in load
+            mode and without a valid index, probes and totals across the wrap,
+            admission at 256 held reads, a host at the limit filling the buffer
+            exactly, the full buffer drained at the peak rate, lanes without
+            free contexts, core resets in mid-batch and mid-load-frame, and the
+            global reset
+lane        both lanes of a half against the model, mixed and plain workloads with
+            stalls, uncorrectable lines, repetitive limits 0, 2 and 64, full
+            lanes, and an exact 150-base run that must request in 95 % of cycles.
+            98.8 % of the lane source lines are executed. Six planted faults.
+loader      the whole index with stalls against the model images, LOAD_CLOSE
+            with wrong and right checksum, 15 malformed frames, single and double
+            errors in the scan, self-test behind a scan, stuck bits, clean
+            self-test with the core register file
+result      frame format, order, credit word, flush timer (255 to 275 cycles),
+            probes, replies of every body size, full buffer, 20,000-cycle
+            stall, 90,000 cycles of random traffic on three seeds
+eth         every receive case with back-pressure, RX_ER, transmit of 1 to 369
+            words, full FIFO, rx, tx, core, ctrl and global resets, link down,
+            RXC stopped and restarted, with RXC 100 ppm slow and synchronizers
+            that resolve a late change at random
+ctrl        register access with stalls, the bridge on unrelated clocks, a core
+            reset between issue and acknowledge (sequence bit at both values),
+            48 requests swept across the end of a core reset, MDIO, flash with
+            every refusal of the golden region, RXC absent, each reset alone,
+            and the boot cases (blank flash, update interrupted after each of
+            its seven writes, bad well-formed image, confirmed update over five
+            power cycles, RETRY, REBOOT)
+=========== ======================================================================
+
+The eth testbench builds on Verilator 5.046 only with C++ output splitting
+turned off, and there its core and ctrl reset steps still fail, because the
+stimulus around the reset pulses depends on the order in which the simulator
+resumes processes. Icarus is the reference for that bench.
+
+14.2 Top-level testbenches
+--------------------------
+
+The core testbench (tb_core) drives fmi_core through its frame streams and
+register port, with two SRAM models on its pins. The top testbench (tb_top)
+drives fmi_engine through the RGMII pins with a PHY model, the SRAM models, an
+MDIO PHY model and a QSPI flash model, with every clock at its real frequency
+and RXC 100 ppm slow. Both share one scripted host and one driver,
+tb/top/run.py, which builds the index, writes the host script and the
+expected results, runs the simulator and checks its output. The host obeys
+the admission limit, repeats register and load frames until answered, probes
+when it has no limit and resends reads whose results are lost. The checker
+fails a case on a result that differs from the model, a missing, extra or
+out-of-order result, a result for a dropped batch, a wrong reply status or
+value, a counter that differs from the model's line trace, a final limit
+other than T + 16,384, a RESULT_BATCH of more than 45 records or with an
+unexpected gap, a malformed frame, or any error, unparsed line or time-out.
+A run with ``--mutate N`` corrupts one expected result and must fail.
+
+The SRAM model applies the figures of section 9.1.2, scrambles read data
+outside its valid window, checks setup and hold, and injects single and double
+bit errors, stuck and bridged address bits and address XOR faults. The cases
+are given in the following table, each with the finding of the Design Review
+of the Engine that it covers.
+
+================= ====== ====================================================== ========
+Case              Level  Covers                                                 Finding
+================= ====== ====================================================== ========
+load_mixed        both   index through load frames, settings, LOAD_CLOSE, then
+                         400 mixed reads, line counters
+short_frames      both   batches of one to three records, gaps in the input
+stalls            core   random and long result back-pressure, bank contention  R1
+ecc_single        both   single errors in eight busy lines, corrections counted
+ecc_double        both   double errors in six lines, flagged reads and seeds    R7
+address_faults    both   stuck bits 6, 11 and 0, bridges 2-9 and 1-3, three-bit R7
+                         corruptions of one busy line
+lengths           both   every length 75 to 150, changes at the seed edges      R9
+n_and_invalid     both   N at and inside seed edges, INVALID records            R13
+rep_limit         core   REP_LIMIT changed with reads admitted but unreleased
+registers         both   reset values, refusals, read-only and unassigned
+                         addresses, settings and checksum registers
+load_mid_traffic  both   load request with reads in flight, early load frames   R5
+                         and a C(A) write refused, new index
+invalid_index     both   batches dropped at power-up, after an interrupted      R6
+                         load and after a wrong checksum
+selftest          both   self-test clears INDEX_VALID (full length, not in CI)  R6
+core_reset        both   core reset in mid-traffic, register read and frame in
+                         the first cycle after it, index kept
+global_reset      both   global reset in mid-traffic, index reloaded
+occupancy         core   host at the admission limit, 256 reads held            R11
+rx_reset          top    rx reset alone in mid-traffic
+tx_reset          top    tx reset alone, TX_DISCARD_RESET equals the missing    R15
+                         frames
+rxc_stop          top    RXC stopped in mid-frame and restarted                 R4
+power_up          top    RXC absent from power-up, 100 ppm fast, ARP reply      R4
+crc_errors        top    five batches with a bad FCS, dropped, counted, resent
+link_down         top    cable pulled in mid-traffic, index kept
+rate              core   full-size index by backdoor, line rate                 R1
+================= ====== ====================================================== ========
+
+A core reset cannot meet a core register write in flight from the pins,
+because the control unit runs one register access at a time and the core reset
+is itself requested by a register write. That case (R16) is covered by the
+ctrl unit testbench.
+
+14.3 Rate runs
+--------------
+
+The rate testbench (tb/rate) runs fmi_core in Verilator on the full index,
+loaded into the SRAM models and tables by $readmemh, with a real LOAD_CLOSE
+scan that must return status 0 and set INDEX_VALID. The host packs reads into
+batches under the admission limit and offers words on every cycle, so the rx
+stream is not paced to the link. Every record is compared with the model bit
+for bit, and the line totals from the ev_line strobes and from LINES_A and
+LINES_B must both equal the model's. The window runs from the first admission
+to the last release. The release runs at REP_LIMIT 64 are given in the
+following table.
+
+============ ======= ========= ========= ========= ========= ==========
+Run          Reads   Lines     Window    Lines per M lines   Reads
+                               cycles    cycle     per s     per s
+============ ======= ========= ========= ========= ========= ==========
+mixed        20,000  2,100,353 1,051,639 1.997     133.15    1,267,926
+exact150     5,000   740,230   371,189   1.994     132.95    898,060
+exact75      5,000   364,923   183,744   1.986     132.41    1,814,209
+smoke (CI)   500     49,035    26,068    1.881     125.41    1,278,771
+============ ======= ========= ========= ========= ========= ==========
+
+Every run had zero mismatches. With the arbiter changed to a fixed
+alternation, the exact 150-base workload falls to 65.6 million lines per
+second, below the target. The runs cover the core only. The Ethernet unit and
+the link pacing are not in the loop, the index is loaded by backdoor, no ECC
+error, reset or mode change is applied, and each workload is run with one
+seed.
+
+14.4 Planted faults and model checking
+--------------------------------------
+
+The planted-fault check (``make mutation``, scripts/mutate.py) draws one-line
+faults into the committed table tests/cases/mutations/table.txt before any is
+run, copies the tree for every row, applies the row's change and runs the
+check that the row names, which must fail. The operators cover relations,
+logic, constants, held signals and dropped terms in Verilog, and moved balls,
+changed I/O standards and dropped FREQUENCY, LOCATE or IOBUF statements in
+the LPF. The table needs at least three live rows and one in the constraints.
+The first run caught six of six live rows, and one row was dropped because it
+does not build. The loader testbench has no watchdog, so a fault that stalls
+the loader is caught only through the 150 s time-out of this check.
+
+The ordering, credit and drain rules of result assembly were model-checked in
+two Murphi models before its RTL was written (``make model``). The messages
+model covers the host, loss on both link directions, the input buffer and the
+admission limit, two lanes finishing in any order, in-order release and one
+core reset. The pipeline model follows the result unit cycle by cycle. Both
+check ownership, data, order and deadlock. The sizes and results are given in
+the following table.
+
+=================== =================================================== ============ =======
+Model               Sizes                                               States       Time
+=================== =================================================== ============ =======
+messages            3 slots, 2 lanes, 2 host reads, buffer of 1 word,   6,813,244    136 s
+                    batches of 1 read, 1 frame in flight each way,
+                    frames of 2 records, totals mod 4
+pipeline            3 slots, 2 writers, frames of 2 records of 2 words, 479,800      205 s
+                    flush time 2 cycles, reply bodies of 0 or 1 word
+=================== =================================================== ============ =======
+
+Both models were cut to run within five minutes. The messages model leaves
+out batches of several reads, a batch that does not fit the free space, a
+second frame in flight, the global reset and more than one core reset. The
+pipeline model leaves out the reset, the arg and sequence values, three of
+the five writers and the clamp of reply body sizes. These are covered by the
+testbenches. Each model check was seen to fail on a copy with a planted fault.
+
+14.5 Out-of-context timing
+--------------------------
+
+Every unit is synthesized with ``yosys synth_ecp5 -nowidelut`` and placed
+and routed alone with ``nextpnr-ecp5 --85k --package CABGA554 --speed 7
+--out-of-context --placer static`` at about a third above its clock, 89 MHz
+for core, 67 MHz for ctrl and 167 MHz for rx and tx. The results are given in
+the following table.
+
+============== =============================================================
+Unit           Fmax
+============== =============================================================
+fmi_intake     97.7 MHz
+fmi_lane       whole-read 113.8 MHz, seed 106.0 MHz (seeds 2 and 3 above
+               both)
+fmi_bank       136.18 MHz, with registers in place of the I/O cells
+fmi_tables     113.96 MHz
+fmi_result     99.2 MHz
+fmi_ctrl       ctrl 93.9 MHz, core 296.1 MHz
+fmi_reset      ctrl 216.0 MHz, core 733.7 MHz
+fmi_eth        rx 191.8 to 207.5 MHz, tx 171.7 to 186.5 MHz, core 134.6 to
+               144.7 MHz, ctrl 101.0 to 132.9 MHz over five seeds
+============== =============================================================
+
+14.6 Flow
+---------
+
+``make test`` is the CI target. It lints the RTL with Verilator, runs the
+model tests, the unit testbenches and the top-level testbenches on the CI
+index, synthesizes the whole design with synth_ecp5, checks the pins, packs
+the design with nextpnr-ecp5 --pack-only and runs the planted-fault check.
+``make full`` runs the full-size work outside CI: the Murphi models, place
+and route, and the Verilator rate runs.

@@ -271,6 +271,7 @@ module fmi_core_regs (
         case (held_addr)
             R_CORE_STATUS:     read_value = core_status;
             R_MODE_REQUEST:    read_value = {31'd0, mode_target};
+            R_CONTROL:         read_value = 32'd0;
             R_C_A:             read_value = {6'd0, c_table[25:0]};
             R_C_C:             read_value = {6'd0, c_table[51:26]};
             R_C_G:             read_value = {6'd0, c_table[77:52]};
