@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# ============================================================================
+# mutate.sh : show the result testbench failing on broken RTL copies
+# ============================================================================
+set -uo pipefail
+
+root="$(cd "$(dirname "$0")/../../.." && pwd)"
+build="$root/build/result/mutants"
+mkdir -p "$build"
+
+# Each line: mutant name, text in fmi_result.v, replacement, separated by a tilde.
+mutants() {
+cat <<'LIST'
+fetch one word early~(phase == RESULT_RECORD && word == 3'd7)~(phase == RESULT_RECORD && word == 3'd6)
+scan runs into the head slot~done[scan[7:0]] && !ready_count[8]~done[scan[7:0]]
+done bit kept after fetch~done[head[7:0]] <= 1'b0;~done[head[7:0]] <= done[head[7:0]];
+flush timer too short~flush_timer == FLUSH_CYCLES~flush_timer == 9'd16
+res_ready live in reset~(rst || !grant_any) ? 5'd0~(!grant_any) ? 5'd0
+last flag one record early~word == 3'd7 && remaining == 6'd0;~word == 3'd7 && remaining == 6'd1;
+reply body order reversed~reply_body[127 - 32 * word -: 32]~reply_body[32 * word +: 32]
+LIST
+}
+
+caught=0
+missed=0
+while IFS='~' read -r name from to; do
+    copy="$build/$(echo "$name" | tr ' ' '_').v"
+    python3 - "$root/rtl/fmi_result.v" "$copy" "$from" "$to" <<'PY' || { echo "MISSED $name: pattern not found once"; missed=$((missed + 1)); continue; }
+import sys
+source, target, old, new = sys.argv[1:5]
+text = open(source).read()
+if text.count(old) != 1:
+    sys.exit(1)
+open(target, "w").write(text.replace(old, new))
+PY
+    if RANDOM_SEEDS=1 bash "$root/tb/unit/result/run.sh" icarus "$copy" > "$copy.log" 2>&1; then
+        echo "MISSED $name: testbench passed"
+        missed=$((missed + 1))
+    else
+        echo "CAUGHT $name: $(grep -c '^FAIL' "$copy.log") failing case(s), first: $(grep -m1 -A1 '^FAIL' "$copy.log" | tail -1 | sed 's/^ *//')"
+        caught=$((caught + 1))
+    fi
+done < <(mutants)
+
+echo "mutants: $caught caught, $missed missed"
+[ "$missed" -eq 0 ]
