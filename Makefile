@@ -99,13 +99,18 @@ model:
 	models/murphi/run.sh $(BUILD)/murphi
 
 # ------------------------------------------------ full-size, outside CI ----
+# place and route on the committed seed (1) and three others, side by side
 pnr: $(BUILD)/synth/$(TOP).json
-	scripts/pnr.sh $(BUILD)/pnr $(SEED)
+	@mkdir -p $(BUILD)/pnr
+	JSON=$(BUILD)/synth/$(TOP).json scripts/pnr_seeds.sh $(BUILD)/pnr
 
 ooc:
 	scripts/ooc.sh $(BUILD)/ooc
 
-full: model pnr sim-rate
+rate:
+	$(MAKE) -C tb/rate all BUILD=$(abspath $(BUILD))/rate PYTHON=$(PYTHON)
+
+full: model pnr rate
 
 clean:
 	rm -rf $(BUILD)/*
