@@ -27,7 +27,7 @@ test: lint model-test unit sim-top synth pins pack mutation
 lint:
 	@mkdir -p $(BUILD)/lint
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
-	    -Irtl --top-module $(TOP) $(PRIMS) $(RTL) 2>&1 | tee $(BUILD)/lint/verilator.log
+	    -Irtl --top-module $(TOP) tb/lint.vlt $(PRIMS) $(RTL) 2>&1 | tee $(BUILD)/lint/verilator.log
 
 # ---------------------------------------------------------- model tests ----
 model-test:

@@ -128,7 +128,7 @@ module fmi_core (
     wire          ev_corrected_b, ev_uncorrectable_b, ev_line_b;
     wire          ev_batch_drop_load, ev_batch_drop_invalid, ev_batch_drop_full;
     wire          ev_frame_unknown, ev_record_invalid, ev_read_admitted;
-    wire          ev_result_frame, ev_reply_frame, ev_load_refused, ev_ecc_corrected_scan;
+    wire          ev_result_frame, ev_reply_frame, ev_load_refused;
     wire [3:0]    ev_step;
     wire [3:0]    lanes_idle;
     wire          intake_empty;
@@ -197,7 +197,7 @@ module fmi_core (
     );
 
     // ------------------------------------------------------------ halves ----
-    fmi_half #(.HALF(0)) half_a (
+    fmi_half half_a (
         .clk_core          (clk_core),
         .clk_sram          (clk_sram),
         .clk_capture       (clk_capture_a),
@@ -246,7 +246,7 @@ module fmi_core (
         .sram_dq           (sram_a_dq)
     );
 
-    fmi_half #(.HALF(1)) half_b (
+    fmi_half half_b (
         .clk_core          (clk_core),
         .clk_sram          (clk_sram),
         .clk_capture       (clk_capture_b),
@@ -415,7 +415,7 @@ module fmi_core (
         .checksum_a            (checksum_a),
         .checksum_b            (checksum_b),
         .ev_load_refused       (ev_load_refused),
-        .ev_ecc_corrected_scan (ev_ecc_corrected_scan)
+        .ev_ecc_corrected_scan ()
     );
 
     // --------------------------------------------------------- registers ----

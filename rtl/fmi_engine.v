@@ -159,7 +159,7 @@ module fmi_engine #(
     wire        index_valid;
     wire        load_mode;
     wire        programn_n;
-    wire        led_link, led_index, led_mode, led_error;
+    wire        led_link, led_index, led_error;
 
     fmi_ctrl #(
         .IMAGE (IMAGE)
@@ -217,7 +217,7 @@ module fmi_engine #(
         .load_mode           (load_mode),
         .led_link            (led_link),
         .led_index           (led_index),
-        .led_mode            (led_mode),
+        .led_mode            (),
         .led_error           (led_error)
     );
 

@@ -4,9 +4,7 @@
 
 `include "fmi_defs.vh"
 
-module fmi_half #(
-    parameter HALF = 0
-) (
+module fmi_half (
     input  wire          clk_core,
     input  wire          clk_sram,
     input  wire          clk_capture,
