@@ -96,7 +96,7 @@ mutation:
 
 # ------------------------------------------------------- Murphi models ----
 model:
-	models/murphi/run.sh $(BUILD)/murphi
+	BUILD_DIR=$(abspath $(BUILD))/murphi models/murphi/run.sh
 
 # ------------------------------------------------ full-size, outside CI ----
 # place and route on the committed seed (1) and three others, side by side

@@ -33,6 +33,9 @@ make -C tb/unit/eth ooc BUILD="$out/eth"                        > "$out/eth.run"
 tb/unit/ctrl/ooc.sh "$out/ctrl"                                 > "$out/ctrl.run" 2>&1 &
 wait
 
+# the result unit writes its log in a fixed place
+cp build/result/synth/nextpnr.log "$out/result.log" 2>/dev/null
+
 # last figure per clock and log, which is the routed one
 python3 - "$out" <<'SUMMARY'
 import pathlib, re, sys
