@@ -40,9 +40,56 @@ rumur for `make model`.
 
 ## Status
 
-This section is updated with every landing.
+Figures below come from the runs recorded under `runs/`, each of which names
+its commit. The table lists the requirements' targets and where each stands.
+
+| Target | Status | Figure and run |
+|---|---|---|
+| 85 M index-line reads/s | met in Verilator | 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base, full 32,000,000-base index, every result equal to the model (`runs/rate-*`, commit 658433c) |
+| every clock meets timing on the committed seed and one of three others | met, setup only | seeds 1 to 4 all pass; core 69.16 to 79.14 MHz against 66.67 (`runs/pnr-seeds`, commit b6a6fc3) |
+| hold timing | not checked | nextpnr 0.11.1 reports no hold analysis |
+| each unit a third faster than its clock out of context | met | `runs/ooc` |
+| every port has its ball and I/O standard | met | 221 ports, `make pins` |
+| pin rules (halves, 2.5 V SRAM banks, PHY on bank 4 and 8, flash on configuration balls) | met | `scripts/check_pins.py`, eight planted bad plans rejected |
+| clock crossings listed, synchronized, bounded in routed delays | met on seed 1 to 4 | worst 3.43 ns, each below one destination period (`runs/pnr-seeds`) |
+| index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
+| mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`) |
+| Murphi models of result ordering, each under five minutes | met | 138 s and 215 s (`runs/murphi`) |
+| self-checking top-level testbench against the model | see known issues | `make sim-top` |
+| 90 % line coverage, gate-level smoke test, four-state Icarus run | not built | known issues |
+| bitstream packs | met | ecppack on every routed seed; no bitstream is committed |
+| field upgrade (reseeding) | not built | known issues |
 
 ## Known issues
 
-See the list below; every missed target, failing test and unbuilt part is
-listed with its reason.
+1. Hold timing is not analysed: nextpnr 0.11.1 prints no hold report and no
+   other tool checked it.
+2. The core clock has 3.7 % margin on seeds 1 and 2 (69.16 and 69.27 MHz).
+   The worst path is the result unit's block RAM output, which has no
+   output register, through its record word select.
+3. The rx PLL phase (`RX_STEPS` in `rtl/fmi_clocks.v`) is 0 and has not been
+   set from the routed RXC-to-PLL delay (1.617 to 1.715 ns). The RGMII receive
+   budget has 0.16 ns of margin on assumed figures.
+4. Every external timing figure of the SRAM, RGMII, QSPI and MDIO budgets is
+   assumed, as marked in the specification. Nothing has run on hardware.
+5. Line coverage of the top-level testbench, the gate-level smoke test on the
+   synthesized netlist and the four-state Icarus run after reset are not
+   built yet.
+6. The field upgrade (reseeding of repetitive seeds) is not built.
+7. The Ethernet unit testbench passes in Icarus but fails its core- and
+   ctrl-reset steps in Verilator, which the unit's own analysis attributes to
+   a testbench race that is not fixed.
+8. An address error combined with a single data error is miscorrected in
+   1,226 of 2,232 combinations. This is beyond what SECDED guarantees and
+   the specification claims nothing more.
+9. Block RAM use is 121 blocks against the requirements' estimate of 150;
+   the intake alone takes 42 against its estimate of 8 because of the 64 KiB
+   input buffer. The LUT total (29,891 LUT4 and carry cells after packing)
+   is below the 45,100 estimate. Neither was padded or cut.
+10. The Murphi models are cut down to finish in five minutes; the messages
+    model leaves out multi-read batches, the batch-does-not-fit drop, a
+    second frame in flight and the global reset, and the pipeline model has
+    no reset and two of the five writers. Those cases are covered only by
+    testbenches.
+11. The rate runs cover the search core with frame streams; the Ethernet
+    path at full rate is covered only by arithmetic.
