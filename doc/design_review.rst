@@ -232,7 +232,8 @@ built, and fixed. Each is listed with the check that found it.
      - Control unit boot testbench.
    * - CONTROL read back as a counter value.
      - CONTROL reads as zero.
-     - Top-level case ecc_double.
+     - Reading the register map against the RTL. The top-level case
+       ecc_double checks it.
    * - An INVALID record was sized by its bases instead of its header length
        in the model's record builder.
      - The builder follows the header.
