@@ -4,7 +4,9 @@
 
 `include "fmi_defs.vh"
 
-module fmi_core (
+module fmi_core #(
+    parameter SELFTEST_WORD_BITS = 21
+) (
     input  wire         clk_core,
     input  wire         clk_sram,
     input  wire         clk_capture_a,
@@ -360,7 +362,9 @@ module fmi_core (
     wire [63:0]   checksum_a;
     wire [63:0]   checksum_b;
 
-    fmi_loader loader (
+    fmi_loader #(
+        .SELFTEST_WORD_BITS (SELFTEST_WORD_BITS)
+    ) loader (
         .clk                   (clk_core),
         .rst                   (rst),
         .ld_data               (ld_data),

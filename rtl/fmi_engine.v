@@ -5,7 +5,12 @@
 `include "fmi_defs.vh"
 
 module fmi_engine #(
-    parameter IMAGE = 0
+    parameter IMAGE              = 0,
+    // power-up timers, shortened only in simulation
+    parameter PHY_RESET_CYCLES   = 524288,
+    parameter MDIO_POLL_CYCLES   = 65536,
+    parameter RXC_STABLE_CYCLES  = 131072,
+    parameter SELFTEST_WORD_BITS = 21
 ) (
     input  wire         clk_core,
     input  wire         clk_sram,
@@ -162,7 +167,10 @@ module fmi_engine #(
     wire        led_link, led_index, led_error;
 
     fmi_ctrl #(
-        .IMAGE (IMAGE)
+        .IMAGE             (IMAGE),
+        .PHY_RESET_CYCLES  (PHY_RESET_CYCLES),
+        .MDIO_POLL_CYCLES  (MDIO_POLL_CYCLES),
+        .RXC_STABLE_CYCLES (RXC_STABLE_CYCLES)
     ) ctrl (
         .clk_ctrl            (clk_ctrl),
         .rst_ctrl            (rst_ctrl),
@@ -227,7 +235,9 @@ module fmi_engine #(
     assign status_led = {led_error, led_index, led_link};
 
     // ------------------------------------------------------------- core ----
-    fmi_core core (
+    fmi_core #(
+        .SELFTEST_WORD_BITS (SELFTEST_WORD_BITS)
+    ) core (
         .clk_core        (clk_core),
         .clk_sram        (clk_sram),
         .clk_capture_a   (clk_capture_a),

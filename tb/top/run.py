@@ -1,0 +1,565 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run.py : build, run and check the core and top testbenches
+# ============================================================================
+import argparse
+import glob
+import json
+import os
+import re
+import shutil
+import struct
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, HERE)
+
+import numpy as np  # noqa: E402
+
+from fmimodel import frames  # noqa: E402
+from fmimodel.genome import make_genome, text_of  # noqa: E402
+from fmimodel.index import build_index, load_index, save_index  # noqa: E402
+from fmimodel import images  # noqa: E402
+
+import scenarios  # noqa: E402
+from script import Script  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases", "top")
+CI_GENOME_BASES = 50_000
+RESULT_SLOTS = 256
+INPUT_WORDS = 16384
+RATE_TARGET = 85e6
+
+SOURCES = {
+    "core": ["tb/top/tb_core.sv", "tb/top/fmi_host.sv", "tb/models/sram_model.v"],
+    "top": ["tb/top/tb_top.sv", "tb/top/fmi_host.sv", "tb/models/sram_model.v",
+            "tb/models/rgmii_phy.v", "tb/models/mdio_phy.v", "tb/models/qspi_flash.v"],
+}
+TOPS = {"core": "tb_core", "top": "tb_top"}
+
+
+# ------------------------------------------------------------------ indexes ----
+_indexes = {}
+
+
+def model_index(build, seed, bases=CI_GENOME_BASES):
+    key = (bases, seed)
+    if key not in _indexes:
+        _indexes[key] = built_index(build, seed, bases)
+    return _indexes[key]
+
+
+def built_index(build, seed, bases):
+    folder = os.path.join(build, f"index-{bases}-{seed}")
+    if not os.path.exists(os.path.join(folder, "settings.json")):
+        print(f"building the model index of {bases} genome bases, seed {seed}")
+        genome, repeats = make_genome(bases, seed)
+        index = build_index(text_of(genome))
+        save_index(index, folder)
+        np.save(os.path.join(folder, "genome.npy"), genome)
+        with open(os.path.join(folder, "repeats.json"), "w") as handle:
+            json.dump(repeats, handle)
+        images.write_images(index, folder, {"genome_bases": bases, "seed": seed})
+    index = load_index(folder)
+    genome = np.load(os.path.join(folder, "genome.npy"))
+    with open(os.path.join(folder, "repeats.json")) as handle:
+        repeats = json.load(handle)
+    return folder, index, genome, repeats
+
+
+# --------------------------------------------------------------- simulators ----
+def clock_defines(rtl):
+    # capture phases follow the PLL settings of the device top
+    text = open(os.path.join(rtl, "fmi_clocks.v")).read()
+    defines = {}
+    for bank in "AB":
+        match = re.search(rf"CAPTURE_STEPS_{bank}\s*=\s*(\d+)", text)
+        if not match:
+            raise SystemExit(f"run.py: CAPTURE_STEPS_{bank} not found in rtl/fmi_clocks.v")
+        defines[f"CAPTURE_PHASE_{bank}"] = round(int(match.group(1)) * 1875 / 8)
+    return defines
+
+
+# Timers that the testbench shortens when the engine offers them, in
+# ctrl cycles except the self-test, which counts word address bits.
+SHORT_TIMERS = {"PHY_RESET_CYCLES": 2048, "MDIO_POLL_CYCLES": 2048,
+                "RXC_STABLE_CYCLES": 2048, "SELFTEST_WORD_BITS": 13}
+
+
+def engine_parameters(rtl):
+    text = open(os.path.join(rtl, "fmi_engine.v")).read()
+    found = [name for name in SHORT_TIMERS if re.search(rf"parameter\s+{name}\b", text)]
+    return found, "".join(f",.{name}({SHORT_TIMERS[name]})" for name in found)
+
+
+def rtl_sources(rtl):
+    files = sorted(glob.glob(os.path.join(rtl, "*.v")))
+    skip = {"fmi_top.v", "fmi_clocks.v"}
+    return [f for f in files if os.path.basename(f) not in skip]
+
+
+def compile_sim(level, sim, build, rtl, extra_defines=None):
+    out = os.path.join(build, f"{level}-{sim}")
+    os.makedirs(out, exist_ok=True)
+    defines = clock_defines(rtl)
+    if level == "top":
+        found, text = engine_parameters(rtl)
+        print(f"shortened engine timers: {', '.join(found) if found else 'none offered'}")
+        if text:
+            defines["ENGINE_PARAMETERS"] = text
+    defines.update(extra_defines or {})
+    sources = [os.path.join(ROOT, f) for f in SOURCES[level]]
+    sources += sorted(glob.glob(os.path.join(ROOT, "tb", "prims", "*.v"))) + rtl_sources(rtl)
+    define_args = [f"+define+{k}={v}" for k, v in sorted(defines.items())]
+    log = os.path.join(out, "compile.log")
+    shutil.rmtree(os.path.join(out, "obj"), ignore_errors=True)
+    if sim == "verilator":
+        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
+                   "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--build-jobs", "2",
+                   "-O3", "-MAKEFLAGS", "OPT_FAST=-O2", "--x-assign", "fast",
+                   "--x-initial", "fast", "--top-module", TOPS[level], "-I" + rtl, "-I" + HERE,
+                   "--Mdir", os.path.join(out, "obj"), "-o", "sim"] + define_args + sources
+        binary = [os.path.join(out, "obj", "sim")]
+    else:
+        command = ["iverilog", "-g2012", "-o", os.path.join(out, "sim.vvp"),
+                   "-s", TOPS[level], "-I", rtl, "-I", HERE]
+        command += [f"-D{k}={v}" for k, v in sorted(defines.items())] + sources
+        binary = ["vvp", "-n", os.path.join(out, "sim.vvp")]
+    started = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0:
+        print(open(log).read()[-4000:])
+        raise SystemExit(f"run.py: {sim} build of {level} failed, see {log}")
+    print(f"built {level} with {sim} in {time.time() - started:.0f} s")
+    return binary
+
+
+# ---------------------------------------------------------------- scenarios ----
+def load_cases(level, selection, names):
+    cases = []
+    for path in sorted(glob.glob(os.path.join(CASES, "*.json"))):
+        with open(path) as handle:
+            case = json.load(handle)
+        case["name"] = os.path.splitext(os.path.basename(path))[0]
+        if level not in case.get("levels", ["core", "top"]):
+            continue
+        if names and case["name"] not in names:
+            continue
+        if not names and selection not in case.get(f"{level}_sets", case.get("sets", [])):
+            continue
+        cases.append(case)
+    if names:
+        missing = set(names) - {case["name"] for case in cases}
+        if missing:
+            raise SystemExit(f"run.py: no {level} case named {', '.join(sorted(missing))}")
+    return cases
+
+
+def build_case(level, case, build, folder):
+    script = Script()
+    index_folder, index, genome, repeats = model_index(
+        build, case.get("index_seed", 1), case.get("genome_bases", CI_GENOME_BASES))
+    ctx = scenarios.Context(level, index, genome, repeats, script)
+    ctx.index_folder = index_folder
+    if case.get("second_index"):
+        _, ctx.extra_index, ctx.extra_genome, _ = model_index(build, 2)
+    builder = scenarios.BUILDERS[case["scenario"]]
+    script.config(case.get("probe_cycles", 4000), case.get("loss_cycles", 30000),
+                  case.get("call_cycles", 20000))
+    if level == "top":
+        # the card answers once the PHY reset, RXC stable time and link poll are over
+        script.reg_read(scenarios.DEVICE_ID_REGISTER, value=scenarios.DEVICE_ID,
+                        label="card answers after power-up", timeout=4_000_000)
+    builder(ctx, case)
+    counter_seqs = {}
+    for name in scenarios.COUNTER_NAMES:
+        counter_seqs[name] = script.reg_read(scenarios.counter_address(name),
+                                             label=f"final {name}")
+    script.end()
+    script.write(os.path.join(folder, "script.txt"))
+    with open(os.path.join(folder, "expected.txt"), "w") as handle:
+        handle.write("# generated by tb/top/run.py: id status lines top0 bot0 top1 bot1 top2 bot2\n")
+        for read_id, result in sorted(script.reads.items()):
+            slots = " ".join(f"{top} {bot}" for top, bot in result.slots)
+            handle.write(f"{read_id} {result.status:04x} {result.lines} {slots}\n")
+    return ctx, counter_seqs
+
+
+# ------------------------------------------------------------------ checker ----
+KNOWN_OUTPUT = (
+    re.compile(r"^NOTE "),
+    re.compile(r"^DONE cycles \d+ errors \d+ host_failed \d+$"),
+    re.compile(r"^- \S+:\d+: Verilog \$finish$"),
+    re.compile(r"^- S i m u l a t i o n   R e p o r t"),
+    re.compile(r"^- Verilator: "),
+    re.compile(r"^\S+:\d+: \$finish called at \d+"),
+    re.compile(r"^VCD info: "),
+)
+
+
+def same_result(got, want):
+    return (got.status, got.lines, [tuple(s) for s in got.slots]) == \
+        (want.status, want.lines, [tuple(s) for s in want.slots])
+
+
+def describe(result):
+    slots = " ".join(f"[{top},{bot})" for top, bot in result.slots)
+    return f"status {result.status:#06x} lines {result.lines} {slots}"
+
+
+def check_case(ctx, counter_seqs, stdout_text, log_path, mutate=None):
+    failures = []
+    notes = []
+
+    # simulator output
+    done = None
+    bad_fcs = 0
+    arp_replies = 0
+    for line in stdout_text.splitlines():
+        if not line.strip():
+            continue
+        if line.startswith("ERROR"):
+            failures.append(line)
+            continue
+        if not any(pattern.match(line) for pattern in KNOWN_OUTPUT):
+            failures.append(f"unparsed simulator output: {line}")
+            continue
+        match = re.match(r"^NOTE phy frames in \d+ cut \d+ out \d+ bad (\d+)", line)
+        if match:
+            bad_fcs = int(match.group(1))
+        match = re.match(r"^NOTE ARP replies (\d+)$", line)
+        if match:
+            arp_replies = int(match.group(1))
+        match = re.match(r"^DONE cycles (\d+) errors (\d+) host_failed (\d+)$", line)
+        if match:
+            done = [int(value) for value in match.groups()]
+    if done is None:
+        failures.append("simulation ended without a DONE line")
+        done = [0, 0, 0]
+    elif done[1] or done[2]:
+        failures.append(f"testbench errors {done[1]}, host failed {done[2]}")
+
+    expected = dict(ctx.script.reads)
+    if mutate is not None and expected:
+        victim = sorted(expected)[mutate % len(expected)]
+        original = expected[victim]
+        expected[victim] = type(original)(original.status ^ 0x0001, original.lines,
+                                          list(original.slots))
+        notes.append(f"expected result of read {victim} mutated")
+
+    # host log
+    send_positions = {}
+    position = 0
+    lost = set()
+    replies = {}
+    results = []
+    result_seqs = []
+    last_limit = None
+    total_words = 0
+    host_done = None
+    phase_marks = {}
+    batches = []
+    if not os.path.exists(log_path):
+        failures.append("host log missing")
+        return failures, notes, done[0], 0
+    with open(log_path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            tag = fields[0]
+            try:
+                if tag == "S":
+                    total_words = int(fields[3])
+                    batches.append([int(read_id) for read_id in fields[5:]])
+                    for read_id in fields[5:]:
+                        send_positions.setdefault(int(read_id), []).append(position)
+                        position += 1
+                elif tag in ("P", "B"):
+                    total_words = int(fields[3])
+                elif tag == "F":
+                    count = int(fields[2])
+                    words = [int(word, 16) for word in fields[3:]]
+                    if len(words) != count:
+                        failures.append(f"log line {number}: frame of {count} words cut")
+                        continue
+                    payload = b"".join(word.to_bytes(4, "big") for word in words)
+                    frame_type = payload[0]
+                    if frame_type == frames.RESULT_BATCH:
+                        seq, limit, records = frames.parse_result_batch(payload)
+                        if len(records) > frames.RESULTS_PER_FRAME:
+                            failures.append(f"RESULT_BATCH {seq} holds {len(records)} records")
+                        result_seqs.append(seq)
+                        last_limit = (limit, total_words)
+                        for record in records:
+                            results.append((record, int(fields[1])))
+                    elif frame_type & frames.REPLY:
+                        reply = frames.parse_reply(payload)
+                        replies.setdefault(reply.seq, []).append(reply)
+                    else:
+                        failures.append(f"log line {number}: frame type {frame_type:#x}")
+                elif tag == "L":
+                    lost.add(int(fields[2]))
+                elif tag == "X":
+                    failures.append(f"host: {' '.join(fields[2:])} at cycle {fields[1]}")
+                elif tag == "D":
+                    host_done = [int(value) for value in fields[1:]]
+                elif tag == "E":
+                    if int(fields[2]) == 0:
+                        phase_marks[int(fields[3])] = int(fields[1])
+                elif tag in ("C", "R"):
+                    pass
+                else:
+                    failures.append(f"log line {number}: unparsed: {line.strip()}")
+            except (ValueError, IndexError, struct.error) as error:
+                failures.append(f"log line {number}: {error}")
+    if host_done is None:
+        failures.append("host log has no end line")
+
+    # results, order and duplicates
+    seen = {}
+    last_position = -1
+    mismatches = 0
+    alternative_used = 0
+    for record, cycle in results:
+        read_id = record.id
+        if read_id not in expected:
+            where = "dropped batch" if read_id in ctx.script.untracked_ids else "no read"
+            failures.append(f"result for read {read_id} ({where}) at cycle {cycle}")
+            continue
+        got = frames.result_of(record)
+        want = expected[read_id]
+        if read_id in seen:
+            if not (ctx.allow_duplicates or read_id in lost):
+                failures.append(f"read {read_id}: extra result at cycle {cycle}")
+            elif describe(got) != describe(seen[read_id]):
+                failures.append(f"read {read_id}: repeated result differs")
+            continue
+        seen[read_id] = got
+        later = [p for p in send_positions.get(read_id, []) if p > last_position]
+        if not later:
+            failures.append(f"read {read_id}: released out of order at cycle {cycle}")
+        else:
+            last_position = later[0]
+        other = ctx.alternatives.get(read_id)
+        if other is not None and read_id in lost and same_result(got, other):
+            alternative_used += 1
+        elif not same_result(got, want):
+            mismatches += 1
+            if mismatches <= 20:
+                failures.append(f"read {read_id}: expected {describe(want)}, "
+                                f"got {describe(got)}")
+    if mismatches > 20:
+        failures.append(f"{mismatches - 20} further result mismatches")
+    missing = sorted(set(expected) - set(seen))
+    if missing:
+        failures.append(f"{len(missing)} results missing, first {missing[:10]}")
+    if ctx.drop_check is not None:
+        first_batch = {}
+        for number, ids in enumerate(batches):
+            for read_id in ids:
+                first_batch.setdefault(read_id, number)
+        dropped = {first_batch[read_id] for read_id in lost if read_id in first_batch}
+        partial = [number for number in dropped if not set(batches[number]) <= lost]
+        drop_summary = (len(dropped), partial)
+    if alternative_used:
+        notes.append(f"{alternative_used} reads repeated after a dropped batch took the new index")
+    if lost and not ctx.allow_loss:
+        failures.append(f"host repeated {len(lost)} reads, first {sorted(lost)[:10]}")
+    for previous, current in zip(result_seqs, result_seqs[1:]):
+        if current != (previous + 1) & 0xFFFF and not ctx.allow_loss:
+            failures.append(f"RESULT_BATCH numbers {previous} then {current}")
+            break
+
+    # replies
+    values = {}
+    for seq, call in ctx.script.calls.items():
+        got = replies.get(seq)
+        if not got:
+            failures.append(f"no reply to {call['label']} (seq {seq})")
+            continue
+        for reply in got:
+            if reply.type != call["type"] | frames.REPLY:
+                failures.append(f"{call['label']}: reply type {reply.type:#x}")
+            if reply.status != call["status"]:
+                failures.append(f"{call['label']}: status {reply.status}, "
+                                f"expected {call['status']}")
+        values[seq] = got[-1].value
+        want = call["value"]
+        if want is None:
+            continue
+        value = got[-1].value
+        if isinstance(want, tuple) and call["type"] == frames.REG_READ:
+            if value is None or value & want[1] != want[0]:
+                failures.append(f"{call['label']}: value {value}, expected {want[0]:#x} "
+                                f"under mask {want[1]:#x}")
+        elif value != want:
+            shown = value if not isinstance(value, int) else f"{value:#x}"
+            failures.append(f"{call['label']}: value {shown}, expected {want}")
+
+    if ctx.drop_check is not None:
+        dropped_count, partial = drop_summary
+        counted = values.get(ctx.drop_check)
+        notes.append(f"{dropped_count} batches lost on the load request, {counted} counted")
+        if partial:
+            failures.append(f"batches {partial} lost only in part on the load request")
+        if counted != dropped_count:
+            failures.append(f"BATCH_DROP_LOAD {counted}, but {dropped_count} batches lost")
+
+    for first, second, difference, label in ctx.pair_checks:
+        if first in values and second in values and values[first] is not None \
+                and values[second] is not None:
+            if values[first] - values[second] != difference:
+                failures.append(f"{label}: {values[first]} - {values[second]}, "
+                                f"expected {difference}")
+
+    # counters
+    counters = {name: values.get(seq) for name, seq in counter_seqs.items()}
+    pairs = {"lines": ("lines_a", "lines_b"), "corrected": ("corrected_a", "corrected_b"),
+             "uncorrectable": ("uncorrectable_a", "uncorrectable_b")}
+    for key, want in ctx.expected_counters.items():
+        a, b = pairs[key]
+        if counters[a] is None or counters[b] is None:
+            failures.append(f"counter {key} not read")
+        elif counters[a] + counters[b] != want:
+            failures.append(f"counter {key}: {counters[a]} + {counters[b]}, expected {want}")
+        else:
+            notes.append(f"counter {key} {counters[a]} + {counters[b]} as predicted")
+
+    # line rate of each marked phase, from its first batch to its last result
+    marks = sorted(phase_marks.items())
+    for n, (number, start) in enumerate(marks):
+        if number > len(ctx.phases) or "lines" not in ctx.phases[number - 1]:
+            continue
+        phase = ctx.phases[number - 1]
+        end = marks[n + 1][1] if n + 1 < len(marks) else None
+        arrivals = [cycle for _, cycle in results if cycle >= start and (end is None or cycle < end)]
+        if not arrivals:
+            failures.append(f"phase {phase['name']}: no results")
+            continue
+        cycles = max(arrivals) - start
+        counted = (values.get(phase["lines_a"]) or 0) + (values.get(phase["lines_b"]) or 0)
+        rate = counted / cycles * 66.67e6 if cycles else 0.0
+        notes.append(f"phase {phase['name']}: {counted} lines counted, model {phase['lines']}, "
+                     f"{cycles} cycles, {rate / 1e6:.1f} M lines/s at 66.67 MHz")
+        if counted != phase["lines"]:
+            failures.append(f"phase {phase['name']}: {counted} lines counted, "
+                            f"model {phase['lines']}")
+        if rate < RATE_TARGET:
+            failures.append(f"phase {phase['name']}: {rate / 1e6:.1f} M lines/s "
+                            f"below {RATE_TARGET / 1e6:.0f} M")
+
+    # frames from the card
+    if bad_fcs and not ctx.allow_bad_fcs:
+        failures.append(f"{bad_fcs} frames from the card with a bad FCS")
+    if ctx.arp_requests and arp_replies != ctx.arp_requests:
+        failures.append(f"{arp_replies} ARP replies to {ctx.arp_requests} requests")
+    if ctx.discard_check is not None:
+        counter_seq, reset_seq = ctx.discard_check
+        gaps = sum((current - previous - 1) & 0xFFFF
+                   for previous, current in zip(result_seqs, result_seqs[1:]))
+        missing_reply = 0 if reset_seq in replies else 1
+        counted = values.get(counter_seq)
+        notes.append(f"tx reset: {gaps} result frames missing, reset reply "
+                     f"{'missing' if missing_reply else 'received'}, {counted} discards counted")
+        if counted != gaps + missing_reply:
+            failures.append(f"TX_DISCARD_RESET {counted}, expected {gaps} result frames "
+                            f"+ {missing_reply} reply")
+
+    # the final probe finds the input buffer empty
+    if last_limit is not None:
+        limit, words = last_limit
+        if limit != (words + INPUT_WORDS) & 0xFFFFFFFF:
+            failures.append(f"final admission limit {limit}, expected {words} + {INPUT_WORDS}")
+    notes.append(f"{len(seen)} of {len(expected)} results, {len(lost)} repeated, "
+                 f"{len(result_seqs)} result frames")
+    return failures, notes, done[0], len(seen)
+
+
+# --------------------------------------------------------------------- main ----
+def main():
+    parser = argparse.ArgumentParser(description="core and top testbench runner")
+    parser.add_argument("--level", choices=("core", "top"), default="core")
+    parser.add_argument("--sim", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--set", default="ci", help="case set when no case is named")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "verif"))
+    parser.add_argument("--mutate", type=int, help="corrupt one expected result")
+    parser.add_argument("--no-compile", action="store_true")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder")
+    parser.add_argument("--define", action="append", default=[],
+                        help="NAME=VALUE for the testbench, e.g. a capture phase in ps")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+
+    os.makedirs(args.build, exist_ok=True)
+    index = model_index(args.build, 1)[1]
+    print(f"CI index: genome {CI_GENOME_BASES} bases, seed 1, n = {index.n}, "
+          f"{index.nlines} lines")
+    cases = load_cases(args.level, args.set, args.cases)
+    if not cases:
+        raise SystemExit("run.py: no cases selected")
+
+    binary_dir = os.path.join(args.build, f"{args.level}-{args.sim}")
+    if args.no_compile:
+        binary = ([os.path.join(binary_dir, "obj", "sim")] if args.sim == "verilator"
+                  else ["vvp", "-n", os.path.join(binary_dir, "sim.vvp")])
+    else:
+        defines = dict(item.split("=", 1) for item in args.define)
+        binary = compile_sim(args.level, args.sim, args.build, os.path.abspath(args.rtl),
+                             defines)
+
+    failed = []
+    total_wall = 0.0
+    for case in cases:
+        folder = os.path.join(args.build, "cases", args.level, case["name"])
+        os.makedirs(folder, exist_ok=True)
+        ctx, counter_seqs = build_case(args.level, case, args.build, folder)
+        log_path = os.path.join(folder, "host.log")
+        if os.path.exists(log_path):
+            os.remove(log_path)
+        command = binary + [f"+script={os.path.join(folder, 'script.txt')}",
+                            f"+log={log_path}",
+                            f"+max_cycles={case.get('max_cycles', 4_000_000)}"]
+        command += ctx.plusargs
+        started = time.time()
+        try:
+            run = subprocess.run(command, capture_output=True, text=True,
+                                 timeout=case.get("wall_seconds", 1800))
+            output = run.stdout + run.stderr
+            code = run.returncode
+        except subprocess.TimeoutExpired as error:
+            output = (error.stdout or b"").decode() if isinstance(error.stdout, bytes) \
+                else (error.stdout or "")
+            output += "\nERROR wall-clock time-out"
+            code = -1
+        wall = time.time() - started
+        total_wall += wall
+        with open(os.path.join(folder, "sim.out"), "w") as handle:
+            handle.write(output)
+        failures, notes, cycles, count = check_case(ctx, counter_seqs, output, log_path,
+                                                    args.mutate)
+        if code != 0:
+            failures.append(f"simulator exit code {code}")
+        verdict = "FAIL" if failures else "PASS"
+        sim_us = cycles * 15e-3
+        print(f"{verdict} {args.level} {case['name']}: {len(ctx.script.reads)} reads, "
+              f"{cycles} core cycles ({sim_us:.0f} us), {wall:.1f} s")
+        for note in ctx.notes + notes:
+            print(f"    {note}")
+        for failure in failures:
+            print(f"    {failure}")
+        if failures:
+            failed.append(case["name"])
+    print(f"{len(cases) - len(failed)} passed, {len(failed)} failed, "
+          f"simulation {total_wall:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
