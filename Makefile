@@ -20,7 +20,7 @@ export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 .PHONY: test lint model-test unit synth pins pack mutation model full pnr ooc clean
 
 # ------------------------------------------------------------------ CI ----
-test: lint model-test unit sim-top synth pins pack mutation
+test: lint model-test unit sim-core sim-top synth pins pack mutation
 	@echo "make test: all stages passed"
 
 # ---------------------------------------------------------------- lint ----

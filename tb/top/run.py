@@ -3,6 +3,7 @@
 # run.py : build, run and check the core and top testbenches
 # ============================================================================
 import argparse
+import concurrent.futures
 import glob
 import json
 import os
@@ -494,6 +495,7 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder")
     parser.add_argument("--define", action="append", default=[],
                         help="NAME=VALUE for the testbench, e.g. a capture phase in ps")
+    parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
 
@@ -514,8 +516,7 @@ def main():
         binary = compile_sim(args.level, args.sim, args.build, os.path.abspath(args.rtl),
                              defines)
 
-    failed = []
-    total_wall = 0.0
+    prepared = []
     for case in cases:
         folder = os.path.join(args.build, "cases", args.level, case["name"])
         os.makedirs(folder, exist_ok=True)
@@ -527,6 +528,10 @@ def main():
                             f"+log={log_path}",
                             f"+max_cycles={case.get('max_cycles', 4_000_000)}"]
         command += ctx.plusargs
+        prepared.append((case, folder, ctx, counter_seqs, log_path, command))
+
+    def simulate(item):
+        case, folder, ctx, counter_seqs, log_path, command = item
         started = time.time()
         try:
             run = subprocess.run(command, capture_output=True, text=True,
@@ -538,7 +543,16 @@ def main():
                 else (error.stdout or "")
             output += "\nERROR wall-clock time-out"
             code = -1
-        wall = time.time() - started
+        return output, code, time.time() - started
+
+    # cases are independent runs of one binary, so they go side by side
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(simulate, prepared))
+
+    failed = []
+    total_wall = 0.0
+    for (case, folder, ctx, counter_seqs, log_path, command), (output, code, wall) in \
+            zip(prepared, outcomes):
         total_wall += wall
         with open(os.path.join(folder, "sim.out"), "w") as handle:
             handle.write(output)
