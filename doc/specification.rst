@@ -2766,6 +2766,16 @@ because the control unit runs one register access at a time and the core reset
 is itself requested by a register write. That case (R16) is covered by the
 ctrl unit testbench.
 
+The CI set at core level holds every core case except selftest and rate. At
+the pins it holds load_mixed, power_up, rxc_stop, rx_reset, tx_reset,
+crc_errors, link_down, core_reset and global_reset, because the other cases
+exercise the same core logic as their core-level runs. The remaining
+pin-level cases form the set full. In simulation fmi_engine's power-up timers
+are shortened to 2,048 ctrl cycles (PHY reset, MDIO poll, RXC stable) and the
+self-test to 2^13 words, and the cases of a set run side by side. The
+selftest case runs the full March test of 2^21 words outside CI and passes in
+24,281,091 core cycles.
+
 14.3 Rate runs
 --------------
 
