@@ -28,11 +28,17 @@ The test command, which CI calls through `.ci/run`, is
 
     make test
 
-It lints the RTL, runs the model tests, the unit testbenches and the
-top-level testbench on a small index, synthesizes the whole design with
-`synth_ecp5` and packs it for the LFE5U-85F with `nextpnr-ecp5 --pack-only`.
-The full-size work runs outside CI with `make full` (Murphi models, place and
-route, Verilator rate runs). `build/` holds every output and can be removed.
+It lints the RTL, runs the model tests, the unit testbenches, the core-level
+and pin-level testbenches on a small index, synthesizes the whole design with
+`synth_ecp5`, checks the pin plan, packs the design for the LFE5U-85F with
+`nextpnr-ecp5 --pack-only`, and requires every planted fault of
+`tests/cases/mutations/table.txt` to be caught. From a clean clone it took
+12 min 17 s (commit 59261a6).
+The full-size work runs outside CI with `make full`: the Murphi models
+(`make model`, needs rumur), place and route on the committed seed 1 and
+seeds 2 to 4 (`make pnr`), and the Verilator rate runs on the full index
+(`make rate`). `make ooc` times every unit out of context. `build/` holds
+every output and can be removed.
 
 Tools: Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5, Icarus
 Verilog, Python 3.11 with the packages in `model/requirements.txt`, and
@@ -55,7 +61,7 @@ its commit. The table lists the requirements' targets and where each stands.
 | index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
 | mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`) |
 | Murphi models of result ordering, each under five minutes | met | 138 s and 215 s (`runs/murphi`) |
-| self-checking top-level testbench against the model | see known issues | `make sim-top` |
+| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | core level 15 of 15 cases, 7,589 reads bit for bit; pins 9 of 9 CI cases and 9 of 9 further cases; `make sim-core sim-top` |
 | 90 % line coverage, gate-level smoke test, four-state Icarus run | not built | known issues |
 | bitstream packs | met | ecppack on every routed seed; no bitstream is committed |
 | field upgrade (reseeding) | not built | known issues |
@@ -78,7 +84,7 @@ its commit. The table lists the requirements' targets and where each stands.
 6. The field upgrade (reseeding of repetitive seeds) is not built.
 7. The Ethernet unit testbench passes in Icarus but fails its core- and
    ctrl-reset steps in Verilator, which the unit's own analysis attributes to
-   a testbench race that is not fixed.
+   a testbench race that is not fixed. CI runs it in Icarus.
 8. An address error combined with a single data error is miscorrected in
    1,226 of 2,232 combinations. This is beyond what SECDED guarantees and
    the specification claims nothing more.
