@@ -17,7 +17,7 @@ RTL          := $(sort $(wildcard rtl/*.v))
 
 export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 
-.PHONY: test lint model-test unit synth pins pack mutation model full pnr ooc clean
+.PHONY: test lint model-test unit synth pins pack mutation model full pnr ooc rate release-checks clean
 
 # ------------------------------------------------------------------ CI ----
 test: lint model-test unit sim-core sim-top synth pins pack mutation
@@ -110,7 +110,11 @@ ooc:
 rate:
 	$(MAKE) -C tb/rate all BUILD=$(abspath $(BUILD))/rate PYTHON=$(PYTHON)
 
-full: model pnr rate
+# line coverage, gate-level smoke test and four-state run
+release-checks:
+	$(MAKE) -C tb/release all
+
+full: model pnr rate release-checks
 
 clean:
 	rm -rf $(BUILD)/*

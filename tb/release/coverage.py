@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+# ============================================================================
+# coverage.py : merged RTL line coverage of the testbenches
+# ============================================================================
+import argparse
+import concurrent.futures
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import types
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
+
+import run  # noqa: E402
+
+TARGET = 90.0
+
+
+def require(tool):
+    if shutil.which(tool) is None:
+        raise SystemExit(f"coverage.py: {tool} not found")
+
+
+# ----------------------------------------------------------- build ----
+def with_line_coverage(command, **kwargs):
+    if command and command[0] == "verilator":
+        command = command[:1] + ["--coverage-line"] + command[1:]
+    return subprocess.run(command, **kwargs)
+
+
+def compile_level(level, build, rtl):
+    # run.py's own build, so the flags stay those of CI, with line coverage added
+    run.subprocess = types.SimpleNamespace(run=with_line_coverage, STDOUT=subprocess.STDOUT,
+                                           PIPE=subprocess.PIPE)
+    try:
+        return run.compile_sim(level, "verilator", build, rtl)
+    finally:
+        run.subprocess = subprocess
+
+
+# ------------------------------------------------------------ cases ----
+def run_level(level, build, rtl, jobs, names, case_set):
+    binary = compile_level(level, build, rtl)
+    cases = run.load_cases(level, case_set, names)
+    if not cases:
+        raise SystemExit(f"coverage.py: no {level} cases selected")
+
+    prepared = []
+    for case in cases:
+        folder = os.path.join(build, "cases", level, case["name"])
+        os.makedirs(folder, exist_ok=True)
+        ctx, counter_seqs = run.build_case(level, case, build, folder)
+        log_path = os.path.join(folder, "host.log")
+        data_path = os.path.join(folder, "coverage.dat")
+        for stale in (log_path, data_path):
+            if os.path.exists(stale):
+                os.remove(stale)
+        command = binary + [f"+script={os.path.join(folder, 'script.txt')}",
+                            f"+log={log_path}",
+                            f"+max_cycles={case.get('max_cycles', 4_000_000)}",
+                            f"+verilator+coverage+file+{data_path}"]
+        command += ctx.plusargs
+        prepared.append((case, folder, ctx, counter_seqs, log_path, data_path, command))
+
+    def simulate(item):
+        case, folder, _, _, _, _, command = item
+        started = time.time()
+        try:
+            result = subprocess.run(command, capture_output=True, text=True, cwd=folder,
+                                    timeout=2 * case.get("wall_seconds", 1800))
+            output, code = result.stdout + result.stderr, result.returncode
+        except subprocess.TimeoutExpired as error:
+            output = error.stdout.decode() if isinstance(error.stdout, bytes) \
+                else (error.stdout or "")
+            output += "\nERROR wall-clock time-out"
+            code = -1
+        return output, code, time.time() - started
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        outcomes = list(pool.map(simulate, prepared))
+
+    verdicts = []
+    for item, (output, code, wall) in zip(prepared, outcomes):
+        case, folder, ctx, counter_seqs, log_path, data_path, _ = item
+        with open(os.path.join(folder, "sim.out"), "w") as handle:
+            handle.write(output)
+        failures, _, cycles, _ = run.check_case(ctx, counter_seqs, output, log_path)
+        if code != 0:
+            failures.append(f"simulator exit code {code}")
+        if not os.path.exists(data_path):
+            failures.append("no coverage data written")
+        verdict = "FAIL" if failures else "PASS"
+        print(f"{verdict} {level} {case['name']}: {cycles} core cycles, {wall:.0f} s")
+        for failure in failures[:10]:
+            print(f"    {failure}")
+        verdicts.append((level, case["name"], verdict, cycles, wall,
+                         data_path if os.path.exists(data_path) else None))
+    return verdicts
+
+
+# ------------------------------------------------------------- unit ----
+def unit_loader(build):
+    # the loader bench has its own coverage build
+    out = os.path.join(build, "unit-loader")
+    result = subprocess.run([os.path.join(ROOT, "tb", "unit", "loader", "run.sh"), "coverage"],
+                            env=dict(os.environ, OUT=out, TMPDIR="/tmp"),
+                            capture_output=True, text=True)
+    data = os.path.join(out, "vl_coverage", "coverage.dat")
+    verdict = "PASS" if result.returncode == 0 else "FAIL"
+    print(f"{verdict} unit loader (coverage build)")
+    return [("unit", "loader", verdict, 0, 0.0, data if os.path.exists(data) else None)]
+
+
+def unit_ctrl(build, rtl):
+    # tb_ctrl and tb_boot with the sources and flags of the ctrl unit script
+    here = os.path.join(ROOT, "tb", "unit", "ctrl")
+    sources = [os.path.join(rtl, name) for name in (
+        "fmi_ctrl.v", "fmi_reg_bridge.v", "fmi_mdio.v", "fmi_qspi.v", "fmi_boot.v",
+        "fmi_monitor.v", "fmi_reset.v")]
+    models = [os.path.join(here, name) for name in ("flash_model.v", "phy_model.v",
+                                                    "core_model.v")]
+    verdicts = []
+    for bench in ("tb_ctrl", "tb_boot"):
+        out = os.path.join(build, f"unit-ctrl-{bench}")
+        shutil.rmtree(out, ignore_errors=True)
+        os.makedirs(out)
+        command = ["verilator", "--binary", "--timing", "--coverage-line", "-j", "2",
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-I" + rtl, "-I" + here,
+                   "--top-module", bench, "--Mdir", os.path.join(out, "obj"), "-o", bench,
+                   os.path.join(here, f"{bench}.sv")] + models + sources
+        data = os.path.join(out, "coverage.dat")
+        with open(os.path.join(out, "build.log"), "w") as handle:
+            built = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
+                                   env=dict(os.environ, TMPDIR="/tmp")).returncode == 0
+        output = ""
+        if built:
+            try:
+                result = subprocess.run([os.path.join(out, "obj", bench),
+                                         f"+verilator+coverage+file+{data}"],
+                                        capture_output=True, text=True, cwd=out, timeout=1800)
+                output = result.stdout + result.stderr
+            except subprocess.TimeoutExpired:
+                output = "time-out"
+        with open(os.path.join(out, "sim.log"), "w") as handle:
+            handle.write(output)
+        passed = built and re.search(rf"^PASS {bench}$", output, re.M) is not None
+        print(f"{'PASS' if passed else 'FAIL'} unit ctrl {bench}")
+        verdicts.append(("unit", f"ctrl {bench}", "PASS" if passed else "FAIL", 0, 0.0,
+                         data if os.path.exists(data) else None))
+    return verdicts
+
+
+# ------------------------------------------------------------ merge ----
+def merge(build, data_files):
+    merged = os.path.join(build, "merged.dat")
+    info = os.path.join(build, "merged.info")
+    annotated = os.path.join(build, "annotated")
+    for command in (["verilator_coverage", "--write", merged] + data_files,
+                    ["verilator_coverage", "--write-info", info, merged],
+                    ["verilator_coverage", "--annotate", annotated, merged]):
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.stderr.write(result.stdout + result.stderr)
+            raise SystemExit(f"coverage.py: {' '.join(command[:2])} failed")
+    return info
+
+
+def line_counts(info, rtl):
+    # A line is hit when any of its points, in any instance, was reached.
+    lines = {}
+    current = None
+    with open(info) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.strip()
+            if text.startswith("SF:"):
+                path = os.path.realpath(text[3:])
+                current = lines.setdefault(path, {})
+            elif text.startswith("DA:"):
+                match = re.match(r"^DA:(\d+),(\d+)", text)
+                if not match or current is None:
+                    raise SystemExit(f"coverage.py: {info}:{number}: unparsed line {text}")
+                line, count = int(match.group(1)), int(match.group(2))
+                current[line] = max(current.get(line, 0), count)
+            elif text in ("end_of_record", "") or text.startswith(("TN:", "FN", "BR", "LF:",
+                                                                  "LH:")):
+                continue
+            else:
+                raise SystemExit(f"coverage.py: {info}:{number}: unparsed line {text}")
+    table = []
+    for path in sorted(glob.glob(os.path.join(rtl, "*.v"))):
+        points = lines.get(os.path.realpath(path))
+        if points is None:
+            table.append((os.path.basename(path), None, None, None, None))
+            continue
+        hit = sum(1 for count in points.values() if count > 0)
+        constant = elaboration_lines(path)
+        kept = {line: count for line, count in points.items() if line not in constant}
+        kept_hit = sum(1 for count in kept.values() if count > 0)
+        table.append((os.path.basename(path), len(points), hit, len(kept), kept_hit))
+    return table
+
+
+def elaboration_lines(path):
+    # Lines of functions called only from localparam or parameter values.
+    # Verilator folds those calls while it elaborates, so their line points
+    # can never be reached in a run.
+    text = open(path).read()
+    lines = text.splitlines()
+    spans = {}
+    for match in re.finditer(r"^\s*function\b[^;]*?(\w+)\s*[;(].*?^\s*endfunction\b", text,
+                             re.M | re.S):
+        first = text.count("\n", 0, match.start()) + 1
+        last = text.count("\n", 0, match.end()) + 1
+        spans.setdefault(match.group(1), []).append((first, last))
+    constant = set()
+    for name, ranges in spans.items():
+        calls = [number for number, line in enumerate(lines, 1)
+                 if re.search(rf"\b{name}\s*\(", re.sub(r"//.*", "", line))
+                 and not any(first <= number <= last for first, last in ranges)]
+        if calls and all(re.match(r"^\s*(localparam|parameter)\b", lines[number - 1])
+                         for number in calls):
+            constant.update(number for first, last in ranges
+                            for number in range(first, last + 1))
+    return constant
+
+
+def missed_lines(info, rtl, name):
+    path = os.path.realpath(os.path.join(rtl, name))
+    missed, inside = [], False
+    with open(info) as handle:
+        for text in handle:
+            text = text.strip()
+            if text.startswith("SF:"):
+                inside = os.path.realpath(text[3:]) == path
+            elif inside and text.startswith("DA:"):
+                line, count = map(int, text[3:].split(",")[:2])
+                if count == 0:
+                    missed.append(line)
+    return sorted(set(missed))
+
+
+def percent(part, whole):
+    return 100.0 * part / whole if whole else 100.0
+
+
+# ------------------------------------------------------------- main ----
+def main():
+    parser = argparse.ArgumentParser(description="RTL line coverage of the testbenches")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "release", "coverage"))
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
+    parser.add_argument("--levels", nargs="+", default=["core", "top"])
+    parser.add_argument("--set", default="ci")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--units", action="store_true",
+                        help="merge the loader and control unit benches too")
+    parser.add_argument("--units-only", action="store_true",
+                        help="rerun the unit benches and merge with the data already there")
+    parser.add_argument("--report-only", action="store_true",
+                        help="merge the coverage data already in the build folder")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+
+    for tool in ("verilator", "verilator_coverage"):
+        require(tool)
+    build = os.path.abspath(args.build)
+    rtl = os.path.abspath(args.rtl)
+    os.makedirs(build, exist_ok=True)
+
+    verdicts = []
+    if args.units_only:
+        verdicts += unit_loader(build) + unit_ctrl(build, rtl)
+    if args.report_only or args.units_only:
+        data_files = sorted(glob.glob(os.path.join(build, "cases", "*", "*", "coverage.dat")))
+        data_files += glob.glob(os.path.join(build, "unit-loader", "vl_coverage", "coverage.dat"))
+        data_files += glob.glob(os.path.join(build, "unit-ctrl-*", "coverage.dat"))
+    else:
+        run.model_index(build, 1)
+        for level in args.levels:
+            verdicts += run_level(level, build, rtl, args.jobs, args.cases, args.set)
+        if args.units:
+            verdicts += unit_loader(build)
+            verdicts += unit_ctrl(build, rtl)
+        data_files = [entry[5] for entry in verdicts if entry[5]]
+    if not data_files:
+        raise SystemExit("coverage.py: no coverage data")
+
+    info = merge(build, data_files)
+    table = line_counts(info, rtl)
+
+    print(f"\n{'File':<24} {'Lines':>6} {'Hit':>6} {'Cover':>7}   {'Run-time lines':>14} "
+          f"{'Hit':>6} {'Cover':>7}")
+    raw_lines = raw_hit = total_lines = total_hit = 0
+    for name, lines, hit, kept, kept_hit in table:
+        if lines is None:
+            procedural = re.search(r"^\s*(always|initial)\b",
+                                   open(os.path.join(rtl, name)).read(), re.M)
+            reason = "not simulated" if procedural else "no procedural code"
+            print(f"{name:<24} {'-':>6} {'-':>6} {'-':>7}   no line points, {reason}")
+            continue
+        raw_lines += lines
+        raw_hit += hit
+        total_lines += kept
+        total_hit += kept_hit
+        print(f"{name:<24} {lines:>6} {hit:>6} {percent(hit, lines):>6.1f}%   {kept:>14} "
+              f"{kept_hit:>6} {percent(kept_hit, kept):>6.1f}%")
+    if not total_lines:
+        raise SystemExit("coverage.py: no RTL line points found")
+    total = percent(total_hit, total_lines)
+    print(f"{'rtl/*.v':<24} {raw_lines:>6} {raw_hit:>6} {percent(raw_hit, raw_lines):>6.1f}%   "
+          f"{total_lines:>14} {total_hit:>6} {total:>6.1f}%")
+    print("run-time lines leave out functions that are called only from localparam values")
+
+    with open(os.path.join(build, "missed.txt"), "w") as handle:
+        for name, lines, hit, _, _ in table:
+            if lines and hit < lines:
+                handle.write(f"{name}: {' '.join(map(str, missed_lines(info, rtl, name)))}\n")
+    print(f"missed lines by file in {os.path.join(build, 'missed.txt')}, "
+          f"annotated sources in {os.path.join(build, 'annotated')}")
+
+    failed = [f"{level} {name}" for level, name, verdict, *_ in verdicts if verdict != "PASS"]
+    if failed:
+        print(f"failing cases: {', '.join(failed)}")
+    status = 0
+    if total < TARGET:
+        print(f"line coverage {total:.1f}% is below the target of {TARGET:.0f}%")
+        status = 1
+    else:
+        print(f"line coverage {total:.1f}% meets the target of {TARGET:.0f}%")
+    return 1 if failed else status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
