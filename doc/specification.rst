@@ -1137,21 +1137,34 @@ other writers.
 
 The scan pointer advances by one slot per cycle while the slot under it is
 done. It stops when the run reaches 256 slots, because its slot then aliases
-the head slot. A read is released when its record is fetched, that is, read
-from both stores into their output registers, which then hold the record
-while its eight words are sent. The fetch clears the done bit and advances
-the head pointer, and release_pulse follows one cycle later. The next record
-is fetched in the cycle that loads header word 1 or the last word of the
-previous record, so a frame streams one word per cycle whenever tx_ready is
-high. A full frame takes 363 cycles (one to decide, two for the header, 360
-for the records), so the builder is busy 15 % of the time at the peak rate.
+the head slot. The record of the head slot passes through two registers on
+its way to the word select. Both stores are read at the head slot into their
+outputs one word ahead of the fetch, in the cycle that loads header word 0 or
+word 6 of the previous record. A read is released when its record is
+fetched, that is, copied from the store outputs into the record register,
+which then holds it while its eight words are sent. The record register is
+built from fabric flip-flops, because the store outputs have no register of
+their own and the seven blocks of the stores spread too far across the
+device to feed the word select directly. The fetch clears the done bit and advances the head pointer, and
+release_pulse follows one cycle later. The next record is fetched in the
+cycle that loads header word 1 or the last word of the previous record, so a
+frame streams one word per cycle whenever tx_ready is high. A full frame
+takes 363 cycles (one to decide, two for the header, 360 for the records),
+so the builder is busy 15 % of the time at the peak rate.
 
-The intake may admit into the released slot in the same cycle in which it
-sees release_pulse. Because the pulse is registered, that admission is never
-in the cycle of the fetch, so the id store is never written and read at one
-address in one cycle. A result write and a fetch never meet on one slot
-either, because a slot is fetched only when done and written again only after
-a new admission.
+The store read and the fetch each need an advancing word, so tx_ready
+stalls them alike and neither is ever skipped. A store read never reloads
+the store outputs before the fetch has copied them, because the fetch of one
+record always falls between the store reads of two records. The pipeline
+model of section 14.4 checks that no record is copied before its store read
+and that no store read overwrites a record that has not been fetched.
+
+The head slot stays held from its store read until its fetch, and the intake
+admits only into a free slot, so the id store is never written and read at
+one address in one cycle. The intake may admit into the released slot in the
+same cycle in which it sees release_pulse. A result write and a store read
+never meet on one slot either, because a slot is read only when done and
+written again only after a new admission.
 
 A reply frame is the header {reply_type, reply_status, reply_seq}, then
 reply_arg, then the body words. The loader must hold the reply stable while
@@ -2834,7 +2847,7 @@ Model               Sizes                                               States  
 messages            3 slots, 2 lanes, 2 host reads, buffer of 1 word,   6,813,244    136 s
                     batches of 1 read, 1 frame in flight each way,
                     frames of 2 records, totals mod 4
-pipeline            3 slots, 2 writers, frames of 2 records of 2 words, 479,800      205 s
+pipeline            3 slots, 2 writers, frames of 2 records of 2 words, 469,992      189 s
                     flush time 2 cycles, reply bodies of 0 or 1 word
 =================== =================================================== ============ =======
 
@@ -2862,7 +2875,7 @@ fmi_lane       whole-read 113.8 MHz, seed 106.0 MHz (seeds 2 and 3 above
                both)
 fmi_bank       136.18 MHz, with registers in place of the I/O cells
 fmi_tables     113.96 MHz
-fmi_result     99.2 MHz
+fmi_result     107.3 to 110.7 MHz over three seeds
 fmi_ctrl       ctrl 93.9 MHz, core 296.1 MHz
 fmi_reset      ctrl 216.0 MHz, core 733.7 MHz
 fmi_eth        rx 191.8 to 207.5 MHz, tx 171.7 to 186.5 MHz, core 134.6 to

@@ -129,12 +129,15 @@ module fmi_result #(
     reg  [8:0]   scan;
     reg  [8:0]   admitted;
     reg  [255:0] done;
+    wire         store_read;
     wire         fetch;
 
     reg  [31:0]         id_store     [0:255];
     reg  [RECORD_W-1:0] result_store [0:255];
     reg  [31:0]         id_q;
     reg  [RECORD_W-1:0] result_q;
+    reg  [31:0]         record_id;
+    reg  [RECORD_W-1:0] record_result;
 
     always @(posedge clk)
         if (adm_valid && !rst)
@@ -144,12 +147,21 @@ module fmi_result #(
         if (write_valid)
             result_store[write_slot] <= write_data;
 
-    // Both stores are read at head only when fetch is high; the outputs
-    // then hold the record while its eight words are sent.
+    // Copy the store outputs into a fabric register before the word select,
+    // because the stores have no output register and spread over many
+    // columns. The stores are read one word ahead of the fetch. The head slot
+    // stays held until the fetch, so neither store is written at head in
+    // between.
     always @(posedge clk)
-        if (fetch) begin
+        if (store_read) begin
             id_q     <= id_store[head[7:0]];
             result_q <= result_store[head[7:0]];
+        end
+
+    always @(posedge clk)
+        if (fetch) begin
+            record_id     <= id_q;
+            record_result <= result_q;
         end
 
     always @(posedge clk)
@@ -207,8 +219,11 @@ module fmi_result #(
     wire [2:0] body_words    = (reply_body_words > 3'd4) ? 3'd4 : reply_body_words;
     wire       last_body     = word == body_words - 3'd1;
 
-    assign fetch = !rst && advance && remaining != 6'd0
-                   && (phase == RESULT_HEAD1 || (phase == RESULT_RECORD && word == 3'd7));
+    assign store_read = !rst && advance && remaining != 6'd0
+                        && (phase == RESULT_HEAD0 || (phase == RESULT_RECORD && word == 3'd6));
+
+    assign fetch      = !rst && advance && remaining != 6'd0
+                        && (phase == RESULT_HEAD1 || (phase == RESULT_RECORD && word == 3'd7));
 
     assign reply_ready = !rst && advance
                          && ((phase == REPLY_HEAD1 && body_words == 3'd0)
@@ -237,14 +252,14 @@ module fmi_result #(
 
     always @* begin
         case (word)
-            3'd0:    record_word = id_q;
-            3'd1:    record_word = result_q[187:156];
-            3'd2:    record_word = {6'd0, result_q[155:130]};
-            3'd3:    record_word = {6'd0, result_q[129:104]};
-            3'd4:    record_word = {6'd0, result_q[103:78]};
-            3'd5:    record_word = {6'd0, result_q[77:52]};
-            3'd6:    record_word = {6'd0, result_q[51:26]};
-            default: record_word = {6'd0, result_q[25:0]};
+            3'd0:    record_word = record_id;
+            3'd1:    record_word = record_result[187:156];
+            3'd2:    record_word = {6'd0, record_result[155:130]};
+            3'd3:    record_word = {6'd0, record_result[129:104]};
+            3'd4:    record_word = {6'd0, record_result[103:78]};
+            3'd5:    record_word = {6'd0, record_result[77:52]};
+            3'd6:    record_word = {6'd0, record_result[51:26]};
+            default: record_word = {6'd0, record_result[25:0]};
         endcase
     end
 

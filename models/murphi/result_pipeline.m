@@ -57,6 +57,8 @@ var
   result_store:  array [slot_t] of id_t;
   id_q:          id_t;
   result_q:      id_t;
+  record_id:     id_t;
+  record_result: id_t;
   head:          ptr_t;
   scan:          ptr_t;
   admitted:      ptr_t;
@@ -125,6 +127,8 @@ begin
   undefine result_store;
   undefine id_q;
   undefine result_q;
+  undefine record_id;
+  undefine record_result;
   head := 0;
   scan := 0;
   admitted := 0;
@@ -254,8 +258,9 @@ var
   result_due:    boolean;
   open_result:   boolean;
   open_reply:    boolean;
+  store_read:    boolean;
   fetch:         boolean;
-  fetch_slot:    slot_t;
+  head_slot:     slot_t;
   reply_ready:   boolean;
   load_word:     boolean;
   next_kind:     word_kind_t;
@@ -303,10 +308,13 @@ begin
                 | probe_pending;
   open_reply := phase = IDLE & reply_valid & (!result_due | prefer_reply);
   open_result := phase = IDLE & result_due & !open_reply;
+  store_read := advance & remaining > 0
+                & (phase = RESULT_HEAD0
+                   | (phase = RESULT_RECORD & word = RECORD_WORDS - 2));
   fetch := advance & remaining > 0
            & (phase = RESULT_HEAD1
               | (phase = RESULT_RECORD & word = RECORD_WORDS - 1));
-  fetch_slot := slot_of(head);
+  head_slot := slot_of(head);
   reply_ready := advance
                  & ((phase = REPLY_HEAD1 & reply_words = 0)
                     | (phase = REPLY_BODY & word = reply_words - 1));
@@ -330,11 +338,11 @@ begin
   end;
 
   -- memory port collisions
-  if fetch & write_valid & write_slot = fetch_slot then
-    error "result write and fetch on one slot in one cycle";
+  if store_read & write_valid & write_slot = head_slot then
+    error "result write and store read on one slot in one cycle";
   end;
-  if fetch & adm_in & adm_slot = fetch_slot then
-    error "admission write and fetch on one slot in one cycle";
+  if store_read & adm_in & adm_slot = head_slot then
+    error "admission write and store read on one slot in one cycle";
   end;
 
   -- frame builder
@@ -373,10 +381,10 @@ begin
         load_word := true;
         if word = 0 then
           next_kind := W_RECORD_ID;
-          next_value := id_q;
+          next_value := record_id;
         else
           next_kind := W_RECORD_RESULT;
-          next_value := result_q;
+          next_value := record_result;
         end;
         next_last := (word = RECORD_WORDS - 1) & (remaining = 0);
         if word = RECORD_WORDS - 1 then
@@ -436,22 +444,45 @@ begin
     tx_last := false;
   end;
 
+  -- The record register is idle once the last word of a frame is loaded.
+  if phase = IDLE & load_word then
+    undefine record_id;
+    undefine record_result;
+  end;
+
   -- fetch of the head record
   for s: slot_t do
     old_done[s] := done[s];
   end;
   if fetch then
-    if owner[fetch_slot] != WRITTEN | !done[fetch_slot] then
+    if owner[head_slot] != WRITTEN | !done[head_slot] then
       error "slot released before its result was written";
     end;
-    id_q := id_store[fetch_slot];
-    result_q := result_store[fetch_slot];
-    undefine id_store[fetch_slot];
-    undefine result_store[fetch_slot];
-    done[fetch_slot] := false;
-    owner[fetch_slot] := FREE;
+    if isundefined(id_q) | isundefined(result_q) then
+      error "record fetched before its store read";
+    end;
+    record_id := id_q;
+    record_result := result_q;
+    undefine id_q;
+    undefine result_q;
+    undefine id_store[head_slot];
+    undefine result_store[head_slot];
+    done[head_slot] := false;
+    owner[head_slot] := FREE;
     head := (head + 1) % PTR_MOD;
     remaining := remaining - 1;
+  end;
+
+  -- store read one word ahead of the fetch, at the same slot
+  if store_read then
+    if owner[head_slot] != WRITTEN | !done[head_slot] then
+      error "store read before the result was written";
+    end;
+    if !isundefined(id_q) then
+      error "store read overwrote a record not yet fetched";
+    end;
+    id_q := id_store[head_slot];
+    result_q := result_store[head_slot];
   end;
 
   -- write stage commit

@@ -69,9 +69,12 @@ result_messages~probe ignores host total~  t_latest := serial_max(t_latest, m.to
 result_messages~limit ignores buffered words~t_latest + BUFFER_WORDS + TOTAL_MOD - buffered~t_latest + BUFFER_WORDS + TOTAL_MOD~does not fit the buffer
 result_messages~admission ignores release count~  buffered > 0 & intake_held < SLOTS~  buffered > 0~still owned
 result_messages~release skips a slot~  head := next_slot(head);\n  intake_held~  head := next_slot(next_slot(head));\n  intake_held~admission order
-result_pipeline~fetch issued one word early~(phase = RESULT_RECORD & word = RECORD_WORDS - 1)~(phase = RESULT_RECORD & word = 0)~another read
+result_pipeline~fetch issued one word early~(phase = RESULT_RECORD & word = RECORD_WORDS - 1)~(phase = RESULT_RECORD & word = 0)~before its store read
+result_pipeline~store read in the fetch cycle~(phase = RESULT_RECORD & word = RECORD_WORDS - 2)~(phase = RESULT_RECORD & word = RECORD_WORDS - 1)~before its store read
+result_pipeline~store read on every record word~(phase = RESULT_RECORD & word = RECORD_WORDS - 2)~phase = RESULT_RECORD~before the result was written
+result_pipeline~store read not stalled by tx_ready~  store_read := advance & remaining > 0~  store_read := remaining > 0~overwrote a record
 result_pipeline~scan runs into the head slot~  scan_step := done[slot_of(scan)] & ready != SLOTS;~  scan_step := done[slot_of(scan)];~scan never passes
-result_pipeline~done bit kept after fetch~    done[fetch_slot] := false;\n~\n~ownership
+result_pipeline~done bit kept after fetch~    done[head_slot] := false;\n~\n~ownership
 result_pipeline~flush timer missing~                | (ready > 0 & timer = FLUSH_CYCLES)\n~~flush time
 EOF
 }

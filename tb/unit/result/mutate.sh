@@ -5,13 +5,16 @@
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-build="$root/build/result/mutants"
+build="${BUILD:-$root/build/result}/mutants"
 mkdir -p "$build"
 
 # Each line: mutant name, text in fmi_result.v, replacement, separated by a tilde.
 mutants() {
 cat <<'LIST'
 fetch one word early~(phase == RESULT_RECORD && word == 3'd7)~(phase == RESULT_RECORD && word == 3'd6)
+store read in the fetch cycle~(phase == RESULT_RECORD && word == 3'd6)~(phase == RESULT_RECORD && word == 3'd7)
+first store read in the fetch cycle~(phase == RESULT_HEAD0 || (phase == RESULT_RECORD && word == 3'd6))~(phase == RESULT_HEAD1 || (phase == RESULT_RECORD && word == 3'd6))
+record register loaded by the store read~if (fetch) begin\n            record_id~if (store_read) begin\n            record_id
 scan runs into the head slot~done[scan[7:0]] && !ready_count[8]~done[scan[7:0]]
 done bit kept after fetch~done[head[7:0]] <= 1'b0;~done[head[7:0]] <= done[head[7:0]];
 flush timer too short~flush_timer == FLUSH_CYCLES~flush_timer == 9'd16
@@ -28,6 +31,8 @@ while IFS='~' read -r name from to; do
     python3 - "$root/rtl/fmi_result.v" "$copy" "$from" "$to" <<'PY' || { echo "MISSED $name: pattern not found once"; missed=$((missed + 1)); continue; }
 import sys
 source, target, old, new = sys.argv[1:5]
+old = old.replace("\\n", "\n")
+new = new.replace("\\n", "\n")
 text = open(source).read()
 if text.count(old) != 1:
     sys.exit(1)

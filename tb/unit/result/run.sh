@@ -8,7 +8,7 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
 simulator="${1:-icarus}"
 rtl="${2:-$root/rtl/fmi_result.v}"
-build="$root/build/result/tb-$simulator"
+build="${BUILD:-$root/build/result}/tb-$simulator"
 [ "$rtl" != "$root/rtl/fmi_result.v" ] && build="$build-$(basename "$rtl" .v)"
 cases="$root/tests/cases/result"
 seeds="${RANDOM_SEEDS:-1 2 3}"
