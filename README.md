@@ -52,50 +52,67 @@ its commit. The table lists the requirements' targets and where each stands.
 | Target | Status | Figure and run |
 |---|---|---|
 | 85 M index-line reads/s | met in Verilator | 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base, full 32,000,000-base index, every result equal to the model (`runs/rate-*`, commit 658433c) |
-| every clock meets timing on the committed seed and one of three others | met, setup only | seeds 1 to 4 all pass; core 69.16 to 79.14 MHz against 66.67 (`runs/pnr-seeds`, commit b6a6fc3) |
+| every clock meets timing on the committed seed and one of three others | met, setup only | seeds 1 to 4 all pass; core 70.14 to 76.49 MHz against 66.67, tx 168.38 to 178.64 against 125 (`runs/pnr-seeds`, commit db0b9a2) |
 | hold timing | not checked | nextpnr 0.11.1 reports no hold analysis |
-| each unit a third faster than its clock out of context | met | `runs/ooc` |
+| each unit a third faster than its clock out of context | met | `runs/ooc`; result unit 107.3 to 110.7 MHz after its store read change |
 | every port has its ball and I/O standard | met | 221 ports, `make pins` |
-| pin rules (halves, 2.5 V SRAM banks, PHY on bank 4 and 8, flash on configuration balls) | met | `scripts/check_pins.py`, eight planted bad plans rejected |
-| clock crossings listed, synchronized, bounded in routed delays | met on seed 1 to 4 | worst 3.43 ns, each below one destination period (`runs/pnr-seeds`) |
+| pin rules (halves, 2.5 V SRAM banks, PHY on banks 4 and 8, flash on configuration balls, clock frequencies) | met | `scripts/check_pins.py`, eight planted bad plans rejected |
+| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 | worst 2.73 ns, each below one destination period (`runs/pnr-seeds`) |
+| external interfaces have timing budgets with assumed figures marked | done | specification section 9; figures assumed, see known issues |
 | index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
 | mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`) |
-| Murphi models of result ordering, each under five minutes | met | 138 s and 215 s (`runs/murphi`) |
+| Murphi models of result ordering, each under five minutes | met | 117 s and 194 s (`runs/murphi`, commit db0b9a2) |
 | self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | core level 15 of 15 cases, 7,589 reads bit for bit; pins 9 of 9 CI cases and 9 of 9 further cases; `make sim-core sim-top` |
-| 90 % line coverage, gate-level smoke test, four-state Icarus run | not built | known issues |
+| 90 % line coverage | met with the unit benches | 95.9 % of 3,010 lines; 87.2 % from the core and pin benches alone (`runs/release-checks`) |
+| smoke test on the synthesized netlist | met for fmi_core | load_mixed, 400 of 400 results equal to the model (`runs/release-checks`) |
+| four-state run shows no unknown control output after reset | met from power-up | 0 unknowns in 1,845,770 samples (`runs/release-checks`) |
 | bitstream packs | met | ecppack on every routed seed; no bitstream is committed |
+| CI within about twenty minutes | met | 11 min 10 s from a clean clone (commit db0b9a2) |
 | field upgrade (reseeding) | not built | known issues |
 
 ## Known issues
 
 1. Hold timing is not analysed: nextpnr 0.11.1 prints no hold report and no
    other tool checked it.
-2. The core clock has 3.7 % margin on seeds 1 and 2 (69.16 and 69.27 MHz).
-   The worst path is the result unit's block RAM output, which has no
-   output register, through its record word select.
+2. The core clock has 5.2 % margin on seed 2 (70.14 MHz). The worst path is
+   the load-frame stream from the intake into the loader's checksum
+   accumulator enables, about 12 ns of it routing between the two units.
 3. The rx PLL phase (`RX_STEPS` in `rtl/fmi_clocks.v`) is 0 and has not been
    set from the routed RXC-to-PLL delay (1.617 to 1.715 ns). The RGMII receive
    budget has 0.16 ns of margin on assumed figures.
 4. Every external timing figure of the SRAM, RGMII, QSPI and MDIO budgets is
-   assumed, as marked in the specification. Nothing has run on hardware.
-5. Line coverage of the top-level testbench, the gate-level smoke test on the
-   synthesized netlist and the four-state Icarus run after reset are not
-   built yet.
+   assumed, as marked in the specification. The ECP5 DDR cell latency and
+   the PROGRAMN reload from the update slot are taken from simulation models
+   and documents. Nothing has run on hardware.
+5. Line coverage reaches 90 % only with the unit testbenches merged in; the
+   core and pin-level testbenches alone give 87.2 %, missing mostly the
+   control unit's flash, boot and bridge paths. The gate-level smoke test
+   covers fmi_core only, and the four-state run covers power-up and the start
+   of a load, not a reset of one domain alone.
 6. The field upgrade (reseeding of repetitive seeds) is not built.
 7. The Ethernet unit testbench passes in Icarus but fails its core- and
    ctrl-reset steps in Verilator, which the unit's own analysis attributes to
-   a testbench race that is not fixed. CI runs it in Icarus.
+   a testbench race that is not fixed. CI runs it in Icarus, and its lines are
+   not in the coverage figure.
 8. An address error combined with a single data error is miscorrected in
    1,226 of 2,232 combinations. This is beyond what SECDED guarantees and
    the specification claims nothing more.
 9. Block RAM use is 121 blocks against the requirements' estimate of 150;
    the intake alone takes 42 against its estimate of 8 because of the 64 KiB
-   input buffer. The LUT total (29,891 LUT4 and carry cells after packing)
-   is below the 45,100 estimate. Neither was padded or cut.
+   input buffer. The LUT total (29,964 LUT4 and carry cells after packing)
+   is below the 45,100 estimate, and the loader (1,540 LUT4) is above its
+   estimate of 1,000. Nothing was padded or cut.
 10. The Murphi models are cut down to finish in five minutes; the messages
     model leaves out multi-read batches, the batch-does-not-fit drop, a
     second frame in flight and the global reset, and the pipeline model has
     no reset and two of the five writers. Those cases are covered only by
-    testbenches.
+    testbenches. The pipeline model takes 194 s of its 300 s limit.
 11. The rate runs cover the search core with frame streams; the Ethernet
-    path at full rate is covered only by arithmetic.
+    path at full rate is covered only by arithmetic. They were made before
+    the result store change (commit 658433c) and not repeated after it.
+12. A core register write that the core refuses while a core reset cuts the
+    access is answered with status 0 by the bridge, as the interface
+    document states.
+13. The loader unit testbench has no watchdog, so a planted fault that stalls
+    the loader is caught only by the 150 s time-out of the planted-fault
+    runner.
