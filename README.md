@@ -53,7 +53,7 @@ its commit. The table lists the requirements' targets and where each stands.
 |---|---|---|
 | 85 M index-line reads/s | met in Verilator | 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base, full 32,000,000-base index, every result equal to the model (`runs/rate-*`, commit 658433c) |
 | every clock meets timing on the committed seed and one of three others | met, setup only | seeds 1 to 4 all pass; core 70.14 to 76.49 MHz against 66.67, tx 168.38 to 178.64 against 125 (`runs/pnr-seeds`, commit db0b9a2) |
-| hold timing | not checked | nextpnr 0.11.1 reports no hold analysis |
+| hold timing | no violation reported, skew not modelled | nextpnr 0.11.1 printed no hold/min-time violation on seeds 1 to 4; its ECP5 model gives global clock nets no delay |
 | each unit a third faster than its clock out of context | met | `runs/ooc`; result unit 107.3 to 110.7 MHz after its store read change |
 | every port has its ball and I/O standard | met | 221 ports, `make pins` |
 | pin rules (halves, 2.5 V SRAM banks, PHY on banks 4 and 8, flash on configuration balls, clock frequencies) | met | `scripts/check_pins.py`, eight planted bad plans rejected |
@@ -72,8 +72,10 @@ its commit. The table lists the requirements' targets and where each stands.
 
 ## Known issues
 
-1. Hold timing is not analysed: nextpnr 0.11.1 prints no hold report and no
-   other tool checked it.
+1. Hold timing is checked only by nextpnr 0.11.1, which prints hold/min-time
+   violations when it finds any and printed none on the four seeds. Its ECP5
+   timing model gives global clock nets no delay, so clock skew is not part of
+   that check, and no other tool checked hold.
 2. The core clock has 5.2 % margin on seed 2 (70.14 MHz). The worst path is
    the load-frame stream from the intake into the loader's checksum
    accumulator enables, about 12 ns of it routing between the two units.

@@ -39,8 +39,10 @@ accumulator, routing-dominated because the two units sit apart:
     seed 3  loader.frame_type -> loader.accumulator_b CE      13.46 ns, 11.34 ns routing
     seed 4  intake.head_data -> loader.accumulator_b CE       13.83 ns, 11.70 ns routing
 
-The search loop of the lanes is not on the worst path of any seed. Hold is
-not reported by nextpnr 0.11.1 and was not checked by another tool.
+The search loop of the lanes is not on the worst path of any seed. nextpnr
+0.11.1 prints hold/min-time violations when it finds any and printed none on
+any seed. Its ECP5 timing model gives global clock nets no delay, so clock
+skew is not part of that check, and no other tool checked hold.
 
 ## 3 Crossings and interface delays
 
@@ -81,5 +83,5 @@ olive.
 
 ## 5 Not checked
 
-Hold timing, the phase of the rx PLL against the receive budget, and the
+Hold timing with clock skew, the phase of the rx PLL against the receive budget, and the
 routed RXC delay spread over voltage and temperature.
