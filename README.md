@@ -51,7 +51,7 @@ its commit. The table lists the requirements' targets and where each stands.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| 85 M index-line reads/s | met in Verilator | 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base, full 32,000,000-base index, every result equal to the model (`runs/rate-*`, commit 658433c) |
+| 85 M index-line reads/s | met in Verilator | 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base, full 32,000,000-base index, every result equal to the model (`runs/rate-*`, commits 658433c and db0b9a2, identical) |
 | every clock meets timing on the committed seed and one of three others | met, setup only | seeds 1 to 4 all pass; core 70.14 to 76.49 MHz against 66.67, tx 168.38 to 178.64 against 125 (`runs/pnr-seeds`, commit db0b9a2) |
 | hold timing | no violation reported, skew not modelled | nextpnr 0.11.1 printed no hold/min-time violation on seeds 1 to 4; its ECP5 model gives global clock nets no delay |
 | each unit a third faster than its clock out of context | met | `runs/ooc`; result unit 107.3 to 110.7 MHz after its store read change |
@@ -110,8 +110,7 @@ its commit. The table lists the requirements' targets and where each stands.
     no reset and two of the five writers. Those cases are covered only by
     testbenches. The pipeline model takes 194 s of its 300 s limit.
 11. The rate runs cover the search core with frame streams; the Ethernet
-    path at full rate is covered only by arithmetic. They were made before
-    the result store change (commit 658433c) and not repeated after it.
+    path at full rate is covered only by arithmetic.
 12. A core register write that the core refuses while a core reset cuts the
     access is answered with status 0 by the bridge, as the interface
     document states.

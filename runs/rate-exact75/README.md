@@ -1,6 +1,6 @@
 # Rate run, exact 75-base reads on the full index
 
-Commit: 658433c (the run used the core RTL of 9e79059 with rtl/fmi_result.v as first committed in 658433c, blob eb5f191, and the harness in tb/rate)
+Commit: 658433c, repeated at db0b9a2 (after the result store change) with identical lines, cycles and results
 
 ## 1 Run
 
