@@ -193,7 +193,8 @@ ooc:
 	JOBS=4 scripts/ooc.sh $(BUILD)/ooc
 
 # Golden and update image from one tree. The update image (IMAGE = 1) is
-# routed on the same seeds as the golden one and both are packed from the
+# routed on the same seeds as the golden one, the eight routes side by
+# side, and both are packed from the
 # committed seed, with the boot address and identity that check_image.py
 # holds. Every seed is routed and reported before the status is given.
 IMAGES := $(BUILD)/images
@@ -208,8 +209,13 @@ $(IMAGES)/update/synth/$(TOP).json: $(RTL) rtl/fmi_defs.vh
 images: $(BUILD)/synth/$(TOP).json $(IMAGES)/update/synth/$(TOP).json
 	@mkdir -p $(BUILD)/pnr $(IMAGES)/update
 	status=0; \
-	JSON=$(BUILD)/synth/$(TOP).json SEEDS="$(SEEDS)" scripts/pnr_seeds.sh $(BUILD)/pnr || status=1; \
-	JSON=$(IMAGES)/update/synth/$(TOP).json SEEDS="$(SEEDS)" scripts/pnr_seeds.sh $(IMAGES)/update || status=1; \
+	JSON=$(BUILD)/synth/$(TOP).json SEEDS="$(SEEDS)" scripts/pnr_seeds.sh $(BUILD)/pnr \
+	    > $(BUILD)/pnr/seeds.log 2>&1 & golden=$$!; \
+	JSON=$(IMAGES)/update/synth/$(TOP).json SEEDS="$(SEEDS)" scripts/pnr_seeds.sh $(IMAGES)/update \
+	    > $(IMAGES)/update/seeds.log 2>&1 & update=$$!; \
+	wait $$golden || status=1; \
+	wait $$update || status=1; \
+	cat $(BUILD)/pnr/seeds.log $(IMAGES)/update/seeds.log; \
 	ecppack --compress $$($(PYTHON) scripts/check_image.py --pack-options golden) \
 	    $(BUILD)/pnr/seed1/$(TOP).config $(IMAGES)/golden.bit; \
 	ecppack --compress $$($(PYTHON) scripts/check_image.py --pack-options update) \
@@ -228,7 +234,8 @@ rate:
 release-checks:
 	$(MAKE) -C tb/release all
 
-full: model images rate release-checks mutants-full
+# every full-size run, side by side under make -j
+full: model images ooc unit-table rate release-checks mutants-full
 
 clean:
 	rm -rf $(BUILD)/*

@@ -19,6 +19,9 @@ RATE         := $(PYTHON) rate.py --build $(BUILD) --jobs $(JOBS)
 
 .PHONY: run smoke all core pins twoline pins-smoke selfcheck
 
+# The runs share the index and the simulator builds, so one at a time.
+.NOTPARALLEL:
+
 # one run on the full 32,000,000-base index
 run:
 	$(RATE) --level $(LEVEL) --kind $(KIND) --count $(COUNT) --seed $(SEED) \

@@ -31,7 +31,7 @@ gatelevel:
 
 # The smoke case must fail on a copy of the netlist with one flip-flop
 # input stuck at 0.
-gatelevel-planted:
+gatelevel-planted: gatelevel
 	@mkdir -p $(BUILD)
 	$(PYTHON) gatelevel.py --build $(BUILD)/gate --reads $(READS) --jobs $(JOBS) --reuse \
 	    --planted > $(BUILD)/gatelevel-planted.log 2>&1 || true
