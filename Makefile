@@ -234,8 +234,18 @@ rate:
 release-checks:
 	$(MAKE) -C tb/release all
 
-# every full-size run, side by side under make -j
-full: model images ooc unit-table rate release-checks mutants-full
+# Every full-size run, side by side under make -j. The Murphi models run
+# first and alone, because their five-minute limit is wall time, and under
+# eight routes the pipeline model ran past it.
+FULL_PARALLEL := images ooc unit-table rate release-checks mutants-full
+
+full:
+	@status=0; \
+	$(MAKE) --no-print-directory model || status=1; \
+	$(MAKE) --no-print-directory $(FULL_PARALLEL) || status=1; \
+	if [ $$status -eq 0 ]; then echo "make full: every stage passed"; \
+	else echo "make full: a stage failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
