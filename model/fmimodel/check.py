@@ -5,11 +5,12 @@ import itertools
 
 import numpy as np
 
-from . import ecc
+from . import ecc, reseed
 from .genome import bases_of, make_genome, text_of
 from .index import (JUMP_BASES, JUMP_ENTRIES, build_index, rotate_xor, rotate_xor_slow,
                     settings_words)
-from .search import WHOLE, search_batch, search_string, seed_bounds, trace_string
+from .search import (WHOLE, search_batch, search_many, search_string, seed_bounds, seed_n,
+                     trace_string)
 
 
 def check_ecc():
@@ -182,16 +183,120 @@ def check_reads(index, text, count=200, seed=9):
     return failures
 
 
+def reseed_reads(text, count=300, seed=13):
+    """Reads from the text with substitutions and N, many of them from repeats."""
+    rng = np.random.default_rng(seed)
+    reads = []
+    for _ in range(count):
+        length = int(rng.integers(75, 151))
+        start = int(rng.integers(0, text.size - length))
+        letters = list(bases_of(text[start:start + length]))
+        for position in rng.choice(length, int(rng.integers(0, 3)), replace=False):
+            letters[position] = "ACGT"[("ACGT".index(letters[position]) + 1) % 4]
+        if rng.random() < 0.2:
+            letters[int(rng.integers(length))] = "N"
+        reads.append("".join(letters))
+    return reads
+
+
+def check_reseed_results(index, reads, rep_limit, retries, golden, result):
+    """Failures of one reseeded prediction against the golden one."""
+    failures = []
+    status, lines, slots = golden
+    new_status, new_lines, new_slots, reseeds = result
+    if not (np.array_equal(status, new_status) and np.array_equal(slots, new_slots)):
+        failures.append(f"reseed: R {retries} changes a golden status or slot")
+    if not np.array_equal(new_lines, lines + reseeds.lines.sum(axis=1)):
+        failures.append(f"reseed: R {retries} lines are not the golden lines and retry lines")
+    codes = reseed.codes_of_reads(reads)
+    chosen = np.stack([reseed.candidates(status, seed, retries) for seed in (1, 2)], axis=1)
+    blocked = chosen & np.stack([(status & seed_n(seed)) != 0 for seed in (0, 1)], axis=1)
+    outcome, extension = reseeds.outcome, reseeds.extension
+    found = np.stack([reseeds.top, reseeds.bot], axis=2)
+    if ((outcome == reseed.BLOCKED) != blocked).any() or ((outcome == reseed.NONE) == chosen).any():
+        failures.append(f"reseed: R {retries} outcome against the candidate rule")
+    if (found[extension == 0] != 0).any() or (found[extension > 0] == 0).all(axis=-1).any():
+        failures.append(f"reseed: R {retries} slot and extension disagree")
+    narrowed = outcome == reseed.NARROWED
+    if (found[narrowed][:, 1] - found[narrowed][:, 0] > rep_limit).any():
+        failures.append(f"reseed: R {retries} NARROWED above REP_LIMIT")
+    if (extension[outcome == reseed.REPETITIVE] != 5 * retries).any():
+        failures.append(f"reseed: R {retries} REPETITIVE before R retries")
+
+    # Slots and failed extensions against plain searches
+    lengths = np.array([len(bases) for bases in reads], dtype=np.int64)
+    k = lengths // 3
+    for column, seed in enumerate((1, 2)):
+        rows = np.flatnonzero(extension[:, column] > 0)
+        ends = 2 * k[rows] if seed == 1 else lengths[rows]
+        plain = search_many(index, codes, rows, seed * k[rows] - extension[rows, column], ends)
+        if not (np.array_equal(plain.top, found[rows, column, 0])
+                and np.array_equal(plain.bot, found[rows, column, 1])):
+            failures.append(f"reseed: R {retries} seed {seed} slot differs from [a - e, b)")
+        rows = np.flatnonzero(outcome[:, column] == reseed.RETRY_EMPTY)
+        ends = 2 * k[rows] if seed == 1 else lengths[rows]
+        plain = search_many(index, codes, rows, seed * k[rows] - extension[rows, column] - 5,
+                            ends)
+        if not plain.empty.all():
+            failures.append(f"reseed: R {retries} seed {seed} RETRY_EMPTY but "
+                            f"[a - e - 5, b) is found")
+    return failures
+
+
+def check_reseed(index, text, count=300):
+    failures = []
+    reads = reseed_reads(text, count)
+    for rep_limit in (0, 1, 3):
+        golden = search_batch(index, reads, rep_limit)
+        for retries in range(reseed.MAX_RETRIES + 1):
+            result = reseed.reseed_batch(index, reads, rep_limit, retries)
+            failures += check_reseed_results(index, reads, rep_limit, retries, golden, result)
+            if retries == 0 and reseed.words_of(result[3]).any():
+                failures.append("reseed: R 0 gives a non-zero reseed word")
+
+    # Uncorrectable line read first by a later retry
+    status, _, slots, reseeds = reseed.reseed_batch(index, reads, 1, 4)
+    tried = 0
+    for row in np.flatnonzero(reseeds.extension[:, 0] >= 10)[:8]:
+        bases = reads[row]
+        codes = np.array(["ACGT".find(base) % 4 for base in bases], dtype=np.uint8)
+        k = len(bases) // 3
+        before = {line for _, top, bot in trace_string(index, codes, 0, len(bases))[2]
+                  for line in (top, bot)}
+        for a, b in seed_bounds(len(bases))[:2]:
+            before |= {line for _, top, bot in trace_string(index, codes, a, b)[2]
+                       for line in (top, bot)}
+        steps = reseed.trace_extension(index, codes, int(slots[row, 1, 0]),
+                                       int(slots[row, 1, 1]), k - 1, k - 10)
+        for position, top_line, bot_line in steps:
+            if k - position > 5 and top_line not in before:
+                bad = frozenset([top_line])
+                got = reseed.reseed_batch(index, [bases], 1, 4, bad)
+                extension = int(got[3].extension[0, 0])
+                if got[3].outcome[0, 0] != reseed.RETRY_ECC or extension != 5 \
+                        or got[0][0] != status[row] \
+                        or (int(got[3].top[0, 0]), int(got[3].bot[0, 0])) \
+                        != search_string(index, codes, k - 5, 2 * k)[:2]:
+                    failures.append(f"reseed: bad line {top_line} in retry 2 of read {row} "
+                                    f"does not give RETRY_ECC after one retry")
+                tried += 1
+                break
+            before |= {top_line, bot_line}
+    if not tried:
+        failures.append("reseed: no read with a line read first by retry 2")
+    return failures
+
+
 def run(genome_bases=40000, seed=3):
     genome, _ = make_genome(genome_bases, seed)
     text = text_of(genome)
     index = build_index(text)
     failures = check_ecc() + check_index(index) + check_search(index, text) \
-        + check_reads(index, text)
+        + check_reads(index, text) + check_reseed(index, text)
     return failures
 
 
 def run_on(index, genome, sample=1_000_000):
     text = text_of(genome)
     return check_index(index, sample) + check_search(index, text, count=100) \
-        + check_reads(index, text)
+        + check_reads(index, text) + check_reseed(index, text, count=100)

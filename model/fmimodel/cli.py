@@ -10,10 +10,9 @@ import time
 
 import numpy as np
 
-from . import check, images, stats, workload
+from . import check, images, reseed, stats, workload
 from .genome import make_genome, text_of
 from .index import DEFAULT_REP_LIMIT, build_index, load_index, save_index
-from .search import search_batch
 
 
 def _report(start, label):
@@ -56,18 +55,41 @@ def command_predict(args):
     bad_lines = frozenset(int(value, 0) for value in args.bad_lines.split(",")) \
         if args.bad_lines else frozenset()
 
-    status, lines, slots = search_batch(index, [read.bases for read in reads],
-                                        rep_limit, bad_lines)
+    retries = args.reseed_retries
+    status, lines, slots, reseeds = reseed.reseed_batch(index, [read.bases for read in reads],
+                                                        rep_limit, retries, bad_lines)
+
+    # Long records only with reseeding on
+    words = reseed.words_of(reseeds) if retries else None
+    label = f"rep_limit {rep_limit}" + (f" reseed_retries {retries}" if retries else "")
     stats.write_predictions(args.out, [read.id for read in reads], status, lines, slots,
-                            f"rep_limit {rep_limit}")
+                            label, words)
     print(stats.format_summary(stats.summarize(status, lines, slots)))
+    if retries:
+        print(stats.format_reseed(stats.summarize_reseed(status, slots, words, reseeds)))
     _report(start, f"predict {len(reads)} reads")
 
 
 def command_stats(args):
-    _, status, lines, slots = stats.read_predictions(args.predictions)
+    ids, status, lines, slots, words = stats.read_long_predictions(args.predictions)
     summary = stats.summarize(status, lines, slots)
     print(stats.format_summary(summary))
+    if (args.index or args.reads) and not (args.index and args.reads and words is not None):
+        raise SystemExit("stats: origin counts need --index, --reads and long predictions")
+    if words is not None:
+        summary["reseed"] = stats.summarize_reseed(status, slots, words)
+
+        # Origins need the workload and the suffix array
+        if args.index:
+            index = load_index(args.index)
+            if index.sa is None:
+                raise SystemExit(f"stats: {args.index} holds no suffix array")
+            reads = workload.read_reads(args.reads)
+            if [read.id for read in reads] != ids.tolist():
+                raise SystemExit(f"stats: {args.reads} does not match {args.predictions}")
+            summary["reseed"].update(stats.origin_counts(index.sa, reads, index.n // 2,
+                                                         status, slots, words))
+        print(stats.format_reseed(summary["reseed"]))
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(summary, handle, indent=1)
@@ -113,12 +135,17 @@ def main(argv=None):
     predict.add_argument("--reads", required=True)
     predict.add_argument("--rep-limit", type=int)
     predict.add_argument("--bad-lines", help="comma-separated uncorrectable lines")
+    predict.add_argument("--reseed-retries", type=int, default=0,
+                         choices=range(reseed.MAX_RETRIES + 1), metavar="R",
+                         help="retries per repetitive seed, 0 to 4")
     predict.add_argument("--out", required=True)
     predict.set_defaults(run=command_predict)
 
     summary = commands.add_parser("stats", help="mapping rates of a prediction file")
     summary.add_argument("--predictions", required=True)
     summary.add_argument("--json")
+    summary.add_argument("--index", help="index with its suffix array, for origin counts")
+    summary.add_argument("--reads", help="the predicted workload, for origin counts")
     summary.set_defaults(run=command_stats)
 
     selfcheck = commands.add_parser("check", help="self-consistency checks")

@@ -20,6 +20,7 @@ LOAD_CLOSE = 0x13
 FLASH = 0x20
 READ_BATCH = 0x30
 RESULT_BATCH = 0xB0
+RESULT_RESEED = 0xB1
 REPLY = 0x80
 
 # Reply status
@@ -34,8 +35,11 @@ LINES_PER_FRAME = 64
 ENTRIES_PER_FRAME = 128
 RESULT_RECORD_BYTES = 32
 RESULTS_PER_FRAME = 45
+LONG_RECORD_BYTES = 48
+LONG_RESULTS_PER_FRAME = 30
 
 ResultRecord = namedtuple("ResultRecord", "id status lines slots")
+LongRecord = namedtuple("LongRecord", "id status lines slots words")
 Reply = namedtuple("Reply", "type status seq arg body value")
 
 
@@ -100,6 +104,38 @@ def parse_result_batch(payload):
         fields = struct.unpack_from(">IHHIIIIII", payload, 8 + RESULT_RECORD_BYTES * r)
         slots = [(fields[3], fields[4]), (fields[5], fields[6]), (fields[7], fields[8])]
         records.append(ResultRecord(fields[0], fields[1], fields[2], slots))
+    return seq, limit, records
+
+
+def long_record_bytes(id, result, words):
+    """The 32-byte record followed by reseed words 8 to 11."""
+    words = [int(word) for word in words]
+    if len(words) != 4 or any(not 0 <= word < 1 << 32 for word in words):
+        raise ValueError("a long record carries four 32-bit reseed words")
+    return result_record_bytes(id, result) + struct.pack(">IIII", *words)
+
+
+def result_reseed(seq, limit, records):
+    # A frame without records is always a RESULT_BATCH
+    if not 1 <= len(records) <= LONG_RESULTS_PER_FRAME:
+        raise ValueError(f"RESULT_RESEED carries 1 to {LONG_RESULTS_PER_FRAME} records")
+    return header(RESULT_RESEED, len(records), seq, limit) + b"".join(
+        long_record_bytes(record.id, record, record.words) for record in records)
+
+
+def parse_result_reseed(payload):
+    frame_type, count, seq, limit = struct.unpack_from(">BBHI", payload, 0)
+    if frame_type != RESULT_RESEED:
+        raise ValueError(f"frame type 0x{frame_type:02x} is not RESULT_RESEED")
+    if not 1 <= count <= LONG_RESULTS_PER_FRAME:
+        raise ValueError(f"RESULT_RESEED of {count} records")
+    if len(payload) != 8 + LONG_RECORD_BYTES * count:
+        raise ValueError(f"RESULT_RESEED of {count} records has {len(payload)} bytes")
+    records = []
+    for r in range(count):
+        fields = struct.unpack_from(">IHHIIIIIIIIII", payload, 8 + LONG_RECORD_BYTES * r)
+        slots = [(fields[3], fields[4]), (fields[5], fields[6]), (fields[7], fields[8])]
+        records.append(LongRecord(fields[0], fields[1], fields[2], slots, list(fields[9:])))
     return seq, limit, records
 
 

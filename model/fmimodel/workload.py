@@ -8,7 +8,7 @@ import numpy as np
 from .genome import bases_of, reverse_complement
 from .search import MAX_LENGTH, MIN_LENGTH
 
-KINDS = ("mixed", "exact75", "exact150", "lengths")
+KINDS = ("mixed", "exact75", "exact150", "lengths", "repeats")
 
 # Mixed workload shares
 MISMATCH_SHARE = 0.30
@@ -53,7 +53,8 @@ def _as_bases(codes, n_positions=()):
     return "".join(letters)
 
 
-def mixed(genome, repeats, count, seed):
+def mixed(genome, repeats, count, seed, foreign_share=FOREIGN_SHARE,
+          repeat_share=REPEAT_SHARE):
     rng = np.random.default_rng(seed)
     reads = []
     for read_id in range(count):
@@ -62,12 +63,12 @@ def mixed(genome, repeats, count, seed):
 
         # Source
         roll = rng.random()
-        if roll < FOREIGN_SHARE:
+        if roll < foreign_share:
             codes = rng.integers(0, 4, length, dtype=np.uint8)
             origin = "foreign"
         else:
             codes, origin = _draw(rng, genome, length, repeats,
-                                  roll < FOREIGN_SHARE + REPEAT_SHARE)
+                                  roll < foreign_share + repeat_share)
 
         # Mismatches
         if rng.random() < MISMATCH_SHARE:
@@ -87,6 +88,12 @@ def mixed(genome, repeats, count, seed):
 
         reads.append(Read(read_id, _as_bases(codes, n_positions), origin))
     return reads
+
+
+def repeat_reads(genome, repeats, count, seed):
+    if not repeats:
+        raise ValueError("the repeats kind needs planted repeat copies")
+    return mixed(genome, repeats, count, seed, foreign_share=0.0, repeat_share=1.0)
 
 
 def exact(genome, count, seed, length):
@@ -135,6 +142,8 @@ def make_workload(kind, genome, repeats, count, seed):
         return exact(genome, count, seed, 150)
     if kind == "lengths":
         return lengths(genome, count, seed)
+    if kind == "repeats":
+        return repeat_reads(genome, repeats, count, seed)
     raise ValueError(f"unknown workload kind {kind}")
 
 

@@ -333,6 +333,53 @@ def expected_read(direct, bases, rep_limit, bad_lines=frozenset()):
     return status, lines, slots
 
 
+# ------------------------------------------------------------ reseeding ----
+NONE, NARROWED, REPETITIVE, RETRY_EMPTY, RETRY_ECC, BLOCKED = range(6)
+
+
+def expected_reseed(direct, bases, rep_limit, retries, bad_lines=frozenset()):
+    """Golden record with retry lines, and (top, bot, outcome, e) of seeds 1 and 2."""
+    status, lines, slots = expected_read(direct, bases, rep_limit, bad_lines)
+    reseeds = [(0, 0, NONE, 0), (0, 0, NONE, 0)]
+    if retries == 0 or status & (WHOLE | WHOLE_ECC | INVALID):
+        return status, lines, slots, reseeds
+
+    bounds = seed_bounds(len(bases))
+    for seed in (1, 2):
+        found = not status & (seed_bit(seed, SEED_EMPTY) | seed_bit(seed, SEED_N)
+                              | seed_bit(seed, SEED_ECC))
+        if not (found and status & seed_bit(seed, SEED_REP)):
+            continue
+        if status & seed_bit(seed - 1, SEED_N):
+            reseeds[seed - 1] = (0, 0, BLOCKED, 0)
+            continue
+
+        a, b = bounds[seed]
+        top, bot = slots[seed]
+        last, completed, outcome = (0, 0), 0, None
+        for retry in range(1, retries + 1):
+            for position in range(a - 5 * (retry - 1) - 1, a - 5 * retry - 1, -1):
+                step_lines = {top >> 5, (bot - 1) >> 5}
+                lines += len(step_lines)
+                if step_lines & bad_lines:
+                    outcome = RETRY_ECC
+                    break
+                top, bot = direct.interval(bases[position:b])
+                if top >= bot:
+                    outcome = RETRY_EMPTY
+                    break
+            if outcome is not None:
+                break
+            last, completed = (top, bot), retry
+            if bot - top <= rep_limit:
+                outcome = NARROWED
+                break
+            if retry == retries:
+                outcome = REPETITIVE
+        reseeds[seed - 1] = (last[0], last[1], outcome, 5 * completed)
+    return status, lines, slots, reseeds
+
+
 # ------------------------------------------------------------------- ECC ----
 def weight(value):
     return bin(value).count("1")
