@@ -49,7 +49,7 @@ first_error() {
 failures=0
 
 # ---------------------------------------------------------------- models ----
-for model in result_messages result_pipeline; do
+for model in result_messages result_pipeline reseed_messages reseed_pipeline; do
     check_model "$here/$model.m" "$model"
     case "$outcome" in
         pass)    echo "PASS $model: $explored (${elapsed} s)" ;;
@@ -62,7 +62,8 @@ done
 # --------------------------------------------------------------- mutants ----
 # Each planted fault must be caught with the expected message.
 # Each line: model, mutant name, text to replace, replacement and expected
-# message, separated by a tilde.
+# message, separated by a tilde. A fault shown to be equivalent expects
+# "=equivalent" and must pass, so that it is shown again on every run.
 mutants() {
 cat <<'EOF'
 result_messages~probe ignores host total~  t_latest := serial_max(t_latest, m.total);\n  if m.kind = PROBE then\n    probe_pending := true;\n  else\n~  if m.kind = PROBE then\n    probe_pending := true;\n  else\n    t_latest := serial_max(t_latest, m.total);\n~host always gets every result
@@ -76,6 +77,20 @@ result_pipeline~store read not stalled by tx_ready~  store_read := advance & rem
 result_pipeline~scan runs into the head slot~  scan_step := done[slot_of(scan)] & ready != SLOTS;~  scan_step := done[slot_of(scan)];~scan never passes
 result_pipeline~done bit kept after fetch~    done[head_slot] := false;\n~\n~ownership
 result_pipeline~flush timer missing~                | (ready > 0 & timer = FLUSH_CYCLES)\n~~flush time
+reseed_messages~hold dropped~    & (waiting.long = long_records | (empty_flag & flag_current))\n~~held records are of the level's kind
+reseed_messages~empty flag taken before the admission arrives~  if !adm_valid then\n    flag_current := true;\n  end;~  flag_current := true;~held records are of the level's kind
+reseed_messages~empty ignores the open frame~  return held = 0 & frame.count = 0;~  return held = 0;~open frame is of the level's kind
+reseed_messages~probe frame typed by the level~    to_host.long := false;~    to_host.long := long_records;~without records sent as RESULT_RESEED
+reseed_messages~record kind sampled per record~  frame.long_record[frame.count] := long_records;~  frame.long_record[frame.count] := result[head].long;~=equivalent
+reseed_pipeline~hold dropped~  return rec_valid & quiet > 0\n         & (rec_long = long_records | (empty_q & quiet >= QUIET_CYCLES));~  return rec_valid & quiet > 0;~held records are of the level's kind
+reseed_pipeline~one quiet cycle after an admission~  QUIET_CYCLES: 2;~  QUIET_CYCLES: 1;~held records are of the level's kind
+reseed_pipeline~empty ignores the open frame~  empty := admitted = head & phase = IDLE & !tx_valid;~  empty := admitted = head;~record length changed inside a record
+reseed_pipeline~fetch at the last word of a short record~              | (phase = RESULT_RECORD & word = words - 1));~              | (phase = RESULT_RECORD & word = SHORT_WORDS - 1));~record fetched before its store read
+reseed_pipeline~long frames take the short limit~  return long ? LONG_FRAME : SHORT_FRAME;~  return SHORT_FRAME;~more records than its kind allows
+reseed_pipeline~empty frame typed by the level~        next_long := long_records & frame_count > 0;~        next_long := long_records;~without records sent as RESULT_RESEED
+reseed_pipeline~RESULT_RESEED frames keep the frame number~      sequence := (sequence + 1) % SEQ_MOD;~      if !next_long then sequence := (sequence + 1) % SEQ_MOD; end;~frame number out of sequence
+reseed_pipeline~record length sampled per record~  words := record_words(long_records);~  if phase = RESULT_RECORD then\n    words := record_words(record_long);\n  else\n    words := SHORT_WORDS;\n  end;~=equivalent
+reseed_pipeline~record kind latched from the level at each fetch~    record_long := long_q;~    record_long := long_records;~=equivalent
 EOF
 }
 
@@ -94,7 +109,15 @@ open(target, "w").write(text.replace(old, new))
 PY
         check_model "$mutant" mutant
         found="$(first_error "$build/mutant.log")"
-        if [ "$outcome" = error ] && echo "$found" | grep -qi -- "$expect"; then
+        if [ "$expect" = "=equivalent" ]; then
+            if [ "$outcome" = pass ]; then
+                echo "EQUIVALENT $model / $name: $explored"
+            else
+                echo "FAIL mutant not equivalent: $model / $name ($outcome${found:+: $found})"
+                cp "$build/mutant.log" "$build/mutant-$(echo "$name" | tr ' ' '_').log"
+                failures=$((failures + 1))
+            fi
+        elif [ "$outcome" = error ] && echo "$found" | grep -qi -- "$expect"; then
             echo "CAUGHT $model / $name: $found"
         else
             echo "FAIL mutant not caught: $model / $name ($outcome)"
