@@ -9,6 +9,13 @@
 `define SRAM_READ_LOOP      (`SRAM_CLOCK_PATH + 1000 + 940)
 `define SRAM_READ_LOOP_MIN  (`SRAM_CLOCK_PATH + 1000 + 857)
 
+// The read window may sit 1.225 ns late or 2.650 ns early on one board, and
+// 8 % drift of the 10.24 ns loop moves it 0.819 ns more. With bank A 2.0 ns
+// late and bank B 3.4 ns early, the start phase at +0.234 ns lies 0.714 ns
+// ahead of the window of A and 0.537 ns behind that of B.
+`define SRAM_LOOP_SHIFT_A   2000
+`define SRAM_LOOP_SHIFT_B   (-3400)
+
 // Write data leaves a fabric register 2.3 to 7.8 ns after the core edge and
 // flies 1.0 ns, against the clock path above.
 `define SRAM_WRITE_EARLY    (2300 + 1000 - `SRAM_CLOCK_PATH)

@@ -42,9 +42,9 @@ CDC_SKEW_PS = 1500
 
 SOURCES = {
     "core": ["tb/top/tb_core.sv", "tb/top/fmi_host.sv", "tb/top/port_monitors.sv",
-             "tb/models/sram_model.v"],
+             "tb/top/sram_capture.sv", "tb/models/sram_model.v"],
     "top": ["tb/top/tb_top.sv", "tb/top/fmi_host.sv", "tb/top/port_monitors.sv",
-            "tb/models/sram_model.v",
+            "tb/top/sram_capture.sv", "tb/models/sram_model.v",
             "tb/models/rgmii_phy.v", "tb/models/mdio_phy.v", "tb/models/qspi_flash.v"],
 }
 TOPS = {"core": "tb_core", "top": "tb_top"}
@@ -81,7 +81,7 @@ def built_index(build, seed, bases):
 
 # --------------------------------------------------------------- simulators ----
 def clock_defines(rtl):
-    # capture phases follow the PLL settings of the device top
+    # start phases of the capture clocks, against which the calibration is checked
     text = open(os.path.join(rtl, "fmi_clocks.v")).read()
     defines = {}
     for bank in "AB":
@@ -123,10 +123,10 @@ def engine_has_rx_lock(rtl):
     return re.search(r"input\s+wire\s+lock_rx\b", text) is not None
 
 
+# The benches take their core, sram and capture clocks from fmi_clocks.
 def rtl_sources(rtl):
     files = sorted(glob.glob(os.path.join(rtl, "*.v")))
-    skip = {"fmi_top.v", "fmi_clocks.v"}
-    return [f for f in files if os.path.basename(f) not in skip]
+    return [f for f in files if os.path.basename(f) != "fmi_top.v"]
 
 
 def compile_sim(level, sim, build, rtl, extra_defines=None):
@@ -537,6 +537,19 @@ def check_case(ctx, counter_seqs, stdout_text, log_path, mutate=None):
     return failures, notes, done[0], len(seen)
 
 
+# A case on a bad input passes only when the named failure is reported and
+# nothing else goes wrong beside it.
+def expected_failure(wanted, failures, notes):
+    caught = [failure for failure in failures if wanted in failure]
+    summary = re.compile(r"^testbench errors \d+, host failed 0$")
+    others = [failure for failure in failures
+              if wanted not in failure and not summary.match(failure)]
+    if not caught:
+        return [f"expected a failure with '{wanted}', none reported"] + failures
+    notes.append(f"failed as expected: {caught[0]}")
+    return others
+
+
 # --------------------------------------------------------------------- main ----
 def main():
     parser = argparse.ArgumentParser(description="core and top testbench runner")
@@ -627,6 +640,8 @@ def main():
                                                     args.mutate)
         if code != 0:
             failures.append(f"simulator exit code {code}")
+        if case.get("expect_failure"):
+            failures = expected_failure(case["expect_failure"], failures, notes)
         verdict = "FAIL" if failures else "PASS"
         sim_us = cycles * 15e-3
         print(f"{verdict} {args.level} {case['name']}: {len(ctx.script.reads)} reads, "

@@ -7,45 +7,69 @@
 `include "board.vh"
 
 `ifndef CAPTURE_PHASE_A
-`define CAPTURE_PHASE_A 1641
+`define CAPTURE_PHASE_A 234
 `endif
 `ifndef CAPTURE_PHASE_B
-`define CAPTURE_PHASE_B 1641
+`define CAPTURE_PHASE_B 234
 `endif
 
 module tb_core;
 
-    localparam CORE_PERIOD = 15000;
+    localparam REFERENCE_PERIOD = 40000;
 
     // ----------------------------------------------------------- clocks ----
-    // both start high so that their rising edges coincide
-    reg clk_core      = 1'b1;
-    reg clk_sram      = 1'b1;
-    reg clk_capture_a = 1'b0;
-    reg clk_capture_b = 1'b0;
+    // Core, sram and both capture clocks come from fmi_clocks itself, so the
+    // capture steps that the banks ask for reach the core PLL model through
+    // the same queue and phase ports as on the device.
+    reg clk_25m = 1'b0;
 
-    always #(CORE_PERIOD / 2) clk_core = !clk_core;
-    always #(CORE_PERIOD / 4) clk_sram = !clk_sram;
-
+    // The PLL starts its outputs on the third reference edge, so a first
+    // edge at 2.5 ns puts the core edges on multiples of 15 ns.
     initial begin
-        #(`CAPTURE_PHASE_A % CORE_PERIOD);
+        #(2500);
         forever begin
-            clk_capture_a = 1'b1;
-            #(CORE_PERIOD / 2);
-            clk_capture_a = 1'b0;
-            #(CORE_PERIOD / 2);
+            clk_25m = 1'b1;
+            #(REFERENCE_PERIOD / 2);
+            clk_25m = 1'b0;
+            #(REFERENCE_PERIOD / 2);
         end
     end
 
-    initial begin
-        #(`CAPTURE_PHASE_B % CORE_PERIOD);
-        forever begin
-            clk_capture_b = 1'b1;
-            #(CORE_PERIOD / 2);
-            clk_capture_b = 1'b0;
-            #(CORE_PERIOD / 2);
-        end
-    end
+    wire clk_core;
+    wire clk_sram;
+    wire clk_capture_a;
+    wire clk_capture_b;
+    wire capture_step_a;
+    wire capture_later_a;
+    wire capture_step_b;
+    wire capture_later_b;
+
+    fmi_clocks clocks (
+        .clk_25m         (clk_25m),
+        .rxc_pin         (1'b0),
+        .rx_pll_reset    (1'b0),
+        .capture_step_a  (capture_step_a),
+        .capture_later_a (capture_later_a),
+        .capture_step_b  (capture_step_b),
+        .capture_later_b (capture_later_b),
+        .clk_core        (clk_core),
+        .clk_sram        (clk_sram),
+        .clk_capture_a   (clk_capture_a),
+        .clk_capture_b   (clk_capture_b),
+        .clk_ctrl        (),
+        .clk_tx          (),
+        .clk_rx          (),
+        .lock_core       (),
+        .lock_ctrl       (),
+        .lock_rx         ()
+    );
+
+    // The ctrl PLL of fmi_clocks gets no reference in Verilator, because its
+    // clocks are made here or not needed and its edges double the run time.
+    // Icarus merges the port with clk_25m, so there it runs on.
+`ifdef VERILATOR
+    initial force clocks.ctrl_pll.CLKI = 1'b0;
+`endif
 
     reg [63:0] cycle = 64'd0;
     always @(posedge clk_core) cycle <= cycle + 64'd1;
@@ -122,18 +146,24 @@ module tb_core;
         .sram_b_adv_ld_n (sram_b_adv_ld_n),
         .sram_b_oe_n     (sram_b_oe_n),
         .sram_b_clk      (sram_b_clk),
-        .sram_b_dq       (sram_b_dq)
+        .sram_b_dq       (sram_b_dq),
+        .capture_step_a  (capture_step_a),
+        .capture_later_a (capture_later_a),
+        .capture_step_b  (capture_step_b),
+        .capture_later_b (capture_later_b)
     );
 
     // ------------------------------------------------------------ SRAMs ----
+    wire [71:0] sram_a_far, sram_b_far;
+
     sram_model #(
         .NAME          ("sram_a"),
         .T_CO          (`SRAM_T_CO),
         .T_DOH         (`SRAM_T_DOH),
         .T_SETUP       (`SRAM_T_SETUP),
         .T_HOLD        (`SRAM_T_HOLD),
-        .READ_LOOP     (`SRAM_READ_LOOP),
-        .READ_LOOP_MIN (`SRAM_READ_LOOP_MIN),
+        .READ_LOOP     (`SRAM_READ_LOOP + `SRAM_LOOP_SHIFT_A),
+        .READ_LOOP_MIN (`SRAM_READ_LOOP_MIN + `SRAM_LOOP_SHIFT_A),
         .WRITE_EARLY   (`SRAM_WRITE_EARLY),
         .WRITE_LATE    (`SRAM_WRITE_LATE),
         .CAPTURE_SU    (`CAPTURE_SETUP),
@@ -146,7 +176,7 @@ module tb_core;
         .we_n     (sram_a_we_n),
         .adv_ld_n (sram_a_adv_ld_n),
         .oe_n     (sram_a_oe_n),
-        .dq       (sram_a_dq)
+        .dq       (sram_a_far)
     );
 
     sram_model #(
@@ -155,8 +185,8 @@ module tb_core;
         .T_DOH         (`SRAM_T_DOH),
         .T_SETUP       (`SRAM_T_SETUP),
         .T_HOLD        (`SRAM_T_HOLD),
-        .READ_LOOP     (`SRAM_READ_LOOP),
-        .READ_LOOP_MIN (`SRAM_READ_LOOP_MIN),
+        .READ_LOOP     (`SRAM_READ_LOOP + `SRAM_LOOP_SHIFT_B),
+        .READ_LOOP_MIN (`SRAM_READ_LOOP_MIN + `SRAM_LOOP_SHIFT_B),
         .WRITE_EARLY   (`SRAM_WRITE_EARLY),
         .WRITE_LATE    (`SRAM_WRITE_LATE),
         .CAPTURE_SU    (`CAPTURE_SETUP),
@@ -169,8 +199,11 @@ module tb_core;
         .we_n     (sram_b_we_n),
         .adv_ld_n (sram_b_adv_ld_n),
         .oe_n     (sram_b_oe_n),
-        .dq       (sram_b_dq)
+        .dq       (sram_b_far)
     );
+
+`define CAPTURE_BANKS dut
+`include "sram_loop.vh"
 
     // ------------------------------------------------------------- host ----
     wire [31:0] host_out_data;
@@ -501,6 +534,16 @@ module tb_core;
                 if (event_arg0[0]) bank_a.clear_faults;
                 if (event_arg0[1]) bank_b.clear_faults;
             end
+            8'd22: begin
+                drift_banks   = event_arg0;
+                drift_ps      = event_arg1;
+                drift_request = 1'b1;
+            end
+            8'd23: begin
+                period_banks   = event_arg0;
+                period_cycles  = event_arg1;
+                period_request = 1'b1;
+            end
             default: begin
                 $display("ERROR unknown event %0d", event_code);
                 errors = errors + 1;
@@ -600,7 +643,10 @@ module tb_core;
                 $display("ERROR %0d simulation cycle limit", cycle);
                 errors = errors + 1;
             end
-            errors = errors + bank_a.errors + bank_b.errors + holds.errors;
+            capture_a.finish;
+            capture_b.finish;
+            errors = errors + bank_a.errors + bank_b.errors + holds.errors + capture_a.errors +
+                     capture_b.errors;
             if ($value$plusargs("sram_dump=%s", image))
                 $writememh(image, bank_a.mem, 0, 16383);
             $display("NOTE sram_a reads %0d writes %0d faulted %0d before reset %0d",

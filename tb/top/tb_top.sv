@@ -7,10 +7,10 @@
 `include "board.vh"
 
 `ifndef CAPTURE_PHASE_A
-`define CAPTURE_PHASE_A 1641
+`define CAPTURE_PHASE_A 234
 `endif
 `ifndef CAPTURE_PHASE_B
-`define CAPTURE_PHASE_B 1641
+`define CAPTURE_PHASE_B 234
 `endif
 `ifndef ENGINE_PARAMETERS
 `define ENGINE_PARAMETERS
@@ -24,10 +24,10 @@
 
 module tb_top;
 
-    localparam CORE_PERIOD = 15000;
-    localparam CTRL_PERIOD = 20000;
-    localparam TX_PERIOD   = 8000;
-    localparam HOST_PERIOD = 8000;
+    localparam REFERENCE_PERIOD = 40000;
+    localparam CTRL_PERIOD      = 20000;
+    localparam TX_PERIOD        = 8000;
+    localparam HOST_PERIOD      = 8000;
 
     localparam [47:0] CARD_MAC  = 48'h02_46_4D_49_00_01;
     localparam [31:0] CARD_IP   = 32'hC0A8_010A;
@@ -37,39 +37,65 @@ module tb_top;
     localparam [15:0] HOST_PORT = 16'd5400;
 
     // ----------------------------------------------------------- clocks ----
-    // core, sram and capture come from one PLL, ctrl and tx from another
-    reg clk_core      = 1'b1;
-    reg clk_sram      = 1'b1;
-    reg clk_capture_a = 1'b0;
-    reg clk_capture_b = 1'b0;
-    reg clk_ctrl      = 1'b1;
-    reg clk_tx        = 1'b1;
-    reg clk_host      = 1'b1;
+    // Core, sram and both capture clocks come from fmi_clocks itself, so the
+    // capture steps that the banks ask for reach the core PLL model through
+    // the same queue and phase ports as on the device. ctrl and tx come from
+    // a second PLL, modelled here.
+    reg clk_25m  = 1'b0;
+    reg clk_ctrl = 1'b1;
+    reg clk_tx   = 1'b1;
+    reg clk_host = 1'b1;
 
-    always #(CORE_PERIOD / 2) clk_core = !clk_core;
-    always #(CORE_PERIOD / 4) clk_sram = !clk_sram;
     always #(CTRL_PERIOD / 2) clk_ctrl = !clk_ctrl;
     always #(TX_PERIOD / 2)   clk_tx   = !clk_tx;
 
+    // The PLL starts its outputs on the third reference edge, so a first
+    // edge at 2.5 ns puts the core edges on multiples of 15 ns.
     initial begin
-        #(`CAPTURE_PHASE_A % CORE_PERIOD);
+        #(2500);
         forever begin
-            clk_capture_a = 1'b1;
-            #(CORE_PERIOD / 2);
-            clk_capture_a = 1'b0;
-            #(CORE_PERIOD / 2);
+            clk_25m = 1'b1;
+            #(REFERENCE_PERIOD / 2);
+            clk_25m = 1'b0;
+            #(REFERENCE_PERIOD / 2);
         end
     end
 
-    initial begin
-        #(`CAPTURE_PHASE_B % CORE_PERIOD);
-        forever begin
-            clk_capture_b = 1'b1;
-            #(CORE_PERIOD / 2);
-            clk_capture_b = 1'b0;
-            #(CORE_PERIOD / 2);
-        end
-    end
+    wire clk_core;
+    wire clk_sram;
+    wire clk_capture_a;
+    wire clk_capture_b;
+    wire capture_step_a;
+    wire capture_later_a;
+    wire capture_step_b;
+    wire capture_later_b;
+
+    fmi_clocks clocks (
+        .clk_25m         (clk_25m),
+        .rxc_pin         (1'b0),
+        .rx_pll_reset    (1'b0),
+        .capture_step_a  (capture_step_a),
+        .capture_later_a (capture_later_a),
+        .capture_step_b  (capture_step_b),
+        .capture_later_b (capture_later_b),
+        .clk_core        (clk_core),
+        .clk_sram        (clk_sram),
+        .clk_capture_a   (clk_capture_a),
+        .clk_capture_b   (clk_capture_b),
+        .clk_ctrl        (),
+        .clk_tx          (),
+        .clk_rx          (),
+        .lock_core       (),
+        .lock_ctrl       (),
+        .lock_rx         ()
+    );
+
+    // The ctrl PLL of fmi_clocks gets no reference in Verilator, because its
+    // clocks are made here or not needed and its edges double the run time.
+    // Icarus merges the port with clk_25m, so there it runs on.
+`ifdef VERILATOR
+    initial force clocks.ctrl_pll.CLKI = 1'b0;
+`endif
 
     // RXC and the host clock wander against the 25 MHz reference, and so
     // against every PLL clock, each by up to drift_ppm on a sine of its own
@@ -212,6 +238,10 @@ module tb_top;
         .sram_b_oe_n     (sram_b_oe_n),
         .sram_b_clk      (sram_b_clk),
         .sram_b_dq       (sram_b_dq),
+        .capture_step_a  (capture_step_a),
+        .capture_later_a (capture_later_a),
+        .capture_step_b  (capture_step_b),
+        .capture_later_b (capture_later_b),
         .rgmii_rxc       (rgmii_rxc),
         .rgmii_rxd       (rgmii_rxd),
         .rgmii_rx_ctl    (rgmii_rx_ctl),
@@ -233,14 +263,16 @@ module tb_top;
     );
 
     // ----------------------------------------------------------- models ----
+    wire [71:0] sram_a_far, sram_b_far;
+
     sram_model #(
         .NAME          ("sram_a"),
         .T_CO          (`SRAM_T_CO),
         .T_DOH         (`SRAM_T_DOH),
         .T_SETUP       (`SRAM_T_SETUP),
         .T_HOLD        (`SRAM_T_HOLD),
-        .READ_LOOP     (`SRAM_READ_LOOP),
-        .READ_LOOP_MIN (`SRAM_READ_LOOP_MIN),
+        .READ_LOOP     (`SRAM_READ_LOOP + `SRAM_LOOP_SHIFT_A),
+        .READ_LOOP_MIN (`SRAM_READ_LOOP_MIN + `SRAM_LOOP_SHIFT_A),
         .WRITE_EARLY   (`SRAM_WRITE_EARLY),
         .WRITE_LATE    (`SRAM_WRITE_LATE),
         .CAPTURE_SU    (`CAPTURE_SETUP),
@@ -253,7 +285,7 @@ module tb_top;
         .we_n     (sram_a_we_n),
         .adv_ld_n (sram_a_adv_ld_n),
         .oe_n     (sram_a_oe_n),
-        .dq       (sram_a_dq)
+        .dq       (sram_a_far)
     );
 
     sram_model #(
@@ -262,8 +294,8 @@ module tb_top;
         .T_DOH         (`SRAM_T_DOH),
         .T_SETUP       (`SRAM_T_SETUP),
         .T_HOLD        (`SRAM_T_HOLD),
-        .READ_LOOP     (`SRAM_READ_LOOP),
-        .READ_LOOP_MIN (`SRAM_READ_LOOP_MIN),
+        .READ_LOOP     (`SRAM_READ_LOOP + `SRAM_LOOP_SHIFT_B),
+        .READ_LOOP_MIN (`SRAM_READ_LOOP_MIN + `SRAM_LOOP_SHIFT_B),
         .WRITE_EARLY   (`SRAM_WRITE_EARLY),
         .WRITE_LATE    (`SRAM_WRITE_LATE),
         .CAPTURE_SU    (`CAPTURE_SETUP),
@@ -276,8 +308,11 @@ module tb_top;
         .we_n     (sram_b_we_n),
         .adv_ld_n (sram_b_adv_ld_n),
         .oe_n     (sram_b_oe_n),
-        .dq       (sram_b_dq)
+        .dq       (sram_b_far)
     );
+
+`define CAPTURE_BANKS engine.core
+`include "sram_loop.vh"
 
     wire [3:0] phy_rxd;
     wire       phy_rx_ctl;
@@ -804,7 +839,11 @@ module tb_top;
     initial forever begin
         wait (unlock_request);
         unlock_request = 1'b0;
-        if (unlock_which & 1) lock_core = 1'b0;
+        // a relocked core PLL starts again from its static phases
+        if (unlock_which & 1) begin
+            lock_core = 1'b0;
+            clocks.core_pll.restore_static_phase;
+        end
         if (unlock_which & 2) lock_ctrl = 1'b0;
         #(unlock_ns * 1000);
         lock_core = 1'b1;
@@ -874,6 +913,16 @@ module tb_top;
                 fault_frames = event_arg2;
             end
             8'd21: inject_armed = 1'b1;
+            8'd22: begin
+                drift_banks   = event_arg0;
+                drift_ps      = event_arg1;
+                drift_request = 1'b1;
+            end
+            8'd23: begin
+                period_banks   = event_arg0;
+                period_cycles  = event_arg1;
+                period_request = 1'b1;
+            end
             default: begin
                 $display("ERROR unknown event %0d", event_code);
                 errors = errors + 1;
@@ -1100,8 +1149,11 @@ module tb_top;
                 $display("ERROR %0d simulation cycle limit", core_cycle);
                 errors = errors + 1;
             end
+            capture_a.finish;
+            capture_b.finish;
             errors = errors + bank_a.errors + bank_b.errors + phy.errors - preamble_cuts +
-                     management.errors + flash.errors + holds.errors;
+                     management.errors + flash.errors + holds.errors + capture_a.errors +
+                     capture_b.errors;
             if (inject_ready || inject_armed) begin
                 $display("ERROR held frame never sent");
                 errors = errors + 1;
