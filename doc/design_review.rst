@@ -497,3 +497,124 @@ the fix and the test or run that covers each.
      - make images routes both images on the committed seed and three
        others with every route-flow check.
      - make images.
+
+5 Review of the Field Upgrade Plan
+==================================
+
+The plan for reseeding in the update image was reviewed in the same way as
+the first plan, against the requirements alone, before any of it was built.
+The findings are listed in the following table with the fix and the test or
+run that covers each. The reference model of the upgrade and its two Murphi
+models are built, and the tests and models that already cover a finding are
+named. The RTL is not built, so every other test and run named here is
+planned. The review also noted that the retries of seed 2 repeat steps of the
+whole-read search, and that choice is weighed in the Field Upgrade, section
+4.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A 100-base read from a copy of the dispersed family (3 % divergence)
+       with substitutions at positions 30 and 80, REP_LIMIT 64, R = 1. Seed
+       1 is its only exact seed, with about 366 occurrences. Its retry over
+       positions 32 to 28 crosses the substitution and still completes in
+       about 96 % of such reads, with about 3 occurrences away from the
+       origin. The record replaced the original interval with it, so no slot
+       held the origin.
+     - serious
+     - The original intervals stay in bytes 0 to 31 exactly as in the golden
+       image, and the reseeded ones are added in bytes 32 to 47 of a 48-byte
+       record sent in RESULT_RESEED frames. The model reports the narrowed
+       intervals that exclude the origin, 211 of 525 at R = 4 on the mixed
+       workload (run record Reseeding predicted on the mixed workload).
+     - Model check that bytes 0 to 31 equal the prediction at R = 0 apart
+       from lines (fmimodel check, tests/model/test_reseed.py), and the
+       origin counts of the stats command (test_origin_counts and the run
+       record above). The Murphi models reseed_messages and reseed_pipeline
+       check that long records leave only in RESULT_RESEED frames of one
+       kind. Planned: the top-level case reseed_mixed.
+   * - F2
+     - A 75-base read at REP_LIMIT 64 and R = 1 whose seeds 0 and 1 are
+       empty at their first step and whose seed 2, of size 300, is empty on
+       its first retry. The seed lane reads 3 lines for two evaluations of 6
+       cycles, so the stated floor of 5/6 line per cycle for a seed lane
+       alone was false.
+     - moderate
+     - The bound is taken per read and counts the whole-read lines, at least
+       1.13 lines per result-stage cycle with one candidate seed and 1.26
+       with two (Field Upgrade, section 6.2). The 70 % test runs on a half
+       fed through its whole-read lane.
+     - Planned. Lane testbench on the repeats workload at REP_LIMIT 0 and
+       R = 4, bank requested in at least 70 % of cycles, and the rate run on
+       5,000 repeats reads.
+   * - F3
+     - A retry finish can wait behind 31 contexts in the done queue, 186
+       cycles, which the delay of 5,216 cycles left out. With it a fully
+       retried read is held for 6,704 cycles, or 127 reads, and the estimate
+       becomes 238 of 256 slots rather than 210. A worst-case delay added to
+       a mean occupancy is not a bound.
+     - minor
+     - The term is included and the figure is stated as an estimate. The
+       rate runs report the largest occupancy.
+     - Planned. Rate runs on the mixed and repeats workloads with the
+       occupancy reported, and a fill-and-stall run with all 256 slots in
+       use that must reach 85 M lines/s.
+   * - F4
+     - A 100-base read with an N at position 10 and seed 1 of size 3 at
+       REP_LIMIT 64. Seed 1 is no candidate and rightly gets NONE, but the
+       model check required BLOCKED whenever the neighbour holds an N.
+     - minor
+     - The check requires BLOCKED exactly for a candidate whose neighbour
+       holds an N.
+     - tests/model/test_reseed.py (test_n_in_neighbour_of_plain_seed, and
+       the rule on mixed and repeats reads of small indexes) and fmimodel
+       check. Planned: the model check on the full mixed, repeats and
+       lengths workloads.
+   * - F5
+     - On IMAGE = 1, IMAGE reads 3, BOOT_STATUS bit 31 is set, 0x12C and
+       0x1D0 are assigned and the boot logic differs. The registers case
+       could not pass against its golden expected results.
+     - minor
+     - Cases that check records, replies and counters keep their expected
+       results. The registers and flash_update cases and the boot cases of
+       the control unit testbench get expected results for each image.
+     - Planned. Every present case on both images, with R = 0 on IMAGE = 1.
+   * - F6
+     - The plan changed facts stated in the Specification and the Interface
+       Specification, such as the images differing only in boot logic, the
+       worst case of 458 lines and the count of 20 core counters, without
+       listing the edits. The outcomes EMPTY and ECC reused the names of
+       status bits with another meaning.
+     - minor
+     - The document changes are listed (Field Upgrade, section 9), and the
+       outcomes are renamed RETRY_EMPTY and RETRY_ECC.
+     - None. The documents are checked against the list when the upgrade is
+       built.
+   * - F7
+     - A distributed store 32 deep needs one LUT4 per bit to select between
+       its halves, which the estimate left out. The new stores took 254
+       sites per seed lane, not 184.
+     - minor
+     - The multiplexers are counted, and the reseed store is moved to two
+       DP16KD per seed lane. The estimate is 1,720 LUT4 sites with margin
+       against a budget of 2,874.
+     - Planned. Unit table of both images.
+   * - F8
+     - At R = 4 a host that masks each bound to 26 bits takes the interval
+       of read[a - e, b) for that of the seed. Every hit of a NARROWED seed
+       1 of a 100-base read with e = 5 is then placed 5 bases off.
+     - minor
+     - The claim is made for R = 0 only, where records are the golden
+       image's bit for bit. At R of 1 or more the golden fields are kept and
+       the reseeded ones arrive in frames of another type.
+     - tests/model/test_reseed.py (test_zero_retries_bit_for_bit), and the
+       R = 0 prediction of the mixed workload equal to the recorded one
+       (run record Reseeding predicted on the mixed workload). Planned:
+       every present case on IMAGE = 1 with R = 0.

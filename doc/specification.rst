@@ -3329,6 +3329,7 @@ mixed       lengths uniform in 75 to 150, mixed sources and changes below
 exact75     75 bases, exact
 exact150    150 bases, exact
 lengths     every length 75 to 150 in nine variants, in order
+repeats     as mixed, every read from the middle of a planted repeat copy
 =========== ====================================================================
 
 In the mixed kind 2 % of the reads are random sequence, 10 % are drawn across
@@ -3338,8 +3339,11 @@ distinct random positions, and 5 % receive one N. Half of those N are placed
 at a seed edge (0, k - 1, k, 2k - 1, 2k or L - 1) and half at a random
 position. The nine variants of the lengths kind are the exact read, one
 substitution at k - 1, k, 2k - 1 or 2k, and one N at the same four
-positions. A read file has one comment line naming its generator, then one
-read per line with the id, the bases and the origin separated by tabs.
+positions. The repeats kind takes the substitutions and N of the mixed kind,
+but draws every read across the middle of a repeat copy, so that every
+outcome of reseeding occurs (Field Upgrade, section 8.1). A read file has one
+comment line naming its generator, then one read per line with the id, the
+bases and the origin separated by tabs.
 
 13.5 Predictions and mapping classes
 ------------------------------------
@@ -3351,6 +3355,16 @@ mapping class. A read with WHOLE set is mapped whole. Otherwise it is seeded
 when a slot holds an interval without REP, repetitive when every slot
 interval has REP, and unmapped when no slot holds an interval. Reads with
 WHOLE_ECC or INVALID are counted apart.
+
+For the update image the prediction command takes ``--reseed-retries R``, 0
+to 4 and 0 unless set (Field Upgrade, section 8.1). With R = 0 the file is
+the one above, bit for bit. With R of 1 or more each line has 13 fields, the
+nine above followed by bytes 32 to 47 of the long record (Field Upgrade,
+section 3.1) as four words of eight hexadecimal digits, and the lines include
+the retry steps. The mapping classes are taken from the first nine fields
+only. The stats command reads either kind of file. Given ``--index DIR`` and
+``--reads FILE`` with a long file, it also gives the origin counts of the
+Field Upgrade, section 8.1.
 
 The check command confirms the following on a fresh 80,000-base text or, by
 sampling a million positions, on a built index:
@@ -3530,6 +3544,27 @@ bit errors, stuck and bridged address bits and address XOR faults. The cases
 are given in the following table, each with the finding of the Design Review
 of the Engine that it covers.
 
+Both testbenches take clk_core, clk_sram and the two capture clocks from
+fmi_clocks and its core PLL model, so every capture step that a bank asks for
+passes the step queue and the PHASESEL, PHASEDIR and PHASESTEP ports as on the
+device. The read loop of bank A is set 2.0 ns later and that of bank B 3.4 ns
+earlier than the nominal loop of section 9.1.4. Both lie within its terms
+(1.225 ns later, 2.650 ns earlier) plus the 8 % drift of 0.819 ns, and the
+start phase lies outside both windows, so no read is served before a
+calibration has found and centred its window. A delay in the testbench can
+lengthen the read loop of either bank further while reads are in flight. The
+SRAM model and the IDDRX1F model both apply the capture cell's setup and
+hold, so the window seen in simulation is 3.581 ns wide, 15.3 phase steps,
+centred at +1.09 ns at the nominal loop.
+
+After every calibration the testbenches require a pass, a run of 15 or 16
+positions and a phase, counted from the steps that the PLL model took, within
+one step of the centre predicted from the read loop and away from the start
+phase. calibration_step must equal the steps taken since the count last
+restarted. A case also fails when its read loop has moved since the last
+calibration of that bank. A loss of lock of the core PLL returns both capture
+clocks to their static phase, as a relocked PLL does.
+
 ================= ====== ====================================================== ========
 Case              Level  Covers                                                 Finding
 ================= ====== ====================================================== ========
@@ -3566,7 +3601,8 @@ crc_errors        top    five batches with a bad FCS, dropped, counted, resent
 link_down         top    cable pulled with reads in flight, results dropped
                          and counted or lost on the cable, index kept
 core_unlock       top    core PLL lock lost with reads in flight, a register
-                         read refused, settings cleared, index reloaded
+                         read refused, settings cleared, capture clocks back
+                         at their start phase, index recalibrated and reloaded
 ctrl_unlock       top    ctrl PLL lock lost with reads in flight, every domain
                          reset, index reloaded
 pin_errors        top    truncated, RX_ER, bad-FCS and runt frames between
@@ -3578,6 +3614,13 @@ selftest_counters top    self-test with one flipped bit in bank A, its own
                          counts, CORRECTED and UNCORRECTABLE left at 0
 link_watch        top    wrong PHY address written, no frame answered until
                          the link watchdog restores MDIO_CONFIG, index kept
+loop_drift        both   read loop of bank B lengthened by 0.8 ns in 25 ps
+                         steps with reads in flight, a periodic calibration
+                         that moves its phase, results, line counters and
+                         ECC counters checked
+loop_outside      core   read loop of bank A 8 ns late, beyond the budget,
+                         where calibration must fail (a self-test of the
+                         check, which passes only on that failure)
 rate              core   full-size index by backdoor, line rate                 R1
 ================= ====== ====================================================== ========
 
@@ -3626,12 +3669,15 @@ The CI set at core level holds every core case except selftest and rate. At
 the pins it holds load_mixed, power_up, rxc_stop, rx_reset, tx_reset,
 crc_errors, link_down, core_reset, global_reset, core_unlock, ctrl_unlock,
 pin_errors, short_frames, ecc_single, ecc_double, settings_close,
-selftest_counters and link_watch, because the other cases exercise the same
+selftest_counters, link_watch and loop_drift, because the other cases exercise the same
 core logic as their core-level runs. The remaining pin-level cases form the
 set full. In simulation fmi_engine's power-up timers are shortened to 2,048
 ctrl cycles (PHY reset, MDIO poll, RXC stable), the link watchdog to 32,768
 ctrl cycles and the self-test to 2^13 words, and the cases of a set run side
-by side. The selftest case runs the full March test of 2^21 words outside CI.
+by side. RECALIBRATION_CYCLES is a parameter of fmi_bank that fmi_engine does
+not pass on, so loop_drift moves the period timer of bank B to 200 cycles
+before it falls due, between two core edges, and the bank's own periodic
+calibration then follows. The selftest case runs the full March test of 2^21 words outside CI.
 No run of it is kept in the run records, so its cycle count is not given.
 
 14.3 Rate runs
@@ -3801,6 +3847,10 @@ values, three of the five writers and the clamp of reply body sizes. These
 are covered by the testbenches. The planted faults of the models (11 of 11
 caught) were run after the store read gained its register stage but were not
 repeated at db0b9a2.
+
+``make model`` also runs the two models of the field upgrade, reseed_messages
+and reseed_pipeline, which check its admission hold and long record. Their
+sizes, results and planted faults are given in the Field Upgrade, section 8.6.
 
 14.5 Out-of-context timing
 --------------------------
