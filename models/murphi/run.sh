@@ -63,7 +63,9 @@ done
 # Each planted fault must be caught with the expected message.
 # Each line: model, mutant name, text to replace, replacement and expected
 # message, separated by a tilde. A fault shown to be equivalent expects
-# "=equivalent" and must pass, so that it is shown again on every run.
+# "=equivalent" and must pass, so that it is shown again on every run. The
+# expected message is a grep pattern, because with two threads the first
+# violation found differs from run to run when a fault breaks two checks.
 mutants() {
 cat <<'EOF'
 result_messages~probe ignores host total~  t_latest := serial_max(t_latest, m.total);\n  if m.kind = PROBE then\n    probe_pending := true;\n  else\n~  if m.kind = PROBE then\n    probe_pending := true;\n  else\n    t_latest := serial_max(t_latest, m.total);\n~host always gets every result
@@ -84,7 +86,7 @@ reseed_messages~probe frame typed by the level~    to_host.long := false;~    to
 reseed_messages~record kind sampled per record~  frame.long_record[frame.count] := long_records;~  frame.long_record[frame.count] := result[head].long;~=equivalent
 reseed_pipeline~hold dropped~  return rec_valid & quiet > 0\n         & (rec_long = long_records | (empty_q & quiet >= QUIET_CYCLES));~  return rec_valid & quiet > 0;~held records are of the level's kind
 reseed_pipeline~one quiet cycle after an admission~  QUIET_CYCLES: 2;~  QUIET_CYCLES: 1;~held records are of the level's kind
-reseed_pipeline~empty ignores the open frame~  empty := admitted = head & phase = IDLE & !tx_valid;~  empty := admitted = head;~record length changed inside a record
+reseed_pipeline~empty ignores the open frame~  empty := admitted = head & phase = IDLE & !tx_valid;~  empty := admitted = head;~record length changed inside a record\|last flag wrong on record
 reseed_pipeline~fetch at the last word of a short record~              | (phase = RESULT_RECORD & word = words - 1));~              | (phase = RESULT_RECORD & word = SHORT_WORDS - 1));~record fetched before its store read
 reseed_pipeline~long frames take the short limit~  return long ? LONG_FRAME : SHORT_FRAME;~  return SHORT_FRAME;~more records than its kind allows
 reseed_pipeline~empty frame typed by the level~        next_long := long_records & frame_count > 0;~        next_long := long_records;~without records sent as RESULT_RESEED
