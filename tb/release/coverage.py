@@ -98,9 +98,11 @@ def run_level(level, build, rtl, jobs, names, case_sets):
         case, folder, ctx, counter_seqs, log_path, data_path, _ = item
         with open(os.path.join(folder, "sim.out"), "w") as handle:
             handle.write(output)
-        failures, _, cycles, _ = run.check_case(ctx, counter_seqs, output, log_path)
+        failures, notes, cycles, _ = run.check_case(ctx, counter_seqs, output, log_path)
         if code != 0:
             failures.append(f"simulator exit code {code}")
+        if case.get("expect_failure"):
+            failures = run.expected_failure(case["expect_failure"], failures, notes)
         if not os.path.exists(data_path):
             failures.append("no coverage data written")
         verdict = "FAIL" if failures else "PASS"
