@@ -734,7 +734,7 @@ frames of 30 and 45.
 =============== ==================================================== ========== =========== =====
 Model           Sizes                                                States     Rules fired Time
 =============== ==================================================== ========== =========== =====
-reseed_messages 3 slots, 2 lanes, 1 retry per read, frames of 2      7,426,848  47,716,448  116 s
+reseed_messages 3 slots, 2 lanes, 1 retry per read, frames of 2      7,426,848  47,716,448  108 s
                 records, read ids mod 4, frame numbers mod 2, one
                 core reset
 reseed_pipeline 3 slots, 1 writer port, records of 2 and 3 words,    175,104    1,689,120   21 s

@@ -3907,7 +3907,9 @@ the whole design with synth_ecp5, checks the pins, packs the design with
 nextpnr-ecp5 --pack-only, and runs the planted-fault check, the planted
 faults of the loader, Ethernet, lane and intake testbenches, and the
 route-flow checks on their good and planted bad inputs. ``make full`` runs
-the full-size work outside CI: the Murphi models, place and route of the
-golden and update images on seeds 1 to 4 with their packing and image check,
-the Verilator rate runs, the release checks and the planted faults of every
-unit testbench.
+the full-size work outside CI. The Murphi models run first and alone, since
+their five-minute limit is wall time. Then place and route of the golden and
+update images on seeds 1 to 4 with their packing and image check, the
+out-of-context runs, the unit table, the Verilator rate runs, the release
+checks and the planted faults of every unit testbench run side by side under
+make -j. A release is made from a clean checkout with ``make -j10 full``.

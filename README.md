@@ -18,7 +18,7 @@ The target is 85 million index-line reads per second.
 | `models/murphi/` | Murphi models of result ordering, run by `make model` |
 | `tb/` | unit and top-level testbenches, simulation models |
 | `tests/` | model tests, test inputs (`tests/cases/`) |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, field upgrade |
 | `scripts/` | flow scripts |
 | `runs/` | records of the runs that decided something |
 
@@ -35,18 +35,19 @@ packs the design for the LFE5U-85F with `nextpnr-ecp5 --pack-only`, runs
 every route-flow check on its planted inputs (`make flow-checks`), requires
 every planted fault of `tests/cases/mutations/table.txt` to be caught, and
 runs the fast unit-mutant sets, in three groups side by side. From a clean
-clone it took 20 min 20 s (commit ef4d948, `runs/ci`).
+clone it took 16 min 41 s (commit 6cbc8b6, `runs/ci`).
 
-The full-size work runs outside CI with `make full`: the Murphi models
-(`make model`, needs rumur), both boot images placed and routed on the
-committed seed 1 and seeds 2 to 4 with every route-flow check, packed and
-checked (`make images`; `make pnr` routes the golden image alone), the
-Verilator rate runs on the full index (`make rate`), the release checks
-(`make release-checks`) and the slower unit-mutant sets (`make
-mutants-full`). `make ooc` times every unit out of context, `make
-unit-table` gives the per-unit resources, and `make sim-rx-sweep` sweeps the
-receive launch offset at the pins. `build/` holds every output and can be
-removed.
+The full-size work runs outside CI with `make -j10 full`. It runs the
+Murphi models alone first (`make model`, needs rumur), because their limit
+is wall time, and then side by side: both boot images placed and routed on
+the committed seed 1 and seeds 2 to 4 with every route-flow check, packed
+and checked (`make images`; `make pnr` routes the golden image alone), every
+unit out of context (`make ooc`), the per-unit resources (`make
+unit-table`), the Verilator rate runs on the full index (`make rate`), the
+release checks (`make release-checks`) and the slower unit-mutant sets
+(`make mutants-full`). At release 1.0 it took 1 h 12 min on the 15-core machine. `make
+sim-rx-sweep` sweeps the receive launch offset at the pins. `build/` holds
+every output and can be removed.
 
 Tools: Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5, Icarus
 Verilog, Python 3.11 with the packages in `model/requirements.txt`, and
@@ -54,38 +55,44 @@ rumur for `make model`.
 
 ## Status
 
-Figures below come from the runs recorded under `runs/`, each of which names
-its commit. The table lists the requirements' targets and where each stands.
+Release 1.0 is tagged `v1.0`. Its full-size run, `make full` from a clean
+clone of commit e3fa715, passed every stage (`runs/release-1.0`); the tag
+adds only records and documents to that commit. Figures below come from the
+runs recorded under `runs/`, each of which names its commit. The table
+lists the requirements' targets and where each stands.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| 85 M index-line reads/s | met in Verilator | core level: 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base (`runs/rate-*`, commits 658433c and db0b9a2); at the pins through RGMII at 1 Gb/s with a 20 us host turnaround (assumed): 133.17 M (`runs/rate-pins`); two-line workload, 99.97 % of steps on two lines: 133.04 M (`runs/rate-twoline`, both fc7d12f). Every result equal to the model. Not repeated since the receive and SRAM changes |
-| every clock meets timing, hold too, on the committed seed and one of three others | met | golden image at 9d69f24: core 83.54, 78.05, 80.39, 80.24 MHz against 66.67; tx 133.58 to 181.65 against 125; rx 162.76 to 184.40; ctrl 91.91 to 93.59; sram 302.85 to 350.02; nextpnr prints no hold violation, and every route-flow check, hold with 0.30 ns assumed skew included, passes on all four seeds (`runs/pnr-seeds`). Update image: nextpnr met every clock on all four seeds, every check on seeds 1, 3 and 4 (`runs/images`). See known issue 1 |
-| each unit a third faster than its clock out of context | met | every unit meets its target; the Ethernet unit on three seeds at 9d69f24 (tx 180.4 to 193.3 MHz against 167), after a miss of 165.43 MHz on one seed at e4246ec (`runs/ooc`) |
+| 85 M index-line reads/s | met in Verilator | core level on the full index: 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base; at the pins through RGMII at 1 Gb/s with a host turnaround of 20 us and of 1 ms (assumed): 133.17 M; two-line workload, 99.97 % of steps on two lines: 133.04 M. Every result and line count equal to the model (`runs/release-1.0`, e3fa715) |
+| every clock meets timing, hold too, on the committed seed and one of three others | met | golden image: core 83.54, 78.05, 80.39, 80.24 MHz against 66.67; tx 133.58 to 181.65 against 125; rx 162.76 to 184.40; ctrl 91.91 to 93.59; sram 302.85 to 350.02; nextpnr prints no hold violation, and every route-flow check, hold with 0.30 ns assumed skew included, passes on all four seeds. Update image: every check on seeds 1, 3 and 4 (`runs/release-1.0`, e3fa715). See known issue 1 |
+| each unit a third faster than its clock out of context | met | every unit meets its target, the Ethernet unit on three seeds (tx 180.41 to 193.35 MHz against 167) (`runs/release-1.0`; per-unit table in `runs/ooc`) |
 | every port has its ball and I/O standard | met | 221 ports, `make pins` |
 | pin rules (halves, 2.5 V SRAM banks, PHY on banks 4 and 8, flash on configuration balls, clock frequencies) | met | `scripts/check_pins.py` with eight planted bad plans rejected, in `make test` |
-| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 of both images | every row of the specification's crossing table checked by `check_crossings.py`; worst 2.974 ns against 8 ns (ARP request), synchronizer stage routes within a quarter period, no unlisted crossing (`runs/pnr-seeds`, 9d69f24) |
+| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 of both images | every row of the specification's crossing table checked by `check_crossings.py`; worst 2.974 ns against 8 ns (ARP request), synchronizer stage routes within a quarter period, no unlisted crossing (`runs/pnr-seeds`, 9d69f24, repeated unchanged in `runs/release-1.0`) |
 | external interfaces have timing budgets with assumed figures marked | done, checked on every seed | specification section 9; the receive delay is trained at run time and the SRAM capture phase calibrated, and the route flow checks the trainable range, the write slot, the address eye and the capture transfer. Figures assumed, see known issue 2 |
 | index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
 | mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`) |
-| Murphi models of result ordering, each under five minutes | met | 117 s and 194 s (`runs/murphi`, commit db0b9a2) |
-| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | core level 16 cases and pin level 18 cases in CI, every reset alone in mid-traffic with port monitors and a checked first-cycle access, losses reconciled exactly (`make sim-core sim-top`, in `make test`) |
-| 90 % line coverage | met by the top-level testbenches alone | 96.0 % of 3,371 run-time lines from the core-level and pin-level cases, 98.4 % with the unit testbenches (`runs/release-checks`, e4246ec) |
-| smoke test on the synthesized netlist | met | fmi_top as built for the device, load_mixed through RGMII: 400 of 400 results equal to the model, host logs of netlist and RTL identical; a fault planted in the netlist fails the run (`runs/release-checks`, e4246ec) |
-| four-state run shows no unknown control output after reset | met | resets_each: core, rx and tx reset each alone in mid-traffic and a global reset, 51,146,293 samples, 0 unknown (`runs/release-checks`, 4ed9c9d); e4246ec had shown the fault light unknown after power-up, fixed in 9d69f24 |
-| bitstream packs | met | both images packed and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table (`runs/images`) |
-| planted faults caught | met | 16 live rows over every unit area, the constraints and the flow checks, all caught; 3 equivalent, 1 dropped (`tests/cases/mutations/table.txt`, in `make test`) |
-| CI within about twenty minutes | met | 20 min 20 s from a clean clone, all stages passed (`runs/ci`, commit ef4d948) |
-| field upgrade (reseeding) | not built | known issue 5 |
+| Murphi models, each under five minutes | met | result ordering 137 s and 211 s, field upgrade 115 s and 20 s (`runs/release-1.0`; `runs/murphi`, `runs/murphi-reseed`). See known issue 10 |
+| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | core level 18 cases and pin level 19 cases in CI at e3fa715, every reset alone in mid-traffic with port monitors and a checked first-cycle access, losses reconciled exactly, SRAM capture calibration on a shifted read loop (`runs/ci`). The update image is not simulated at the pins, known issue 12 |
+| 90 % line coverage | met by the top-level testbenches alone | 96.3 % of 3,397 run-time lines from the core-level and pin-level cases, 98.6 % with the unit testbenches (`runs/release-1.0`, e3fa715) |
+| smoke test on the synthesized netlist | met | fmi_top as built for the device, load_mixed through RGMII: 400 of 400 results equal to the model, host logs of netlist and RTL identical; a fault planted in the netlist fails the run (`runs/release-1.0`, e3fa715) |
+| four-state run shows no unknown control output after reset | met | resets_each: core, rx and tx reset each alone in mid-traffic and a global reset, 51,146,293 samples, 0 unknown; a planted unknown fails (`runs/release-1.0`, e3fa715) |
+| bitstream packs | met | both images packed and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table (`runs/release-1.0`) |
+| planted faults caught | met | 16 live rows over every unit area, the constraints and the flow checks, all caught; 3 equivalent, 1 dropped (`tests/cases/mutations/table.txt`, in `make test`); every unit-mutant set caught in full (`runs/release-1.0`) |
+| CI within about twenty minutes | met | 16 min 41 s from a clean clone of 6cbc8b6, all stages passed (`runs/ci`) |
+| hand-off: pin and bank plan, clock and reset plan, floorplan, interface | done | specification sections 7 and 8, `doc/interface.rst` |
+| field upgrade (reseeding) | not built | plan reviewed, model and Murphi models built; known issue 5 |
 
 ## Known issues
 
 1. The route flow's own hold check adds an assumed 0.30 ns of global clock
    skew, which nextpnr does not model. A register feeding a block RAM data
    input over 0.087 ns of routing leaves 0.237 ns of hold slack, below that
-   figure. It happened on seed 2 of the update image at 9d69f24, and on
-   seeds 1 and 3 of the golden image at e4246ec, whose netlist differed
-   after mapping; nextpnr itself reports no hold violation on any of them.
+   figure. It happens on seed 2 of the update image at 9d69f24 and in
+   release 1.0, whose netlist is the same, and it happened on seeds 1 and 3
+   of the golden image at e4246ec, whose netlist differed after mapping.
+   nextpnr itself reports no hold violation on any of them, and both
+   released images are packed from seed 1, which passes.
    No fix is in place for the short block RAM input routes, so any later
    route can show it again.
 2. Every external timing figure of the SRAM, RGMII, QSPI and MDIO budgets is
@@ -93,15 +100,28 @@ its commit. The table lists the requirements' targets and where each stands.
    factor of 0.6, the receive clock-tree delay of 2.285 +- 0.40 ns, the
    25 ps delay tap, the PLL phase-step port behaviour and the dual-boot
    fall-back. Nothing has run on hardware.
-3. The top-level testbenches drive the SRAM capture clocks at a fixed phase,
-   so calibration there always passes at its start phase. Calibration windows
-   at both ends of the budget, a loss of lock and drift in search mode are
-   covered by the bank unit testbench only.
+3. The top-level testbenches set the read loop of bank A 2.0 ns late and
+   that of bank B 3.4 ns early, within the budget and with the start phase
+   outside both windows, and check every calibration, a loss of lock of the
+   core PLL and 0.8 ns of loop drift in search mode. The SRAM model and the
+   IDDRX1F model both apply the capture cell's setup and hold, so the window
+   in simulation is 0.568 ns narrower than the budget's. fmi_engine does not
+   pass RECALIBRATION_CYCLES on to the banks, so the drift case moves the
+   period timer of bank B forward instead of shortening the period. The
+   drift moves only the read data, not the SRAM clock or address timing,
+   and capture clock duty error and jitter are covered by the bank unit
+   testbench only.
 4. Receive training has no periodic retraining; drift after training is
    covered by an assumed 10 % of the sampling offset. Up to 36 frames can be
    lost per training. At the slow corner with the longest tree delay the
    centring margin is 0.227 to 0.278 ns against a 0.2 ns bound.
-5. The field upgrade (reseeding of repetitive seeds) is not built.
+5. The field upgrade (reseeding of repetitive seeds) is not built in RTL.
+   Its plan has been reviewed (doc/design_review.rst, section 5, findings
+   F1 to F8) and is written in doc/field_upgrade.rst. The reference model
+   predicts it (`runs/model-reseed`) and two Murphi models check its
+   admission hold and long record (`runs/murphi-reseed`). The seed lane,
+   intake, result unit and register changes, their testbenches, the update
+   image's route and the rate runs with reseeding are still to be done.
 6. The flash protection bits are not set by the card. The specification
    names no flash part, and on some parts the top or bottom bit is one-time
    programmable, so they are left to board production, like quad enable.
@@ -118,20 +138,19 @@ its commit. The table lists the requirements' targets and where each stands.
    register units together (7,725 LUT4 sites against 4,000), the intake's
    block RAM (42 against 8, for the 64 KiB input buffer) and the loader
    (1,589 sites against 1,000). The total is 28,745 LUT4 sites and 121 block
-   RAMs against 45,100 and 150 (`runs/unit-table`, 9d69f24). Nothing was
-   padded or cut.
+   RAMs against 45,100 and 150 (`runs/unit-table`, 9d69f24, and the same in
+   `runs/release-1.0`). Nothing was padded or cut.
 10. The Murphi models are cut down to finish in five minutes; the messages
     model leaves out multi-read batches, the batch-does-not-fit drop, a
     second frame in flight and the global reset, and the pipeline model has
     no reset and two of the five writers. Those cases are covered only by
-    testbenches. The pipeline model takes 194 s of its 300 s limit.
-11. The rate runs were made before the receive training, the SRAM
-    calibration and the settings checksum; they have not been repeated at
-    9d69f24, the commit of the route figures.
-12. The Ethernet unit's tx path into take_ctrl has six LUT levels and
+    testbenches. The pipeline model took 186 to 211 s of its 300 s wall
+    limit with other work on the machine, so `make full` runs the models
+    alone first. The two models of the field upgrade leave out what the
+    Field Upgrade, section 8.6, lists.
+11. The Ethernet unit's tx path into take_ctrl has six LUT levels and
     little slack out of context: 165.43 MHz against 167 on one seed at
-    e4246ec, 180.4 MHz or more on three seeds at 9d69f24.
-13. Release 1.0 (make full from a clean checkout at one commit, and the tag)
-    has not been run.
-14. Coverage and the netlist smoke test were run at e4246ec and not
-    repeated at 9d69f24, which adds one configuration initial value.
+    e4246ec, 180.41 MHz or more on three seeds since 9d69f24.
+12. The update image is not simulated at the pins. It is routed, packed and
+    read back on every seed, and its boot logic is simulated alone in the
+    control unit testbench (tb_boot).

@@ -1,30 +1,36 @@
 # CI from a clean clone
 
-Commit: ef4d948. Command: `.ci/run` in a fresh clone with an empty HOME and
-a bare PATH, as CI runs it (apt-get update, a Python venv with the model's
-requirements and pytest, then `make test`).
+Commit: 6cbc8b6, the commit of release 1.0. Command: `.ci/run` in a fresh
+clone with an empty HOME and a bare PATH, as CI runs it (apt-get update, a
+Python venv with the model's requirements and pytest, then `make test`).
 
 ## 1 Result
 
     make test: all stages passed
-    CI EXIT 0 seconds 1220
+    real    16m40.950s
+    CI EXIT 0
 
-The run took 20 min 20 s on the 15-core machine, while one netlist
-simulation of another run shared it. `make test` runs three groups side by
-side: the core-level, pin-level and receive-window simulations; lint, model
-tests, unit benches, the fast unit-mutant sets, synthesis, the pin check,
-the pack and the route-flow checks; and the planted faults.
+The run took 16 min 41 s on the 15-core machine, which a Murphi planted-fault
+run (two threads) and testbench runs of up to three cores shared with it.
+`make test` runs three groups side by side: the core-level, pin-level and
+receive-window simulations; lint, model tests, unit benches, the fast
+unit-mutant sets, synthesis, the pin check, the pack and the route-flow
+checks; and the planted faults.
 
 | Stage | Figure from the log |
 |---|---|
-| model tests | 225 passed |
+| model tests | 286 passed |
 | bank unit benches | 169 passed, 0 failed |
-| core-level CI set | 16 passed, 0 failed |
-| pin-level CI set | 18 passed, 0 failed |
+| core-level CI set | 18 passed, 0 failed |
+| pin-level CI set | 19 passed, 0 failed |
 | receive window at the pins | 6 trained as predicted, 1 untrained as predicted, 2 at the edge |
 | planted faults | 16 passed, 0 failed (every live row caught) |
 
-The same commit's predecessor 2e2f0fa ran the stages one after another in
+The pin-level set took 4,104 s of simulation summed over its cases, which
+run side by side. The earlier record, at ef4d948, took 20 min 20 s with a
+netlist simulation on the machine.
+
+The predecessor of ef4d948, 2e2f0fa, ran the stages one after another in
 29 min 48 s, with eight place-and-route jobs on the machine; the groups
 were introduced because of it.
 
