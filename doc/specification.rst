@@ -3581,7 +3581,8 @@ lengths           both   every length 75 to 150, changes at the seed edges      
 n_and_invalid     both   N at and inside seed edges, INVALID records            R13
 rep_limit         core   REP_LIMIT changed with reads admitted but unreleased
 registers         both   reset values, refusals, read-only and unassigned
-                         addresses, settings and checksum registers
+                         addresses, settings and checksum registers, at the
+                         pins IMAGE, BOOT_STATUS and the boot keys per image
 load_mid_traffic  both   load request with reads in flight, early load frames   R5
                          and a C(A) write refused, new index
 invalid_index     both   batches dropped at power-up, after an interrupted      R6
@@ -3622,6 +3623,12 @@ loop_outside      core   read loop of bank A 8 ns late, beyond the budget,
                          where calibration must fail (a self-test of the
                          check, which passes only on that failure)
 rate              core   full-size index by backdoor, line rate                 R1
+boot_log          top    update image: confirm byte programmed once after the
+                         first reply, none after a global reset, log, golden
+                         region and READ_ID read back
+image_mismatch    top    update image with IMAGE expected 0 (a self-test of
+                         the per-image expectations, which passes only on
+                         that failure)
 ================= ====== ====================================================== ========
 
 The resets are tested as given in the following table. A first-cycle access
@@ -3679,6 +3686,26 @@ not pass on, so loop_drift moves the period timer of bank B to 200 cycles
 before it falls due, between two core edges, and the bank's own periodic
 calibration then follows. The selftest case runs the full March test of 2^21 words outside CI.
 No run of it is kept in the run records, so its cycle count is not given.
+
+The update image (IMAGE = 1) is simulated at the pins by a second build of
+the top testbench. Its flash model starts with the boot log of an unconfirmed
+attempt, that is confirm bytes FFh and attempt bit 0 programmed (byte 4 FEh).
+The CI set of the update image holds load_mixed, registers, boot_log and
+image_mismatch, and ``make sim-top`` runs it side by side with the golden
+cases. A case runs on the update image only when its case file names sets
+for it. Every expectation that depends on the image (IMAGE, BOOT_STATUS and
+the status of each boot key) is given per image in the case file, and a case
+that has none for the image under test stops the run.
+
+The checker keeps a copy of the flash content with every write that the host
+makes or that the boot logic must make. For either image it fails a case on
+a FLASH READ or READ_ID reply body that differs from that copy, a boot log
+change other than those predicted, a bit taken from 0 to 1 other than by a
+predicted erase, a confirmation of the update image before the control
+unit's first reply, program or erase counts of the flash model other than
+those predicted, or a number of PROGRAMN pulses other than the hand-overs of
+the case. The flash model
+itself fails any program or erase below 0x400000.
 
 14.3 Rate runs
 --------------

@@ -18,7 +18,10 @@ module qspi_flash #(
     parameter ERASE_4K_TIME = 50000000,
     parameter ERASE_64K_TIME = 100000000,
     // the golden image below this address must never be programmed or erased
-    parameter [23:0] GOLDEN_END = 24'h400000
+    parameter [23:0] GOLDEN_END = 24'h400000,
+    // boot log at power-up, byte 0 in bits 95..88
+    parameter [23:0] LOG_BASE   = 24'h7FE100,
+    parameter [95:0] BOOT_LOG   = {96{1'b1}}
 ) (
     input        cs_n,
     input        sck,
@@ -39,6 +42,8 @@ module qspi_flash #(
     initial begin
         for (i = 0; i < BYTES; i = i + 1)
             mem[i] = 8'hFF;
+        for (i = 0; i < 12; i = i + 1)
+            mem[LOG_BASE + i] = BOOT_LOG[95 - 8 * i -: 8];
         status   = 8'h1C;
         status2  = 8'h02;
         errors   = 0;

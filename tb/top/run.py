@@ -129,8 +129,13 @@ def rtl_sources(rtl):
     return [f for f in files if os.path.basename(f) != "fmi_top.v"]
 
 
-def compile_sim(level, sim, build, rtl, extra_defines=None):
-    out = os.path.join(build, f"{level}-{sim}")
+def binary_folder(level, sim, build, image="golden"):
+    suffix = "" if image == "golden" else f"-{image}"
+    return os.path.join(build, f"{level}-{sim}{suffix}")
+
+
+def compile_sim(level, sim, build, rtl, extra_defines=None, image="golden", build_jobs=2):
+    out = binary_folder(level, sim, build, image)
     os.makedirs(out, exist_ok=True)
     defines = clock_defines(rtl)
     defines["FMI_CDC_SKEW"] = CDC_SKEW_PS
@@ -143,6 +148,10 @@ def compile_sim(level, sim, build, rtl, extra_defines=None):
         if engine_has_rx_lock(rtl):
             defines["ENGINE_LOCK_RX"] = 1
         defines["PHY_LAUNCH"] = phy_launch()
+        defines["ENGINE_IMAGE"] = scenarios.IMAGES[image]["value"]
+        defines["FLASH_BOOT_LOG"] = "96'h" + scenarios.IMAGES[image]["boot_log"].hex()
+    elif image != "golden":
+        raise SystemExit(f"run.py: the {level} testbench has no {image} image")
     defines.update(extra_defines or {})
     sources = [os.path.join(ROOT, f) for f in SOURCES[level]]
     sources += sorted(glob.glob(os.path.join(ROOT, "tb", "prims", "*.v"))) + rtl_sources(rtl)
@@ -151,8 +160,8 @@ def compile_sim(level, sim, build, rtl, extra_defines=None):
     shutil.rmtree(os.path.join(out, "obj"), ignore_errors=True)
     if sim == "verilator":
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--build-jobs", "2",
-                   "-O3", "-MAKEFLAGS", "OPT_FAST=-O2", "--x-assign", "fast",
+                   "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+                   "--build-jobs", str(build_jobs), "-O3", "-MAKEFLAGS", "OPT_FAST=-O2", "--x-assign", "fast",
                    "--x-initial", "fast", "--top-module", TOPS[level], "-I" + rtl, "-I" + HERE,
                    "--Mdir", os.path.join(out, "obj"), "-o", "sim"] + define_args + sources
         binary = [os.path.join(out, "obj", "sim")]
@@ -168,12 +177,15 @@ def compile_sim(level, sim, build, rtl, extra_defines=None):
     if result.returncode != 0:
         print(open(log).read()[-4000:])
         raise SystemExit(f"run.py: {sim} build of {level} failed, see {log}")
-    print(f"built {level} with {sim} in {time.time() - started:.0f} s")
+    print(f"built {level} ({image} image) with {sim} in {time.time() - started:.0f} s")
     return binary
 
 
 # ---------------------------------------------------------------- scenarios ----
-def load_cases(level, selection, names):
+# A case runs on the update image only where its file lists update_sets,
+# so that no case written for the golden image is run there by accident. A
+# case named for that image alone and not written for it stops the run.
+def load_cases(level, selection, names, image="golden", strict=True):
     cases = []
     for path in sorted(glob.glob(os.path.join(CASES, "*.json"))):
         with open(path) as handle:
@@ -183,22 +195,33 @@ def load_cases(level, selection, names):
             continue
         if names and case["name"] not in names:
             continue
-        if not names and selection not in case.get(f"{level}_sets", case.get("sets", [])):
+        if image == "golden":
+            sets = case.get(f"{level}_sets", case.get("sets"))
+        else:
+            sets = case.get(f"{image}_sets")
+        if sets is None:
+            if names and strict and image != "golden":
+                raise SystemExit(f"run.py: case {case['name']} has no expectations for "
+                                 f"the {image} image (no {image}_sets)")
+            if not (names and strict):
+                continue
+        if not names and selection not in sets:
             continue
         cases.append(case)
-    if names:
+    if names and strict:
         missing = set(names) - {case["name"] for case in cases}
         if missing:
             raise SystemExit(f"run.py: no {level} case named {', '.join(sorted(missing))}")
     return cases
 
 
-def build_case(level, case, build, folder):
+def build_case(level, case, build, folder, image="golden"):
     script = Script()
     index_folder, index, genome, repeats = model_index(
         build, case.get("index_seed", 1), case.get("genome_bases", CI_GENOME_BASES))
-    ctx = scenarios.Context(level, index, genome, repeats, script)
+    ctx = scenarios.Context(level, index, genome, repeats, script, image=image)
     ctx.index_folder = index_folder
+    ctx.case_name = case["name"]
     if case.get("second_index"):
         _, ctx.extra_index, ctx.extra_genome, _ = model_index(build, 2)
     builder = scenarios.BUILDERS[case["scenario"]]
@@ -208,6 +231,7 @@ def build_case(level, case, build, folder):
         # the card answers once the PHY reset, RXC stable time and link poll are over
         script.reg_read(scenarios.DEVICE_ID_REGISTER, value=scenarios.DEVICE_ID,
                         label="card answers after power-up", timeout=4_000_000)
+        ctx.flash.first_reply()
     builder(ctx, case)
     counter_seqs = {}
     for name in scenarios.COUNTER_NAMES:
@@ -243,6 +267,11 @@ KNOWN_OUTPUT = (
 PREAMBLE_ERROR = re.compile(r"^ERROR phy: transmit preamble of [0-6] bytes$")
 PREAMBLE_CUT = re.compile(r"^NOTE tx frame cut in the preamble at \d+$")
 
+FLASH_LOG = re.compile(r"^NOTE flash log (\d+) ([01]) ([0-9a-f]{24}) ([0-9a-f]{24})$")
+FLASH_COUNTS = re.compile(r"^NOTE flash programs (\d+) erases (\d+) refused (\d+)$")
+PROGRAMN_LOW = re.compile(r"^NOTE \d+ PROGRAMN driven low$")
+FLASH_READS = (0, 4)
+
 
 def same_result(got, want):
     return (got.status, got.lines, [tuple(s) for s in got.slots]) == \
@@ -264,6 +293,9 @@ def check_case(ctx, counter_seqs, stdout_text, log_path, mutate=None):
     arp_replies = 0
     preamble_errors = 0
     preamble_cuts = 0
+    log_changes = []
+    flash_counts = None
+    handovers = 0
     for line in stdout_text.splitlines():
         if not line.strip():
             continue
@@ -284,6 +316,15 @@ def check_case(ctx, counter_seqs, stdout_text, log_path, mutate=None):
         match = re.match(r"^NOTE ARP replies (\d+)$", line)
         if match:
             arp_replies = int(match.group(1))
+        match = FLASH_LOG.match(line)
+        if match:
+            log_changes.append((int(match.group(2)), bytes.fromhex(match.group(3)),
+                                bytes.fromhex(match.group(4))))
+        match = FLASH_COUNTS.match(line)
+        if match:
+            flash_counts = tuple(int(value) for value in match.groups())
+        if PROGRAMN_LOW.match(line):
+            handovers += 1
         match = re.match(r"^DONE cycles (\d+) errors (\d+) host_failed (\d+)$", line)
         if match:
             done = [int(value) for value in match.groups()]
@@ -447,6 +488,15 @@ def check_case(ctx, counter_seqs, stdout_text, log_path, mutate=None):
                                 f"expected {call['status']}")
         values[seq] = got[-1].value
         want = call["value"]
+        if call["type"] == frames.FLASH and call["status"] == 0 and \
+                (call.get("flash_op") in FLASH_READS or want is not None):
+            for reply in got:
+                if want is None:
+                    failures.append(f"{call['label']}: no expected body")
+                elif reply.body != want:
+                    failures.append(f"{call['label']}: body {reply.body.hex()}, flash model "
+                                    f"holds {want.hex()}")
+            continue
         if want is None:
             continue
         value = got[-1].value
@@ -473,6 +523,8 @@ def check_case(ctx, counter_seqs, stdout_text, log_path, mutate=None):
             if values[first] - values[second] != difference:
                 failures.append(f"{label}: {values[first]} - {values[second]}, "
                                 f"expected {difference}")
+
+    failures += check_flash(ctx, log_changes, flash_counts, handovers, notes)
 
     # counters
     counters = {name: values.get(seq) for name, seq in counter_seqs.items()}
@@ -537,6 +589,35 @@ def check_case(ctx, counter_seqs, stdout_text, log_path, mutate=None):
     return failures, notes, done[0], len(seen)
 
 
+# The flash model's log changes, program and erase counts and PROGRAMN pulses
+# against the host's mirror of the flash, which holds every predicted write.
+def check_flash(ctx, log_changes, flash_counts, handovers, notes):
+    failures = []
+    mirror = ctx.flash
+    want = mirror.log_history
+    if [new for _, _, new in log_changes] != [new for new, _, _ in want]:
+        failures.append(f"boot log changes {[new.hex() for _, _, new in log_changes]}, "
+                        f"expected {[new.hex() for new, _, _ in want]}")
+        want = [(new, False, False) for _, _, new in log_changes]
+    for (replied, old, new), (_, after_reply, erased) in zip(log_changes, want):
+        if not erased and any(n & ~o for o, n in zip(old, new)):
+            failures.append(f"boot log bit went from 0 to 1: {old.hex()} to {new.hex()}")
+        if after_reply and not replied:
+            failures.append(f"boot log written to {new.hex()} before the first reply")
+    if flash_counts is None:
+        if ctx.flash_report:
+            failures.append("no flash program and erase counts from the testbench")
+    elif flash_counts[:2] != (mirror.programs, mirror.erases):
+        failures.append(f"flash programs {flash_counts[0]} erases {flash_counts[1]}, expected "
+                        f"{mirror.programs} and {mirror.erases}")
+    else:
+        notes.append(f"flash programs {flash_counts[0]} erases {flash_counts[1]} as "
+                     f"predicted, {len(log_changes)} boot log changes")
+    if handovers != ctx.handovers:
+        failures.append(f"PROGRAMN driven low {handovers} times, expected {ctx.handovers}")
+    return failures
+
+
 # A case on a bad input passes only when the named failure is reported and
 # nothing else goes wrong beside it.
 def expected_failure(wanted, failures, notes):
@@ -556,6 +637,10 @@ def main():
     parser.add_argument("--level", choices=("core", "top"), default="core")
     parser.add_argument("--sim", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--set", default="ci", help="case set when no case is named")
+    parser.add_argument("--image", action="append", choices=sorted(scenarios.IMAGES),
+                        help="image built into the top testbench, repeated to run the "
+                        "cases of both side by side (default golden)")
+    parser.add_argument("--update-set", help="case set for the update image, default --set")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "verif"))
     parser.add_argument("--mutate", type=int, help="corrupt one expected result")
     parser.add_argument("--no-compile", action="store_true")
@@ -574,18 +659,32 @@ def main():
     index = model_index(args.build, 1)[1]
     print(f"CI index: genome {CI_GENOME_BASES} bases, seed 1, n = {index.n}, "
           f"{index.nlines} lines")
-    cases = load_cases(args.level, args.set, args.cases)
-    if not cases:
+    images = args.image or ["golden"]
+    if args.level != "top" and images != ["golden"]:
+        raise SystemExit("run.py: only the top testbench has an update image")
+    selected = []
+    for image in images:
+        selection = args.update_set or args.set if image != "golden" else args.set
+        selected += [(image, case) for case in
+                     load_cases(args.level, selection, args.cases, image, len(images) == 1)]
+    if not selected:
         raise SystemExit("run.py: no cases selected")
 
-    binary_dir = os.path.join(args.build, f"{args.level}-{args.sim}")
+    binaries = {}
     if args.no_compile or args.check_only:
-        binary = ([os.path.join(binary_dir, "obj", "sim")] if args.sim == "verilator"
-                  else ["vvp", "-n", os.path.join(binary_dir, "sim.vvp")])
+        for image in images:
+            folder = binary_folder(args.level, args.sim, args.build, image)
+            binaries[image] = ([os.path.join(folder, "obj", "sim")] if args.sim == "verilator"
+                               else ["vvp", "-n", os.path.join(folder, "sim.vvp")])
     else:
         defines = dict(item.split("=", 1) for item in args.define)
-        binary = compile_sim(args.level, args.sim, args.build, os.path.abspath(args.rtl),
-                             defines)
+        rtl = os.path.abspath(args.rtl)
+        # two images build side by side, one compiler job each
+        jobs = 2 if len(images) == 1 else 1
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(images)) as pool:
+            built = pool.map(lambda image: compile_sim(args.level, args.sim, args.build, rtl,
+                                                       defines, image, jobs), images)
+            binaries = dict(zip(images, built))
 
     lengths = {}
     if args.lengths:
@@ -593,16 +692,18 @@ def main():
             lengths = json.load(handle).get(args.level, {})
 
     prepared = []
-    for case in cases:
-        folder = os.path.join(args.build, "cases", args.level, case["name"])
+    for image, case in selected:
+        label = args.level if image == "golden" else f"{args.level}-{image}"
+        folder = os.path.join(args.build, "cases", label, case["name"])
         os.makedirs(folder, exist_ok=True)
-        ctx, counter_seqs = build_case(args.level, case, args.build, folder)
+        ctx, counter_seqs = build_case(args.level, case, args.build, folder, image)
+        ctx.flash_report = args.level == "top"
         log_path = os.path.join(folder, "host.log")
         if os.path.exists(log_path) and not args.check_only:
             os.remove(log_path)
         limit = 3 * lengths.get(case["name"], 0) or case.get("max_cycles", 4_000_000)
-        command = binary + [f"+script={os.path.join(folder, 'script.txt')}",
-                            f"+log={log_path}", f"+max_cycles={limit}"]
+        command = binaries[image] + [f"+script={os.path.join(folder, 'script.txt')}",
+                                     f"+log={log_path}", f"+max_cycles={limit}"]
         command += ctx.plusargs
         prepared.append((case, folder, ctx, counter_seqs, log_path, command))
 
@@ -632,6 +733,7 @@ def main():
     total_wall = 0.0
     for (case, folder, ctx, counter_seqs, log_path, command), (output, code, wall) in \
             zip(prepared, outcomes):
+        label = args.level if ctx.image == "golden" else f"{args.level}-{ctx.image}"
         total_wall += wall
         if not args.check_only:
             with open(os.path.join(folder, "sim.out"), "w") as handle:
@@ -644,15 +746,15 @@ def main():
             failures = expected_failure(case["expect_failure"], failures, notes)
         verdict = "FAIL" if failures else "PASS"
         sim_us = cycles * 15e-3
-        print(f"{verdict} {args.level} {case['name']}: {len(ctx.script.reads)} reads, "
+        print(f"{verdict} {label} {case['name']}: {len(ctx.script.reads)} reads, "
               f"{cycles} core cycles ({sim_us:.0f} us), {wall:.1f} s")
         for note in ctx.notes + notes:
             print(f"    {note}")
         for failure in failures:
             print(f"    {failure}")
         if failures:
-            failed.append(case["name"])
-    print(f"{len(cases) - len(failed)} passed, {len(failed)} failed, "
+            failed.append(f"{label} {case['name']}")
+    print(f"{len(prepared) - len(failed)} passed, {len(failed)} failed, "
           f"simulation {total_wall:.0f} s")
     return 1 if failed else 0
 

@@ -36,6 +36,14 @@ TX_DROP_LINK = 0x098
 CTRL_COUNTERS = {"rx_crc_errors": RX_CRC_ERRORS, "rx_drop_fifo": RX_DROP_FIFO,
                  "rx_drop_other": RX_DROP_OTHER, "tx_discard_reset": TX_DISCARD_RESET,
                  "tx_drop_link": TX_DROP_LINK}
+IMAGE_REGISTER = 0x004
+BOOT_STATUS = 0x040
+BOOT_CONTROL = 0x044
+KEY_RETRY = 0x52455452
+KEY_REBOOT = 0x5245424F
+BOOT_BUSY = 1 << 0
+BOOT_HANDED = 1 << 4
+BOOT_MASK = 0x80007F7F
 RESET_CORE = 1 << 0
 RESET_RX = 1 << 1
 RESET_TX = 1 << 2
@@ -58,9 +66,85 @@ def counter_address(name):
     return COUNTERS + 4 * COUNTER_NAMES.index(name)
 
 
+# ------------------------------------------------------------------- images ----
+# The update image starts on the log that the golden image leaves when it
+# hands over an unconfirmed update: confirm bytes blank, attempt bit 0 spent.
+LOG_BASE = 0x7FE100
+LOG_BYTES = 12
+LOG_BLANK = bytes([0xFF] * LOG_BYTES)
+LOG_UNCONFIRMED_ATTEMPT = bytes([0xFF] * 4 + [0xFE] + [0xFF] * 7)
+
+IMAGES = {
+    "golden": {"value": 0, "boot_log": LOG_BLANK},
+    "update": {"value": 1, "boot_log": LOG_UNCONFIRMED_ATTEMPT},
+}
+
+FLASH_ID = bytes([0xEF, 0x40, 0x17])
+
+
+class FlashMirror:
+    """Flash content as the host expects it, with every write it predicts."""
+
+    def __init__(self, image):
+        self.image = image
+        self.bytes = {}
+        self.programs = 0
+        self.erases = 0
+        self.log_history = []
+        self.program(LOG_BASE, IMAGES[image]["boot_log"], count=False)
+
+    def read(self, address, length):
+        return bytes(self.bytes.get(address + n, 0xFF) for n in range(length))
+
+    def read_id(self):
+        return bytes(FLASH_ID[n % 3] for n in range(4))
+
+    def _log_changed(self, before, after_reply, erased=False):
+        after = self.read(LOG_BASE, LOG_BYTES)
+        if after != before:
+            self.log_history.append((after, after_reply, erased))
+
+    def program(self, address, data, after_reply=False, count=True):
+        before = self.read(LOG_BASE, LOG_BYTES)
+        for n, value in enumerate(data):
+            self.bytes[address + n] = self.bytes.get(address + n, 0xFF) & value
+        self.programs += count
+        if count:
+            self._log_changed(before, after_reply)
+
+    def erase(self, address, size):
+        before = self.read(LOG_BASE, LOG_BYTES)
+        base = address & ~(size - 1)
+        for n in range(base, base + size):
+            self.bytes.pop(n, None)
+        self.erases += 1
+        self._log_changed(before, False, erased=True)
+
+    def confirmed(self):
+        return self.read(LOG_BASE, 4) != bytes([0xFF] * 4)
+
+    def first_reply(self):
+        """The update image confirms an unconfirmed log after its first reply."""
+        if self.image == "update" and not self.confirmed():
+            self.program(LOG_BASE, bytes([0x00]), after_reply=True)
+
+
+def image_expectation(ctx, p):
+    """The case file's expectations for the image under test, which it must give."""
+    table = p.get("images", {})
+    if ctx.image not in table:
+        raise SystemExit(f"case {ctx.case_name}: no expectations for the {ctx.image} image")
+    return table[ctx.image]
+
+
 class Context:
-    def __init__(self, level, index, genome, repeats, script, extra_index=None):
+    def __init__(self, level, index, genome, repeats, script, extra_index=None, image="golden"):
         self.level = level
+        self.image = image
+        self.case_name = ""
+        self.flash = FlashMirror(image)
+        self.flash_report = False
+        self.handovers = 0
         self.index = index
         self.genome = genome
         self.repeats = repeats
@@ -204,6 +288,7 @@ def reset_global(ctx, cycles=20):
         ctx.script.delay(20000)
         ctx.script.reg_read(DEVICE_ID_REGISTER, value=DEVICE_ID, timeout=4_000_000,
                             label="card answers after the global reset")
+        ctx.flash.first_reply()
 
 
 def traffic_then(ctx, p, event):
@@ -659,9 +744,36 @@ def sc_occupancy(ctx, p):
     check_counter(ctx, "batch_drop_full", 0)
 
 
+def boot_registers(ctx, p):
+    """IMAGE, BOOT_STATUS and the boot keys as the case file gives them per image."""
+    script = ctx.script
+    want = image_expectation(ctx, p)
+    script.reg_read(IMAGE_REGISTER, value=want["image"], label="IMAGE")
+    script.poll(BOOT_STATUS, BOOT_BUSY, 0)
+    script.reg_read(BOOT_STATUS, value=(int(want["boot_status"], 0), BOOT_MASK),
+                    label="BOOT_STATUS after power-up")
+    script.reg_write(BOOT_CONTROL, KEY_RETRY, expect_status=want["retry_status"],
+                     label="RETRY key")
+    script.poll(BOOT_STATUS, BOOT_BUSY, 0)
+    script.reg_write(BOOT_CONTROL, KEY_REBOOT, expect_status=want["reboot_status"],
+                     label="REBOOT key")
+    if want["reboot_status"] == 0:
+        ctx.handovers += 1
+        script.poll(BOOT_STATUS, BOOT_BUSY | BOOT_HANDED, BOOT_BUSY | BOOT_HANDED)
+    script.reg_read(BOOT_STATUS, value=(int(want["boot_status_after"], 0), BOOT_MASK),
+                    label="BOOT_STATUS after the keys")
+
+
+def sc_boot_registers(ctx, p):
+    """IMAGE, BOOT_STATUS and the boot keys alone, without an index."""
+    boot_registers(ctx, p)
+
+
 def sc_registers(ctx, p):
     """Core register reset values and access rules."""
     script = ctx.script
+    if ctx.level == "top":
+        boot_registers(ctx, p)
     script.reg_read(CORE_STATUS, value=(0, 0x1F7), label="CORE_STATUS after reset")
     script.reg_read(MODE_REQUEST, value=0, label="MODE_REQUEST after reset")
     script.reg_read(CONTROL, value=0, label="CONTROL reads as zero")
@@ -904,6 +1016,7 @@ BUILDERS = {
     "link_down": sc_link_down,
     "rate": sc_rate,
     "registers": sc_registers,
+    "boot_registers": sc_boot_registers,
     "load_mixed": sc_load_mixed,
     "short_frames": sc_short_frames,
     "stalls": sc_stalls,

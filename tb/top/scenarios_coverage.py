@@ -8,13 +8,14 @@ import numpy as np
 
 from fmimodel import frames
 
-from scenarios import (CORE_STATUS, DEVICE_ID, DEVICE_ID_REGISTER, REP_LIMIT, RESET,
-                       RESET_CORE, RESET_RX, RESET_TX, STATUS_INDEX_VALID, finish, load_index,
-                       make_reads, mixed_bases, reset_global)
+from scenarios import (BOOT_BUSY, BOOT_CONTROL, BOOT_HANDED, BOOT_MASK, BOOT_STATUS,
+                       CORE_STATUS, DEVICE_ID, DEVICE_ID_REGISTER, IMAGE_REGISTER as IMAGE,
+                       KEY_REBOOT, KEY_RETRY, LOG_BASE, REP_LIMIT, RESET, RESET_CORE, RESET_RX,
+                       RESET_TX, STATUS_INDEX_VALID, finish, load_index, make_reads,
+                       mixed_bases, reset_global)
 from script import EV_PLL_UNLOCK, PLL_CORE
 
 # ------------------------------------------------------ control registers ----
-IMAGE = 0x004
 STATUS = 0x008
 MAC_HIGH = 0x010
 MAC_LOW = 0x014
@@ -26,8 +27,6 @@ MDIO_CONFIG = 0x028
 MDIO_SPEED = 0x02C
 PHY_STATUS = 0x030
 RXC_RATE = 0x034
-BOOT_STATUS = 0x040
-BOOT_CONTROL = 0x044
 BOOT_LENGTH = 0x048
 BOOT_CRC = 0x04C
 FLASH_CONFIG = 0x050
@@ -46,16 +45,10 @@ MDIO_BUSY = 1 << 31
 MDIO_NO_TURNAROUND = 1 << 30
 MDIO_WRITE = 1 << 26
 
-KEY_RETRY = 0x52455452
-KEY_REBOOT = 0x5245424F
-
-BOOT_BUSY = 1 << 0
 BOOT_HEADER = 1 << 1
 BOOT_CRC_GOOD = 1 << 2
 BOOT_CONFIRMED = 1 << 3
-BOOT_HANDED = 1 << 4
 BOOT_WITHHELD = 1 << 5
-BOOT_MASK = 0x80007F7F
 
 # ------------------------------------------------------------------ flash ----
 FLASH_READ = 0
@@ -66,7 +59,6 @@ FLASH_READ_ID = 4
 
 UPDATE_BASE = 0x400000
 HEADER_BASE = 0x7FE000
-LOG_BASE = 0x7FE100
 JUMP_SECTOR = 0x7FF000
 MAGIC = 0x464D4955
 PAGE = 256
@@ -85,10 +77,25 @@ def flash_frame(seq, op, address, count, body=b"", arg=None):
     return frames.header(frames.FLASH, count, seq, arg) + body
 
 
+# Accepted writes go into the host's mirror of the flash, and reads expect
+# the mirror's bytes.
 def flash(ctx, op, address, count=0, body=b"", expect_status=0, label="", arg=None):
     seq = ctx.script.next_seq()
-    return ctx.script.call(flash_frame(seq, op, address, count, body, arg), expect_status,
-                           label=label or f"flash op {op} at {address:#08x}")
+    mirror = ctx.flash
+    value = None
+    if expect_status == 0:
+        if op == FLASH_READ:
+            value = mirror.read(address, 4 * count)
+        elif op == FLASH_READ_ID:
+            value = mirror.read_id()
+        elif op == FLASH_PROGRAM:
+            mirror.program(address, body)
+        elif op in (FLASH_ERASE_SECTOR, FLASH_ERASE_BLOCK):
+            mirror.erase(address, 0x1000 if op == FLASH_ERASE_SECTOR else 0x10000)
+    ctx.script.call(flash_frame(seq, op, address, count, body, arg), expect_status,
+                    label=label or f"flash op {op} at {address:#08x}", value=value)
+    ctx.script.calls[seq]["flash_op"] = op
+    return seq
 
 
 def program(ctx, address, data, label):
@@ -187,6 +194,8 @@ def sc_flash_update(ctx, p):
 
     # RETRY lifts the limit, spends a fourth bit and hands over
     script.reg_write(BOOT_CONTROL, KEY_RETRY, label="RETRY with the limit lifted")
+    ctx.flash.program(LOG_BASE + 4, bytes([0xF7]), after_reply=True)
+    ctx.handovers += 1
     flash(ctx, FLASH_READ, UPDATE_BASE, 1, expect_status=STATUS_REFUSED,
           label="flash read while the boot logic owns the flash")
     boot_done(ctx, BOOT_BUSY | BOOT_HEADER | BOOT_CRC_GOOD | BOOT_HANDED | attempts(4),
@@ -205,6 +214,7 @@ def sc_flash_update(ctx, p):
     reset_global(ctx)
     boot_done(ctx, BOOT_BUSY | BOOT_HEADER | BOOT_CRC_GOOD | BOOT_CONFIRMED | BOOT_HANDED |
               attempts(4), "confirmed image handed over at power-up")
+    ctx.handovers += 1
 
 
 def sc_mdio_bridge(ctx, p):

@@ -21,6 +21,12 @@
 `ifndef PHY_LAUNCH
 `define PHY_LAUNCH -1000
 `endif
+`ifndef ENGINE_IMAGE
+`define ENGINE_IMAGE 0
+`endif
+`ifndef FLASH_BOOT_LOG
+`define FLASH_BOOT_LOG {96{1'b1}}
+`endif
 
 module tb_top;
 
@@ -208,7 +214,7 @@ module tb_top;
     wire phy_reset_n = !phy_reset_drive;
 
     fmi_engine #(
-        .IMAGE (0)
+        .IMAGE (`ENGINE_IMAGE)
         `ENGINE_PARAMETERS
     ) engine (
         .clk_core        (clk_core),
@@ -332,7 +338,9 @@ module tb_top;
         .reset_n (phy_reset_n)
     );
 
-    qspi_flash flash (
+    qspi_flash #(
+        .BOOT_LOG (`FLASH_BOOT_LOG)
+    ) flash (
         .cs_n (flash_cs_n),
         .sck  (flash_clk),
         .dq   (flash_dq)
@@ -1110,6 +1118,52 @@ module tb_top;
     always @(posedge programn_drive)
         $display("NOTE %0d PROGRAMN driven low", core_cycle);
 
+    // ------------------------------------------------------------ boot log ----
+    // Every change of the log is reported with whether the control unit has
+    // sent a reply since its last reset, so the checker can place the
+    // confirmation of the update image after its first reply.
+    localparam [23:0] LOG_BASE = 24'h7FE100;
+
+    reg [95:0] log_seen;
+    reg [95:0] log_now;
+    reg        log_ready   = 1'b0;
+    reg        reply_taken = 1'b0;
+    integer    log_byte;
+
+    task read_log;
+        begin
+            for (log_byte = 0; log_byte < 12; log_byte = log_byte + 1)
+                log_now[95 - 8 * log_byte -: 8] = flash.mem[LOG_BASE + log_byte];
+        end
+    endtask
+
+    always @(posedge clk_ctrl)
+        if (engine.rst_ctrl)
+            reply_taken <= 1'b0;
+        else if (engine.ctrl_tx_valid && engine.ctrl_tx_ready && engine.ctrl_tx_last)
+            reply_taken <= 1'b1;
+
+    // The select rises at time zero, before the model and any preload have
+    // filled the array, so the first reading waits for both.
+    initial begin
+        #2;
+        read_log;
+        log_seen  = log_now;
+        log_ready = 1'b1;
+    end
+
+    // The model executes a command on the rising select, so the log is read
+    // just after it.
+    always @(posedge flash_cs_n) begin
+        #1;
+        read_log;
+        if (log_ready && log_now != log_seen) begin
+            $display("NOTE flash log %0d %0d %024x %024x", host.cycle, reply_taken, log_seen,
+                     log_now);
+            log_seen = log_now;
+        end
+    end
+
     // link LED before the first link
     reg phy_link_seen = 1'b0;
     reg led_reported  = 1'b0;
@@ -1168,6 +1222,8 @@ module tb_top;
                      phy.rx_frames_sent, phy.rx_frames_cut, phy.tx_frames, phy.tx_fcs_errors,
                      management.reads);
             $display("NOTE ARP replies %0d", arp_replies);
+            $display("NOTE flash programs %0d erases %0d refused %0d", flash.programs,
+                     flash.erases, flash.refused);
             $display("DONE cycles %0d errors %0d host_failed %0d", core_cycle, errors,
                      host_failed);
             $finish;
