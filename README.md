@@ -55,9 +55,10 @@ rumur for `make model`.
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. Its full-size run, `make full` from a clean
-clone of commit e3fa715, passed every stage (`runs/release-1.0`); the tag
-adds only records and documents to that commit. Figures below come from the
+Release 1.0 is tagged `v1.0` (565a38f). Its full-size run, `make full` from
+a clean clone of commit e3fa715, passed every stage (`runs/release-1.0`);
+the tag adds only records and documents to that commit. Later commits add
+testbench cases only, as named below. Figures below come from the
 runs recorded under `runs/`, each of which names its commit. The table
 lists the requirements' targets and where each stands.
 
@@ -73,7 +74,7 @@ lists the requirements' targets and where each stands.
 | index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
 | mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`) |
 | Murphi models, each under five minutes | met | result ordering 137 s and 211 s, field upgrade 115 s and 20 s (`runs/release-1.0`; `runs/murphi`, `runs/murphi-reseed`). See known issue 10 |
-| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | core level 18 cases and pin level 19 cases in CI at e3fa715, every reset alone in mid-traffic with port monitors and a checked first-cycle access, losses reconciled exactly, SRAM capture calibration on a shifted read loop (`runs/ci`). The update image is not simulated at the pins, known issue 12 |
+| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | core level 18 cases and pin level 19 cases in CI at e3fa715, every reset alone in mid-traffic with port monitors and a checked first-cycle access, losses reconciled exactly, SRAM capture calibration on a shifted read loop (`runs/ci`). Since 5fa4877 the pin level also runs 4 cases on the update image (23 pin-level cases, CI from a clean clone of 5fa4877 passed) |
 | 90 % line coverage | met by the top-level testbenches alone | 96.3 % of 3,397 run-time lines from the core-level and pin-level cases, 98.6 % with the unit testbenches (`runs/release-1.0`, e3fa715) |
 | smoke test on the synthesized netlist | met | fmi_top as built for the device, load_mixed through RGMII: 400 of 400 results equal to the model, host logs of netlist and RTL identical; a fault planted in the netlist fails the run (`runs/release-1.0`, e3fa715) |
 | four-state run shows no unknown control output after reset | met | resets_each: core, rx and tx reset each alone in mid-traffic and a global reset, 51,146,293 samples, 0 unknown; a planted unknown fails (`runs/release-1.0`, e3fa715) |
@@ -151,6 +152,12 @@ lists the requirements' targets and where each stands.
 11. The Ethernet unit's tx path into take_ctrl has six LUT levels and
     little slack out of context: 165.43 MHz against 167 on one seed at
     e4246ec, 180.41 MHz or more on three seeds since 9d69f24.
-12. The update image is not simulated at the pins. It is routed, packed and
-    read back on every seed, and its boot logic is simulated alone in the
-    control unit testbench (tb_boot).
+12. The update image was not simulated at the pins in release 1.0. Since
+    5fa4877 the pin-level CI set runs load_mixed, registers, boot_log and a
+    case that must fail (image_mismatch) on it, and compares every flash
+    read, program, erase and boot log change with a prediction on both
+    images. Reconfiguration after PROGRAMN is not simulated, so REBOOT is
+    checked only by its pulse and BOOT_STATUS, and the confirm write is
+    predicted only after power-up and a global reset. The update image's
+    cases are not in the coverage figure, and the netlist run does not
+    compare flash program and erase counts.
