@@ -34,6 +34,18 @@ The predecessor of ef4d948, 2e2f0fa, ran the stages one after another in
 29 min 48 s, with eight place-and-route jobs on the machine; the groups
 were introduced because of it.
 
-## 2 Not checked
+## 2 After the release
+
+The same command on a clean clone of 97a1647, which adds the update image's
+pin-level cases, passed in 16 min 24 s with one testbench run of up to six
+cores on the machine. The pin-level set had 23 cases (19 on the golden
+image, 4 on the update image), all passed, and every other stage gave the
+figures of the table above.
+
+    make test: all stages passed
+    real    16m23.718s
+    CI EXIT 0
+
+## 3 Not checked
 
 The run was not repeated on an idle machine.
