@@ -108,7 +108,12 @@ lists the requirements' targets and where each stands.
    IDDRX1F model both apply the capture cell's setup and hold, so the window
    in simulation is 0.568 ns narrower than the budget's. fmi_engine does not
    pass RECALIBRATION_CYCLES on to the banks, so the drift case moves the
-   period timer of bank B forward instead of shortening the period. The
+   period timer of bank B forward instead of shortening the period, and no
+   testbench runs the full period of 2^26 cycles. Passing the parameter on
+   was tried after release 1.0: an equivalence check proved the engine
+   unchanged, but the mapped netlist grew by 9 LUT4 through the order in
+   which yosys numbers the new module copies, so it was left for the next
+   change of the RTL. The
    drift moves only the read data, not the SRAM clock or address timing,
    and capture clock duty error and jitter are covered by the bank unit
    testbench only.
