@@ -5,6 +5,8 @@
 `include "fmi_defs.vh"
 
 module fmi_core #(
+    parameter RECALIBRATION_CYCLES = 67108864,
+    parameter RESEED               = 0,
     parameter SELFTEST_WORD_BITS = 21
 ) (
     input  wire         clk_core,
@@ -68,6 +70,7 @@ module fmi_core #(
     wire [24:0]   sentinel;
     wire [24:0]   text_length;
     wire [25:0]   rep_limit;
+    wire [2:0]    reseed_retries;
 
     // ------------------------------------------------------- result bus ----
     // writers: 0 whole A, 1 seed A, 2 whole B, 3 seed B, 4 intake
@@ -78,6 +81,8 @@ module fmi_core #(
     wire [79:0]   res_lines;
     wire [389:0]  res_top;
     wire [389:0]  res_bot;
+    wire [599:0]  res_reseed;
+    wire          reseed_level;
 
     wire          adm_valid;
     wire [7:0]    adm_slot;
@@ -138,6 +143,7 @@ module fmi_core #(
     wire          ev_frame_unknown, ev_record_invalid, ev_read_admitted;
     wire          ev_result_frame, ev_reply_frame, ev_load_refused;
     wire [3:0]    ev_step;
+    wire [1:0]    ev_retry;
     wire [3:0]    lanes_idle;
     wire          intake_empty;
     wire          loader_busy;
@@ -145,14 +151,16 @@ module fmi_core #(
     // ------------------------------------------------------------ intake ----
     wire [1:0]    disp_valid;
     wire [1:0]    disp_ready;
-    wire [207:0]  disp_desc;
+    wire [214:0]  disp_desc;
     wire [5:0]    free_a;
     wire [5:0]    free_b;
     wire          base_rd_en_a, base_rd_en_b;
     wire [7:0]    base_rd_slot_a, base_rd_pos_a, base_rd_slot_b, base_rd_pos_b;
     wire [1:0]    base_rd_data_a, base_rd_data_b;
 
-    fmi_intake intake (
+    fmi_intake #(
+        .RESEED                (RESEED)
+    ) intake (
         .clk                   (clk_core),
         .rst                   (rst),
         .rst_global            (rst_global),
@@ -167,10 +175,13 @@ module fmi_core #(
         .mode_load             (mode_load_req),
         .index_valid           (index_valid),
         .rep_limit             (rep_limit),
+        .reseed_retries        (reseed_retries),
         .adm_valid             (adm_valid),
         .adm_slot              (adm_slot),
         .adm_id                (adm_id),
         .release_pulse         (release_pulse),
+        .result_empty          (result_empty),
+        .reseed_level          (reseed_level),
         .jump_addr             (jump_addr),
         .jump_data             (jump_data),
         .disp_valid            (disp_valid),
@@ -204,12 +215,18 @@ module fmi_core #(
         .ev_read_admitted      (ev_read_admitted)
     );
 
+    // the intake's INVALID results carry no reseeded slots
+    assign res_reseed[599:480] = 120'd0;
+
     // ------------------------------------------------------------ halves ----
     // capture calibration status, {step, run, fail, done} per bank
     wire [14:0]   calibration_a;
     wire [14:0]   calibration_b;
 
-    fmi_half half_a (
+    fmi_half #(
+        .RECALIBRATION_CYCLES (RECALIBRATION_CYCLES),
+        .RESEED               (RESEED)
+    ) half_a (
         .clk_core          (clk_core),
         .clk_sram          (clk_sram),
         .clk_capture       (clk_capture_a),
@@ -235,8 +252,10 @@ module fmi_core #(
         .res_lines         (res_lines[31:0]),
         .res_top           (res_top[155:0]),
         .res_bot           (res_bot[155:0]),
+        .res_reseed        (res_reseed[239:0]),
         .lanes_idle        (lanes_idle[1:0]),
         .ev_step           (ev_step[1:0]),
+        .ev_retry          (ev_retry[0]),
         .mnt_valid         (mnt_valid_a),
         .mnt_ready         (mnt_ready_a),
         .mnt_write         (mnt_write_a),
@@ -265,7 +284,10 @@ module fmi_core #(
         .calibration_step  (calibration_a[14:9])
     );
 
-    fmi_half half_b (
+    fmi_half #(
+        .RECALIBRATION_CYCLES (RECALIBRATION_CYCLES),
+        .RESEED               (RESEED)
+    ) half_b (
         .clk_core          (clk_core),
         .clk_sram          (clk_sram),
         .clk_capture       (clk_capture_b),
@@ -291,8 +313,10 @@ module fmi_core #(
         .res_lines         (res_lines[63:32]),
         .res_top           (res_top[311:156]),
         .res_bot           (res_bot[311:156]),
+        .res_reseed        (res_reseed[479:240]),
         .lanes_idle        (lanes_idle[3:2]),
         .ev_step           (ev_step[3:2]),
+        .ev_retry          (ev_retry[1]),
         .mnt_valid         (mnt_valid_b),
         .mnt_ready         (mnt_ready_b),
         .mnt_write         (mnt_write_b),
@@ -342,7 +366,9 @@ module fmi_core #(
     );
 
     // ------------------------------------------------------------ result ----
-    fmi_result result (
+    fmi_result #(
+        .RESEED           (RESEED)
+    ) result (
         .clk              (clk_core),
         .rst              (rst),
         .adm_valid        (adm_valid),
@@ -355,8 +381,10 @@ module fmi_core #(
         .res_lines        (res_lines),
         .res_top          (res_top),
         .res_bot          (res_bot),
+        .res_reseed       (res_reseed),
         .release_pulse    (release_pulse),
         .empty            (result_empty),
+        .reseed_level     (reseed_level),
         .credit_limit     (credit_limit),
         .probe_req        (probe_req),
         .reply_valid      (reply_valid),
@@ -453,7 +481,9 @@ module fmi_core #(
     );
 
     // --------------------------------------------------------- registers ----
-    fmi_core_regs registers (
+    fmi_core_regs #(
+        .RESEED                (RESEED)
+    ) registers (
         .clk                   (clk_core),
         .rst                   (rst),
         .rst_global            (rst_global),
@@ -475,6 +505,7 @@ module fmi_core #(
         .sentinel              (sentinel),
         .text_length           (text_length),
         .rep_limit             (rep_limit),
+        .reseed_retries        (reseed_retries),
         .selftest_start        (selftest_start),
         .close_done            (close_done),
         .close_match           (close_match),
@@ -504,7 +535,8 @@ module fmi_core #(
         .ev_result_frame       (ev_result_frame),
         .ev_reply_frame        (ev_reply_frame),
         .ev_load_refused       (ev_load_refused),
-        .ev_step               (ev_step)
+        .ev_step               (ev_step),
+        .ev_retry              (ev_retry)
     );
 
 endmodule

@@ -3,7 +3,9 @@
 // ============================================================================
 `include "fmi_defs.vh"
 
-module fmi_core_regs (
+module fmi_core_regs #(
+    parameter RESEED = 0
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         rst_global,
@@ -34,6 +36,7 @@ module fmi_core_regs (
     output reg  [24:0]  sentinel,
     output reg  [24:0]  text_length,
     output reg  [25:0]  rep_limit,
+    output wire [2:0]   reseed_retries,
 
     // loader
     output reg          selftest_start,
@@ -69,7 +72,8 @@ module fmi_core_regs (
     input  wire         ev_result_frame,
     input  wire         ev_reply_frame,
     input  wire         ev_load_refused,
-    input  wire [3:0]   ev_step
+    input  wire [3:0]   ev_step,
+    input  wire [1:0]   ev_retry
 );
 
     // ------------------------------------------------------- register map ----
@@ -83,6 +87,7 @@ module fmi_core_regs (
                      R_SENTINEL        = 8'h20,
                      R_TEXT_LENGTH     = 8'h24,
                      R_REP_LIMIT       = 8'h28,
+                     R_RESEED          = 8'h2C,
                      R_CHECKSUM_A_LO   = 8'h30,
                      R_CHECKSUM_A_HI   = 8'h34,
                      R_CHECKSUM_B_LO   = 8'h38,
@@ -94,7 +99,8 @@ module fmi_core_regs (
                      R_SELFTEST_ERR_B  = 8'h54,
                      R_COUNTERS        = 8'h80;
 
-    localparam COUNTERS = 20;
+    // RESEEDS_A and RESEEDS_B follow the golden counters
+    localparam COUNTERS = RESEED != 0 ? 22 : 20;
 
     localparam [1:0] ST_OK       = 2'd0,
                      ST_REFUSED  = 2'd1,
@@ -127,8 +133,9 @@ module fmi_core_regs (
     wire is_setting  = creg_addr == R_C_A || creg_addr == R_C_C ||
                        creg_addr == R_C_G || creg_addr == R_C_T ||
                        creg_addr == R_SENTINEL || creg_addr == R_TEXT_LENGTH;
-    wire is_writable = is_setting || creg_addr == R_MODE_REQUEST ||
+    wire is_golden   = is_setting || creg_addr == R_MODE_REQUEST ||
                        creg_addr == R_CONTROL || creg_addr == R_REP_LIMIT;
+    wire is_writable;
     wire is_counter  = creg_addr >= R_COUNTERS && creg_addr < R_COUNTERS + 4 * COUNTERS;
     wire is_readable = is_writable || is_counter ||
                        creg_addr == R_CORE_STATUS ||
@@ -138,16 +145,18 @@ module fmi_core_regs (
                        creg_addr == R_CALIBRATION ||
                        creg_addr == R_SELFTEST_ERR_A || creg_addr == R_SELFTEST_ERR_B;
 
-    reg [1:0] request_status;
+    reg  [1:0] golden_status;
+    wire [1:0] request_status;
+
     always @(*) begin
         if (!aligned || !(creg_write ? is_writable : is_readable))
-            request_status = ST_BAD_ADDR;
+            golden_status = ST_BAD_ADDR;
         else if (creg_write && is_setting && (!settled_load || loader_busy))
-            request_status = ST_REFUSED;
+            golden_status = ST_REFUSED;
         else if (creg_write && creg_addr == R_CONTROL && creg_wdata[0] && !settled_load)
-            request_status = ST_REFUSED;
+            golden_status = ST_REFUSED;
         else
-            request_status = ST_OK;
+            golden_status = ST_OK;
     end
 
     // A write takes effect at the edge that samples creg_valid, so the
@@ -240,18 +249,21 @@ module fmi_core_regs (
     reg  [COUNTERS-1:0] events;
     reg  [32*COUNTERS-1:0] counter;
 
+    wire [19:0] golden_events = {ev_step,
+                                 ev_load_refused, ev_reply_frame, ev_result_frame,
+                                 ev_read_released, ev_read_admitted,
+                                 ev_record_invalid, ev_frame_unknown,
+                                 ev_batch_drop_full, ev_batch_drop_invalid, ev_batch_drop_load,
+                                 ev_line_b, ev_line_a,
+                                 ev_uncorrectable_b, ev_uncorrectable_a,
+                                 ev_corrected_b, ev_corrected_a};
+    wire [COUNTERS-1:0] event_inputs;
+
     always @(posedge clk) begin
         if (rst)
             events <= {COUNTERS{1'b0}};
         else
-            events <= {ev_step,
-                       ev_load_refused, ev_reply_frame, ev_result_frame,
-                       ev_read_released, ev_read_admitted,
-                       ev_record_invalid, ev_frame_unknown,
-                       ev_batch_drop_full, ev_batch_drop_invalid, ev_batch_drop_load,
-                       ev_line_b, ev_line_a,
-                       ev_uncorrectable_b, ev_uncorrectable_a,
-                       ev_corrected_b, ev_corrected_a};
+            events <= event_inputs;
     end
 
     genvar i;
@@ -306,6 +318,43 @@ module fmi_core_regs (
         endcase
     end
 
+    wire [31:0] read_data;
+
+    // ---------------------------------------------------- reseed register ----
+    // The golden build keeps its own decode and read path untouched, so the
+    // reseed register lives in a generate branch of its own.
+    generate
+        if (RESEED != 0) begin : reseed
+            reg  [2:0] value;
+            wire       is_reseed = creg_addr == R_RESEED;
+
+            assign is_writable    = is_golden || is_reseed;
+            assign request_status = (creg_write && is_reseed && creg_wdata[2:0] > 3'd4) ?
+                                    ST_BAD_ADDR : golden_status;
+
+            // kept through the core reset
+            always @(posedge clk) begin
+                if (rst_global)
+                    value <= 3'd0;
+                else if (!rst && write_ok && is_reseed)
+                    value <= creg_wdata[2:0];
+            end
+
+            // bits 12..8 give the step of five bases
+            assign read_data      = held_addr == R_RESEED ? {19'd0, 5'd5, 5'd0, value} : read_value;
+            assign reseed_retries = value;
+            assign event_inputs   = {ev_retry, golden_events};
+        end else begin : golden
+            wire unused_retry = ^ev_retry;
+
+            assign is_writable    = is_golden;
+            assign request_status = golden_status;
+            assign read_data      = read_value;
+            assign reseed_retries = 3'd0;
+            assign event_inputs   = golden_events;
+        end
+    endgenerate
+
     // An answer is never given while rst is high. A request taken before a
     // core reset keeps its answer through the reset and is acknowledged in
     // the first cycle after it, so the bridge reports a refused write as
@@ -335,7 +384,7 @@ module fmi_core_regs (
                 answer_due  <= 1'b1;
                 answer_read <= !held_write;
                 creg_status <= (!held_write && rst) ? ST_REFUSED : held_status;
-                creg_rdata  <= (held_write || rst || held_status != ST_OK) ? 32'd0 : read_value;
+                creg_rdata  <= (held_write || rst || held_status != ST_OK) ? 32'd0 : read_data;
             end else if (!rst) begin
                 answer_due  <= 1'b0;
             end else if (answer_read) begin

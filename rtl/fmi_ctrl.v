@@ -437,7 +437,7 @@ module fmi_ctrl #(
         read_known = 1'b1;
         case (reg_offset)
             R_ID:           read_value = DEVICE_ID;
-            R_IMAGE:        read_value = {31'd0, IMAGE != 0};
+            R_IMAGE:        read_value = {30'd0, IMAGE != 0, IMAGE != 0};
             R_STATUS:       read_value = status_word;
             R_RESET:        read_value = 32'd0;
             R_MAC_HIGH:     read_value = {16'd0, cfg_mac[47:32]};

@@ -24,6 +24,7 @@
 
 // ---------------------------------------------------- read descriptor -------
 // flags: bit 0 N in whole read, bits 1..3 N in seeds 0..2
+// base fields: read[k - 1] and read[2k - 1], the first symbols of retry 1
 `define FMI_DESC_SLOT        7:0
 `define FMI_DESC_LENGTH      15:8
 `define FMI_DESC_FLAGS       19:16
@@ -34,7 +35,10 @@
 `define FMI_DESC_FIRST_WHOLE 203:202
 `define FMI_DESC_FIRST_SEED0 205:204
 `define FMI_DESC_FIRST_SEED1 207:206
-`define FMI_DESC_W           208
+`define FMI_DESC_BASE_SEED1  209:208
+`define FMI_DESC_BASE_SEED2  211:210
+`define FMI_DESC_RESEED      214:212
+`define FMI_DESC_W           215
 
 // jump entry: top in 51..26, bot in 25..0
 
@@ -50,16 +54,17 @@
 `define FMI_ST_SEED_REP   3
 
 // --------------------------------------------------------- frame types ------
-`define FMI_T_REG_READ     8'h01
-`define FMI_T_REG_WRITE    8'h02
-`define FMI_T_LOAD_LINES   8'h10
-`define FMI_T_LOAD_JUMP    8'h11
-`define FMI_T_LOAD_SUPER   8'h12
-`define FMI_T_LOAD_CLOSE   8'h13
-`define FMI_T_FLASH        8'h20
-`define FMI_T_READ_BATCH   8'h30
-`define FMI_T_RESULT_BATCH 8'hB0
-`define FMI_REPLY          8'h80
+`define FMI_T_REG_READ      8'h01
+`define FMI_T_REG_WRITE     8'h02
+`define FMI_T_LOAD_LINES    8'h10
+`define FMI_T_LOAD_JUMP     8'h11
+`define FMI_T_LOAD_SUPER    8'h12
+`define FMI_T_LOAD_CLOSE    8'h13
+`define FMI_T_FLASH         8'h20
+`define FMI_T_READ_BATCH    8'h30
+`define FMI_T_RESULT_BATCH  8'hB0
+`define FMI_T_RESULT_RESEED 8'hB1
+`define FMI_REPLY           8'h80
 
 `define FMI_INPUT_WORDS    16384
 `define FMI_RESULT_SLOTS   256

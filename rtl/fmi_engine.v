@@ -5,13 +5,15 @@
 `include "fmi_defs.vh"
 
 module fmi_engine #(
-    parameter IMAGE              = 0,
+    parameter IMAGE                = 0,
     // power-up timers, shortened only in simulation
-    parameter PHY_RESET_CYCLES   = 524288,
-    parameter MDIO_POLL_CYCLES   = 65536,
-    parameter RXC_STABLE_CYCLES  = 131072,
-    parameter LINK_WATCH_CYCLES  = 268435456,
-    parameter SELFTEST_WORD_BITS = 21
+    parameter PHY_RESET_CYCLES     = 524288,
+    parameter MDIO_POLL_CYCLES     = 65536,
+    parameter RXC_STABLE_CYCLES    = 131072,
+    parameter LINK_WATCH_CYCLES    = 268435456,
+    parameter SELFTEST_WORD_BITS   = 21,
+    // capture calibration period in search mode, core cycles
+    parameter RECALIBRATION_CYCLES = 67108864
 ) (
     input  wire         clk_core,
     input  wire         clk_sram,
@@ -268,8 +270,11 @@ module fmi_engine #(
     assign status_led = {led_error, led_index, led_link};
 
     // ------------------------------------------------------------- core ----
+    // reseeding is built into the update image only
     fmi_core #(
-        .SELFTEST_WORD_BITS (SELFTEST_WORD_BITS)
+        .SELFTEST_WORD_BITS   (SELFTEST_WORD_BITS),
+        .RECALIBRATION_CYCLES (RECALIBRATION_CYCLES),
+        .RESEED               (IMAGE != 0)
     ) core (
         .clk_core        (clk_core),
         .clk_sram        (clk_sram),

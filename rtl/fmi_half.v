@@ -4,7 +4,10 @@
 
 `include "fmi_defs.vh"
 
-module fmi_half (
+module fmi_half #(
+    parameter RECALIBRATION_CYCLES = 67108864,
+    parameter RESEED               = 0
+) (
     input  wire          clk_core,
     input  wire          clk_sram,
     input  wire          clk_capture,
@@ -17,7 +20,7 @@ module fmi_half (
     // dispatch into the whole-read lane
     input  wire          disp_valid,
     output wire          disp_ready,
-    input  wire [207:0]  disp_desc,
+    input  wire [214:0]  disp_desc,
     output wire [5:0]    free_contexts,
 
     // base store port of this half
@@ -38,8 +41,10 @@ module fmi_half (
     output wire [31:0]   res_lines,
     output wire [155:0]  res_top,
     output wire [155:0]  res_bot,
+    output wire [239:0]  res_reseed,
     output wire [1:0]    lanes_idle,
     output wire [1:0]    ev_step,
+    output wire          ev_retry,
 
     // maintenance port
     input  wire          mnt_valid,
@@ -87,7 +92,9 @@ module fmi_half (
     wire [25:0]  rsp_super;
     wire         rsp_error;
 
-    fmi_bank bank (
+    fmi_bank #(
+        .RECALIBRATION_CYCLES (RECALIBRATION_CYCLES)
+    ) bank (
         .clk_core          (clk_core),
         .clk_sram          (clk_sram),
         .clk_capture       (clk_capture),
@@ -148,13 +155,18 @@ module fmi_half (
     // ---------------------------------------------------------- handoff ----
     wire          ho_valid;
     wire          ho_ready;
-    wire [207:0]  ho_desc;
+    wire [214:0]  ho_desc;
     wire [15:0]   ho_lines;
     wire [51:0]   ho_seed2;
     wire          ho_seed2_empty;
 
     // ------------------------------------------------- whole-read lane ----
-    fmi_lane #(.SEED_LANE(0)) whole_lane (
+    wire          whole_ev_retry_unused;
+
+    fmi_lane #(
+        .SEED_LANE (0),
+        .RESEED    (RESEED)
+    ) whole_lane (
         .clk            (clk_core),
         .rst            (rst),
         .in_valid       (disp_valid),
@@ -194,19 +206,24 @@ module fmi_half (
         .res_lines      (res_lines[15:0]),
         .res_top        (res_top[77:0]),
         .res_bot        (res_bot[77:0]),
+        .res_reseed     (res_reseed[119:0]),
         .idle           (lanes_idle[0]),
-        .ev_step        (ev_step[0])
+        .ev_step        (ev_step[0]),
+        .ev_retry       (whole_ev_retry_unused)
     );
 
     // ------------------------------------------------------- seed lane ----
     wire          seed_ho_valid_unused;
-    wire [207:0]  seed_ho_desc_unused;
+    wire [214:0]  seed_ho_desc_unused;
     wire [15:0]   seed_ho_lines_unused;
     wire [51:0]   seed_ho_seed2_unused;
     wire          seed_ho_seed2_empty_unused;
     wire [5:0]    seed_free_unused;
 
-    fmi_lane #(.SEED_LANE(1)) seed_lane (
+    fmi_lane #(
+        .SEED_LANE (1),
+        .RESEED    (RESEED)
+    ) seed_lane (
         .clk            (clk_core),
         .rst            (rst),
         .in_valid       (ho_valid),
@@ -246,8 +263,10 @@ module fmi_half (
         .res_lines      (res_lines[31:16]),
         .res_top        (res_top[155:78]),
         .res_bot        (res_bot[155:78]),
+        .res_reseed     (res_reseed[239:120]),
         .idle           (lanes_idle[1]),
-        .ev_step        (ev_step[1])
+        .ev_step        (ev_step[1]),
+        .ev_retry       (ev_retry)
     );
 
 endmodule

@@ -3,7 +3,9 @@
 // ============================================================================
 `include "fmi_defs.vh"
 
-module fmi_intake (
+module fmi_intake #(
+    parameter RESEED = 0
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         rst_global,
@@ -21,18 +23,21 @@ module fmi_intake (
     input  wire         mode_load,
     input  wire         index_valid,
     input  wire [25:0]  rep_limit,
+    input  wire [2:0]   reseed_retries,
 
     output reg          adm_valid,
     output reg  [7:0]   adm_slot,
     output reg  [31:0]  adm_id,
     input  wire         release_pulse,
+    input  wire         result_empty,
+    output wire         reseed_level,
 
     output reg  [13:0]  jump_addr,
     input  wire [51:0]  jump_data,
 
     output reg  [1:0]   disp_valid,
     input  wire [1:0]   disp_ready,
-    output reg  [207:0] disp_desc,
+    output wire [214:0] disp_desc,
     input  wire [5:0]   free_a,
     input  wire [5:0]   free_b,
 
@@ -415,6 +420,7 @@ module fmi_intake (
     reg  [15:0] rec_window_seed0;
     reg  [15:0] rec_window_seed1;
     wire        rec_take;
+    wire        admit_open;
 
     assign queue_pop = queue_valid &&
                        ((ap_state == AP_ID && slot_free) ||
@@ -605,8 +611,9 @@ module fmi_intake (
     reg  [13:0] addr_seed1;
     reg  [3:1]  be_flags;
     reg         tie_to_b;
+    reg  [207:0] desc_search;
 
-    assign rec_take = be_state == BE_IDLE && rec_valid;
+    assign rec_take = be_state == BE_IDLE && rec_valid && admit_open;
 
     // 7-mer address with the base nearest the read start on top
     function [13:0] kmer_address;
@@ -642,14 +649,14 @@ module fmi_intake (
                         adm_id           <= rec_id;
                         ev_read_admitted <= 1'b1;
 
-                        disp_desc[`FMI_DESC_SLOT]        <= rec_slot;
-                        disp_desc[`FMI_DESC_LENGTH]      <= rec_length;
-                        disp_desc[`FMI_DESC_FLAGS]       <= rec_flags;
-                        be_flags                         <= rec_flags[3:1];
-                        disp_desc[`FMI_DESC_REP_LIMIT]   <= rec_rep_limit;
-                        disp_desc[`FMI_DESC_FIRST_WHOLE] <= rec_flags[3] ? 2'd0 : rec_window_whole[1:0];
-                        disp_desc[`FMI_DESC_FIRST_SEED0] <= rec_flags[1] ? 2'd0 : rec_window_seed0[1:0];
-                        disp_desc[`FMI_DESC_FIRST_SEED1] <= rec_flags[2] ? 2'd0 : rec_window_seed1[1:0];
+                        desc_search[`FMI_DESC_SLOT]        <= rec_slot;
+                        desc_search[`FMI_DESC_LENGTH]      <= rec_length;
+                        desc_search[`FMI_DESC_FLAGS]       <= rec_flags;
+                        be_flags                           <= rec_flags[3:1];
+                        desc_search[`FMI_DESC_REP_LIMIT]   <= rec_rep_limit;
+                        desc_search[`FMI_DESC_FIRST_WHOLE] <= rec_flags[3] ? 2'd0 : rec_window_whole[1:0];
+                        desc_search[`FMI_DESC_FIRST_SEED0] <= rec_flags[1] ? 2'd0 : rec_window_seed0[1:0];
+                        desc_search[`FMI_DESC_FIRST_SEED1] <= rec_flags[2] ? 2'd0 : rec_window_seed1[1:0];
 
                         jump_addr   <= kmer_address(rec_window_whole[15:2]);
                         addr_seed0  <= kmer_address(rec_window_seed0[15:2]);
@@ -674,11 +681,11 @@ module fmi_intake (
                     if (lookup_step == 3'd1)
                         jump_addr <= addr_seed1;
                     if (lookup_step == 3'd2)
-                        disp_desc[`FMI_DESC_JUMP_WHOLE] <= be_flags[3] ? 52'd0 : jump_data;
+                        desc_search[`FMI_DESC_JUMP_WHOLE] <= be_flags[3] ? 52'd0 : jump_data;
                     if (lookup_step == 3'd3)
-                        disp_desc[`FMI_DESC_JUMP_SEED0] <= be_flags[1] ? 52'd0 : jump_data;
+                        desc_search[`FMI_DESC_JUMP_SEED0] <= be_flags[1] ? 52'd0 : jump_data;
                     if (lookup_step == 3'd4) begin
-                        disp_desc[`FMI_DESC_JUMP_SEED1] <= be_flags[2] ? 52'd0 : jump_data;
+                        desc_search[`FMI_DESC_JUMP_SEED1] <= be_flags[2] ? 52'd0 : jump_data;
                         be_state <= BE_DISPATCH;
                     end
                 end
@@ -703,6 +710,59 @@ module fmi_intake (
             endcase
         end
     end
+
+    // ========================================================================
+    // Reseed fields and admission hold
+    // ========================================================================
+    wire [6:0] desc_reseed;
+
+    assign disp_desc = {desc_reseed, desc_search};
+
+    generate
+        if (RESEED != 0) begin : reseed
+            reg  [2:0] rec_retries;
+            reg  [6:0] fields;
+            reg        level;
+            reg        empty_seen;
+            reg  [1:0] decided;
+
+            // R is taken with REP_LIMIT as the parser hands the read on
+            always @(posedge clk)
+                if (rec_load)
+                    rec_retries <= reseed_retries;
+
+            wire rec_long = rec_retries != 3'd0;
+
+            // The empty flag of the result unit lags an admission decision by
+            // one cycle and its copy here by one more, so a change of kind
+            // waits for two cycles without a decision.
+            assign admit_open = rec_long == level || (empty_seen && decided == 2'b00);
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    level      <= 1'b0;
+                    empty_seen <= 1'b1;
+                    decided    <= 2'b00;
+                end else begin
+                    empty_seen <= result_empty;
+                    decided    <= {decided[0], rec_take};
+                    if (rec_take) begin
+                        level  <= rec_long;
+                        fields <= {rec_retries, rec_window_seed1[15:14], rec_window_seed0[15:14]};
+                    end
+                end
+            end
+
+            assign desc_reseed  = fields;
+            assign reseed_level = level;
+        end else begin : golden
+            wire unused_reseed = ^{reseed_retries, result_empty};
+
+            assign admit_open   = 1'b1;
+            assign desc_reseed  = 7'd0;
+            assign reseed_level = 1'b0;
+        end
+    endgenerate
 
     assign res_status = 16'd1 << `FMI_ST_INVALID;
     assign res_lines  = 16'd0;

@@ -5,7 +5,8 @@
 `include "fmi_defs.vh"
 
 module fmi_lane #(
-    parameter SEED_LANE = 0
+    parameter SEED_LANE = 0,
+    parameter RESEED    = 0
 ) (
     input          clk,
     input          rst,
@@ -13,8 +14,8 @@ module fmi_lane #(
     // work in
     input          in_valid,
     output         in_ready,
-    input  [207:0] in_desc,
     /* verilator lint_off UNUSEDSIGNAL */
+    input  [214:0] in_desc,
     // seed 2 and the line count come in only on the seed lane
     input  [15:0]  in_lines,
     input  [51:0]  in_seed2,
@@ -27,7 +28,7 @@ module fmi_lane #(
     /* verilator lint_off UNUSEDSIGNAL */
     input          ho_ready,
     /* verilator lint_on UNUSEDSIGNAL */
-    output [207:0] ho_desc,
+    output [214:0] ho_desc,
     output [15:0]  ho_lines,
     output [51:0]  ho_seed2,
     output         ho_seed2_empty,
@@ -65,8 +66,10 @@ module fmi_lane #(
     output [15:0]  res_lines,
     output [77:0]  res_top,
     output [77:0]  res_bot,
+    output [119:0] res_reseed,
     output         idle,
-    output         ev_step
+    output         ev_step,
+    output         ev_retry
 );
 
     localparam KIND_BOTH   = 2'd0;
@@ -77,6 +80,8 @@ module fmi_lane #(
     localparam SEED_EMPTY = 2'd1;
     localparam SEED_N     = 2'd2;
     localparam SEED_ECC   = 2'd3;
+
+    localparam RESEEDING = SEED_LANE != 0 && RESEED != 0;
 
     // ------------------------------------------------------------------------
     // Context allocation
@@ -125,12 +130,35 @@ module fmi_lane #(
     reg  [15:0]  adm2_lines;
     reg  [4:0]   adm2_status;
     reg  [7:0]   adm2_slot;
+    reg          adm2_retry;
+    reg          adm2_seed;
+    reg          adm2_stored_symbol;
+
+    // retry start from the seed lane's result stage
+    localparam RETRY_WIDTH = 101;
+
+    wire                   retry_valid;
+    wire [RETRY_WIDTH-1:0] retry_start;
+
+    wire [4:0]  retry_context       = retry_start[4:0];
+    wire [7:0]  retry_slot          = retry_start[12:5];
+    wire [25:0] retry_top           = retry_start[38:13];
+    wire [25:0] retry_bottom        = retry_start[64:39];
+    wire [7:0]  retry_position      = retry_start[72:65];
+    wire [7:0]  retry_mark          = retry_start[80:73];
+    wire [1:0]  retry_symbol        = retry_start[82:81];
+    wire        retry_stored_symbol = retry_start[83];
+    wire        retry_seed          = retry_start[84];
+    wire [15:0] retry_lines         = retry_start[100:85];
 
     // A new read enters the decide stages only in a cycle without a completed
-    // step, because bank responses cannot be stalled.
+    // step, because bank responses cannot be stalled. A pending retry goes
+    // into adm2 ahead of the next read, so that its context is freed sooner.
     wire         step_complete;
     wire         start_take = adm2_valid && !step_complete;
-    wire         adm1_move  = adm1_valid && (!adm2_valid || start_take);
+    wire         adm2_free  = !adm2_valid || start_take;
+    wire         retry_move = retry_valid && adm2_free;
+    wire         adm1_move  = adm1_valid && !retry_valid && adm2_free;
     wire         adm0_move  = adm0_valid && (!adm1_valid || adm1_move);
     wire         accept     = in_valid && in_ready;
 
@@ -171,7 +199,7 @@ module fmi_lane #(
             else if (adm1_move)
                 adm1_valid <= 1'b0;
 
-            if (adm1_move)
+            if (adm1_move || retry_move)
                 adm2_valid <= 1'b1;
             else if (start_take)
                 adm2_valid <= 1'b0;
@@ -182,7 +210,7 @@ module fmi_lane #(
     always @(posedge clk)
         if (accept) begin
             adm0_context     <= free_id;
-            adm0_desc        <= in_desc;
+            adm0_desc        <= in_desc[207:0];
             adm0_lines       <= in_lines;
             adm0_seed2_empty <= in_seed2_empty;
         end
@@ -197,34 +225,55 @@ module fmi_lane #(
             adm1_third       <= {1'b0, adm0_times[15:9]};
         end
 
-    // start event
+    // start event, selected by the retry valid bit alone
     always @(posedge clk)
-        if (adm1_move) begin
-            adm2_context <= adm1_context;
-            adm2_slot    <= adm1_slot;
-            if (SEED_LANE) begin
-                adm2_top      <= adm1_jump1[51:26];
-                adm2_bottom   <= adm1_jump1[25:0];
-                adm2_position <= adm1_twice - 8'd7;
-                adm2_mark     <= adm1_third;
+        if (adm1_move || retry_move) begin
+            adm2_retry         <= retry_valid;
+            adm2_seed          <= retry_valid && retry_seed;
+            adm2_stored_symbol <= retry_valid && retry_stored_symbol;
+        end
+
+    always @(posedge clk)
+        if (adm1_move || retry_move) begin
+            if (retry_valid) begin
+                adm2_context  <= retry_context;
+                adm2_slot     <= retry_slot;
+                adm2_top      <= retry_top;
+                adm2_bottom   <= retry_bottom;
+                adm2_position <= retry_position;
+                adm2_mark     <= retry_mark;
                 adm2_phase    <= 1'b1;
-                adm2_skip     <= adm1_flags[2];
-                adm2_symbol   <= adm1_first1;
-                adm2_lines    <= adm1_lines;
-                adm2_status   <= {2'b00,
-                                  adm1_flags[3] ? SEED_N :
-                                  adm1_seed2_empty ? SEED_EMPTY : SEED_FOUND,
-                                  adm1_flags[0]};
+                adm2_skip     <= 1'b0;
+                adm2_symbol   <= retry_symbol;
+                adm2_lines    <= retry_lines;
+                adm2_status   <= 5'd0;
             end else begin
-                adm2_top      <= adm1_jump_read[51:26];
-                adm2_bottom   <= adm1_jump_read[25:0];
-                adm2_position <= adm1_length - 8'd7;
-                adm2_mark     <= adm1_twice;
-                adm2_phase    <= adm1_flags[0];
-                adm2_skip     <= adm1_flags[0] && adm1_flags[3];
-                adm2_symbol   <= adm1_first;
-                adm2_lines    <= 16'd0;
-                adm2_status   <= {4'b0000, adm1_flags[0]};
+                adm2_context <= adm1_context;
+                adm2_slot    <= adm1_slot;
+                if (SEED_LANE) begin
+                    adm2_top      <= adm1_jump1[51:26];
+                    adm2_bottom   <= adm1_jump1[25:0];
+                    adm2_position <= adm1_twice - 8'd7;
+                    adm2_mark     <= adm1_third;
+                    adm2_phase    <= 1'b1;
+                    adm2_skip     <= adm1_flags[2];
+                    adm2_symbol   <= adm1_first1;
+                    adm2_lines    <= adm1_lines;
+                    adm2_status   <= {2'b00,
+                                      adm1_flags[3] ? SEED_N :
+                                      adm1_seed2_empty ? SEED_EMPTY : SEED_FOUND,
+                                      adm1_flags[0]};
+                end else begin
+                    adm2_top      <= adm1_jump_read[51:26];
+                    adm2_bottom   <= adm1_jump_read[25:0];
+                    adm2_position <= adm1_length - 8'd7;
+                    adm2_mark     <= adm1_twice;
+                    adm2_phase    <= adm1_flags[0];
+                    adm2_skip     <= adm1_flags[0] && adm1_flags[3];
+                    adm2_symbol   <= adm1_first;
+                    adm2_lines    <= 16'd0;
+                    adm2_status   <= {4'b0000, adm1_flags[0]};
+                end
             end
         end
 
@@ -308,7 +357,8 @@ module fmi_lane #(
     // ------------------------------------------------------------------------
     // Step state store
     // ------------------------------------------------------------------------
-    localparam STATE_WIDTH = 100;
+    // a reseeding lane adds the retry bit and the seed number
+    localparam STATE_WIDTH = RESEEDING ? 102 : 100;
 
     wire [STATE_WIDTH-1:0] state_write_data;
     wire [STATE_WIDTH-1:0] state_read_data;
@@ -355,9 +405,9 @@ module fmi_lane #(
     wire [4:0]  r1_offset_top    = state_read_data[44:40];
     wire [5:0]  r1_offset_bottom = state_read_data[50:45];
     wire [1:0]  r1_symbol        = state_read_data[52:51];
-    wire [46:0] r1_carry         = state_read_data[99:53];
+    wire [STATE_WIDTH-54:0] r1_carry = state_read_data[STATE_WIDTH-1:53];
 
-    localparam SIDE_WIDTH = 55;
+    localparam SIDE_WIDTH = STATE_WIDTH - 45;
 
     wire [SIDE_WIDTH-1:0] r1_side = {r1_carry, r1_error, r1_kind, r1_context};
     wire [SIDE_WIDTH-1:0] r6_side;
@@ -397,6 +447,8 @@ module fmi_lane #(
     wire        r6_phase    = r6_side[41];
     wire [4:0]  r6_status   = r6_side[46:42];
     wire [7:0]  r6_slot     = r6_side[54:47];
+    wire        r6_retry    = RESEEDING && r6_side[SIDE_WIDTH-2];
+    wire        r6_seed     = RESEEDING && r6_side[SIDE_WIDTH-1];
 
     // ------------------------------------------------------------------------
     // First bound of a two-line step
@@ -447,6 +499,9 @@ module fmi_lane #(
     reg  [4:0]  d0_status;
     reg  [7:0]  d0_slot;
     reg  [1:0]  d0_start_symbol;
+    reg         d0_retry;
+    reg         d0_seed;
+    reg         d0_stored_symbol;
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire [4:0]  next_d0_context = step_complete ? r6_context : adm2_context;
@@ -491,6 +546,17 @@ module fmi_lane #(
             d0_start_symbol <= adm2_symbol;
         end
 
+    always @(posedge clk)
+        if (step_complete) begin
+            d0_retry         <= r6_retry;
+            d0_seed          <= r6_seed;
+            d0_stored_symbol <= 1'b0;
+        end else begin
+            d0_retry         <= adm2_retry;
+            d0_seed          <= adm2_seed;
+            d0_stored_symbol <= adm2_stored_symbol;
+        end
+
     wire [7:0] d0_stop = d0_phase ? d0_mark : 8'd0;
 
     // ------------------------------------------------------------------------
@@ -518,6 +584,8 @@ module fmi_lane #(
     reg  [4:0]  d1_status;
     reg  [7:0]  d1_slot;
     reg  [1:0]  d1_symbol;
+    reg         d1_retry;
+    reg         d1_seed;
 
     always @(posedge clk)
         if (rst)
@@ -536,7 +604,9 @@ module fmi_lane #(
         d1_at_mark       <= d0_position == d0_mark;
         d1_at_stop       <= d0_position == d0_stop;
         d1_short_of_mark <= d0_position < d0_mark;
-        d1_fetch         <= d0_position != d0_stop + 8'd1;
+        // The last step of a retry fetches the base below its stop, because
+        // the seed's next retry takes its first symbol from there.
+        d1_fetch         <= d0_retry || d0_position != d0_stop + 8'd1;
         d1_position      <= d0_position - 8'd1;
         d1_pos           <= d0_position - 8'd2;
         d1_lines         <= d0_lines + {14'd0, d0_step_lines};
@@ -544,7 +614,9 @@ module fmi_lane #(
         d1_phase         <= d0_phase;
         d1_status        <= d0_status;
         d1_slot          <= d0_slot;
-        d1_symbol        <= d0_start ? d0_start_symbol : next_symbol_read;
+        d1_symbol        <= d0_start && !d0_stored_symbol ? d0_start_symbol : next_symbol_read;
+        d1_retry         <= d0_retry;
+        d1_seed          <= d0_seed;
     end
 
     reg ev_step_reg;
@@ -556,6 +628,16 @@ module fmi_lane #(
             ev_step_reg <= d0_valid && !d0_start;
 
     assign ev_step = ev_step_reg;
+
+    reg ev_retry_reg;
+
+    always @(posedge clk)
+        if (rst)
+            ev_retry_reg <= 1'b0;
+        else
+            ev_retry_reg <= start_take && adm2_retry;
+
+    assign ev_retry = ev_retry_reg;
 
     // next step of the same string
     wire [19:0] next_line_top    = d1_top[24:5];
@@ -586,8 +668,10 @@ module fmi_lane #(
     /* verilator lint_on UNUSEDSIGNAL */
     reg         finish;
     reg  [8:0]  finish_aux;
+    reg         finish_retry;
 
-    localparam DONE_WIDTH = 30;
+    // a reseeding lane marks the ends of retries
+    localparam DONE_WIDTH = RESEEDING ? 31 : 30;
 
     wire                  done_valid;
     wire [DONE_WIDTH-1:0] done_data;
@@ -596,15 +680,23 @@ module fmi_lane #(
     wire [15:0]           done_lines   = done_data[20:5];
     /* verilator lint_off UNUSEDSIGNAL */
     wire [8:0]            done_aux     = done_data[29:21];
+    wire                  done_retry   = RESEEDING && done_data[DONE_WIDTH-1];
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign token_push = d1_valid && push;
     assign token_data = {d1_slot, push_pos, push_fetch, push_symbol, push_two,
                          push_line_bottom, push_line_top, d1_context};
-    assign state_write_data = {d1_slot, push_status, push_phase, d1_mark, push_two,
-                               d1_lines, push_position, push_symbol,
-                               push_offset_bottom, push_offset_top,
-                               push_line_bottom, push_line_top};
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [101:0] state_write_full = {d1_seed, d1_retry,
+                                     d1_slot, push_status, push_phase, d1_mark, push_two,
+                                     d1_lines, push_position, push_symbol,
+                                     push_offset_bottom, push_offset_top,
+                                     push_line_bottom, push_line_top};
+    wire [30:0]  done_write_full  = {finish_retry, finish_aux, d1_lines, d1_context};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign state_write_data = state_write_full[STATE_WIDTH-1:0];
 
     fmi_lane_fifo #(
         .WIDTH      (DONE_WIDTH),
@@ -613,7 +705,7 @@ module fmi_lane #(
         .clk        (clk),
         .rst        (rst),
         .push       (d1_valid && finish),
-        .push_data  ({finish_aux, d1_lines, d1_context}),
+        .push_data  (done_write_full[DONE_WIDTH-1:0]),
         .head_valid (done_valid),
         .head_data  (done_data),
         .pop        (done_pop)
@@ -669,6 +761,7 @@ module fmi_lane #(
             wire [1:0]  s0_code          = d1_start0[63:62];
             wire        s0_ok            = d1_start0[64];
 
+            // A retry ends with FOUND when completed, EMPTY or ECC otherwise.
             wire        seed_end = d1_error || d1_empty || d1_at_stop;
             wire [1:0]  code     = d1_error ? SEED_ECC :
                                    d1_empty ? (d1_skip ? SEED_N : SEED_EMPTY) : SEED_FOUND;
@@ -690,6 +783,7 @@ module fmi_lane #(
                 interval_seed      = d1_phase;
                 finish             = 1'b0;
                 finish_aux         = {d1_status, 2'b00, 2'b00};
+                finish_retry       = 1'b0;
 
                 if (seed_end && code == SEED_FOUND)
                     interval_write = 1'b1;
@@ -718,6 +812,15 @@ module fmi_lane #(
                     finish     = 1'b1;
                     finish_aux = {d1_status, 2'b00, code};
                 end
+
+                // a retry always ends in the done queue and keeps the intervals
+                if (d1_retry) begin
+                    push           = !seed_end;
+                    interval_write = 1'b0;
+                    finish         = seed_end;
+                    finish_aux     = {6'd0, d1_seed, code};
+                    finish_retry   = 1'b1;
+                end
             end
 
             // intervals of seeds 0 and 1
@@ -738,18 +841,26 @@ module fmi_lane #(
                 .read_data     (interval_read)
             );
 
-            // repetitive limit, slot and seed 2 from admission
-            wire [85:0] record_read;
-            reg         record_read_enable;
+            // repetitive limit, slot and seed 2 from admission, and with
+            // reseeding the retry count and the bases below seeds 1 and 2
+            localparam RECORD_WIDTH = RESEED ? 93 : 86;
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [92:0] record_write = {in_desc[`FMI_DESC_RESEED], in_desc[`FMI_DESC_BASE_SEED2],
+                                        in_desc[`FMI_DESC_BASE_SEED1], in_desc[`FMI_DESC_REP_LIMIT],
+                                        in_desc[`FMI_DESC_SLOT], in_seed2};
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [RECORD_WIDTH-1:0] record_read;
+            reg                     record_read_enable;
 
             fmi_lane_ram #(
-                .WIDTH      (86),
+                .WIDTH      (RECORD_WIDTH),
                 .ADDR_WIDTH (5)
             ) record (
                 .clk           (clk),
                 .write_enable  (accept),
                 .write_address (free_id),
-                .write_data    ({in_desc[`FMI_DESC_REP_LIMIT], in_desc[`FMI_DESC_SLOT], in_seed2}),
+                .write_data    (record_write[RECORD_WIDTH-1:0]),
                 .read_enable   (record_read_enable),
                 .read_address  (done_context),
                 .read_data     (record_read)
@@ -758,12 +869,13 @@ module fmi_lane #(
             wire [25:0] rep_limit = record_read[85:60];
 
             // result assembly
-            localparam OUT_IDLE  = 3'd0;
-            localparam OUT_SEED0 = 3'd1;
-            localparam OUT_SEED1 = 3'd2;
-            localparam OUT_SIZE  = 3'd3;
-            localparam OUT_REP   = 3'd4;
-            localparam OUT_HOLD  = 3'd5;
+            localparam OUT_IDLE   = 3'd0;
+            localparam OUT_SEED0  = 3'd1;
+            localparam OUT_SEED1  = 3'd2;
+            localparam OUT_SIZE   = 3'd3;
+            localparam OUT_REP    = 3'd4;
+            localparam OUT_HOLD   = 3'd5;
+            localparam OUT_DECIDE = 3'd6;
 
             reg  [2:0]  out_state;
             reg  [77:0] out_top;
@@ -774,10 +886,18 @@ module fmi_lane #(
             reg  [15:0] out_status;
             reg         out_valid;
 
-            wire [1:0]  code_s0 = done_aux[1:0];
-            wire [1:0]  code_s1 = done_aux[8:7];
-            wire [1:0]  code_s2 = done_aux[6:5];
-            wire        whole_n = done_aux[4];
+            // seed codes of the first finish, kept in the reseed state
+            // for the evaluations after a retry
+            wire [6:0]  state_codes;
+            wire [6:0]  codes   = done_retry ? state_codes : {done_aux[8:4], done_aux[1:0]};
+            wire [1:0]  code_s0 = codes[1:0];
+            wire [1:0]  code_s1 = codes[6:5];
+            wire [1:0]  code_s2 = codes[4:3];
+            wire        whole_n = codes[2];
+
+            wire        retry_load;
+            wire        retry_due;
+            wire        reseed_off;
 
             always @* begin
                 interval_read_enable = 1'b0;
@@ -831,9 +951,24 @@ module fmi_lane #(
                                            size0 > rep_limit, code_s0 == SEED_ECC,
                                            code_s0 == SEED_N, code_s0 == SEED_EMPTY,
                                            2'b00, whole_n, 1'b0};
-                            out_valid  <= 1'b1;
-                            out_state  <= OUT_HOLD;
+                            // A read admitted with R = 0 skips the decision, so
+                            // that its record leaves when the golden image's does.
+                            if (RESEED && !reseed_off) begin
+                                out_state <= OUT_DECIDE;
+                            end else begin
+                                out_valid <= 1'b1;
+                                out_state <= OUT_HOLD;
+                            end
                         end
+                        OUT_DECIDE:
+                            if (!RESEED) begin
+                                out_state <= OUT_IDLE;
+                            end else if (retry_load) begin
+                                out_state <= OUT_IDLE;
+                            end else if (!retry_due) begin
+                                out_valid <= 1'b1;
+                                out_state <= OUT_HOLD;
+                            end
                         OUT_HOLD:
                             if (res_ready) begin
                                 out_valid <= 1'b0;
@@ -845,8 +980,10 @@ module fmi_lane #(
                 end
             end
 
-            assign done_pop        = out_state == OUT_HOLD && res_ready;
-            assign release_context = done_pop;
+            wire record_taken = out_state == OUT_HOLD && res_ready;
+
+            assign done_pop        = record_taken || retry_load;
+            assign release_context = record_taken;
             assign release_id      = done_context;
 
             assign res_valid  = out_valid;
@@ -857,10 +994,244 @@ module fmi_lane #(
             assign res_bot    = out_bottom;
 
             assign ho_valid       = 1'b0;
-            assign ho_desc        = 208'd0;
+            assign ho_desc        = 215'd0;
             assign ho_lines       = 16'd0;
             assign ho_seed2       = 52'd0;
             assign ho_seed2_empty = 1'b0;
+
+            // ================================================================
+            // Retry path
+            // ================================================================
+            if (RESEED) begin : retry
+
+                localparam NONE        = 3'd0;
+                localparam NARROWED    = 3'd1;
+                localparam REPETITIVE  = 3'd2;
+                localparam RETRY_EMPTY = 3'd3;
+                localparam RETRY_ECC   = 3'd4;
+                localparam BLOCKED     = 3'd5;
+
+                wire [2:0] retries    = record_read[92:90];
+
+                assign reseed_off = retries == 3'd0;
+                wire [1:0] base_seed2 = record_read[89:88];
+                wire [1:0] base_seed1 = record_read[87:86];
+
+                // reseed write register
+                reg         write_valid;
+                reg         write_seed;
+                reg  [4:0]  write_context;
+                reg  [51:0] write_interval;
+
+                always @(posedge clk)
+                    if (rst)
+                        write_valid <= 1'b0;
+                    else
+                        write_valid <= d1_valid && d1_retry && seed_end && code == SEED_FOUND;
+
+                always @(posedge clk) begin
+                    write_seed     <= d1_seed;
+                    write_context  <= d1_context;
+                    write_interval <= {d1_top, d1_bottom};
+                end
+
+                // last completed retry of seeds 1 and 2
+                wire [51:0] reseed_read;
+                reg         reseed_read_enable;
+                reg         reseed_read_seed;
+
+                fmi_lane_ram #(
+                    .WIDTH      (52),
+                    .ADDR_WIDTH (6),
+                    .BLOCK      (1)
+                ) reseeds (
+                    .clk           (clk),
+                    .write_enable  (write_valid),
+                    .write_address ({write_seed, write_context}),
+                    .write_data    (write_interval),
+                    .read_enable   (reseed_read_enable),
+                    .read_address  ({reseed_read_seed, done_context}),
+                    .read_data     (reseed_read)
+                );
+
+                always @* begin
+                    reseed_read_enable = 1'b0;
+                    reseed_read_seed   = 1'b0;
+                    case (out_state)
+                        OUT_IDLE:  reseed_read_enable = done_valid;
+                        OUT_SEED0: begin
+                            reseed_read_enable = 1'b1;
+                            reseed_read_seed   = 1'b1;
+                        end
+                        default: ;
+                    endcase
+                end
+
+                // k, written with the seed 0 start
+                wire [6:0] third;
+
+                fmi_lane_ram #(
+                    .WIDTH      (7),
+                    .ADDR_WIDTH (5)
+                ) thirds (
+                    .clk           (clk),
+                    .write_enable  (adm1_move),
+                    .write_address (adm1_context),
+                    .write_data    (adm1_third[6:0]),
+                    .read_enable   (record_read_enable),
+                    .read_address  (done_context),
+                    .read_data     (third)
+                );
+
+                // reseed state: outcome and completed retries per seed
+                reg  [2:0]  count1;
+                reg  [2:0]  count2;
+                reg  [2:0]  outcome1;
+                reg  [2:0]  outcome2;
+                reg  [51:0] reseed1;
+                reg  [51:0] reseed2;
+                reg  [25:0] retried_size;
+                wire [18:0] state_read;
+
+                wire        candidate1 = retries != 3'd0 && out_status[11];
+                wire        candidate2 = retries != 3'd0 && out_status[15];
+                wire [2:0]  final1     = candidate1 && code_s0 == SEED_N ? BLOCKED : outcome1;
+                wire [2:0]  final2     = candidate2 && code_s1 == SEED_N ? BLOCKED : outcome2;
+                wire        due1       = candidate1 && final1 == NONE && count1 < retries;
+                wire        due2       = candidate2 && final2 == NONE && count2 < retries;
+
+                fmi_lane_ram #(
+                    .WIDTH      (19),
+                    .ADDR_WIDTH (5)
+                ) reseed_state (
+                    .clk           (clk),
+                    .write_enable  (out_state == OUT_DECIDE),
+                    .write_address (done_context),
+                    .write_data    ({final2, count2, final1, count1, codes}),
+                    .read_enable   (record_read_enable),
+                    .read_address  (done_context),
+                    .read_data     (state_read)
+                );
+
+                assign state_codes = state_read[6:0];
+
+                // outcome of the retry that has just ended
+                wire        ended_seed  = done_aux[2];
+                wire [1:0]  ended_code  = done_aux[1:0];
+                wire [2:0]  ended_count = (ended_seed ? state_read[15:13] : state_read[9:7]) + 3'd1;
+                reg  [2:0]  ended_outcome;
+
+                always @*
+                    if (ended_code == SEED_ECC)
+                        ended_outcome = RETRY_ECC;
+                    else if (ended_code == SEED_EMPTY)
+                        ended_outcome = RETRY_EMPTY;
+                    else if (retried_size <= rep_limit)
+                        ended_outcome = NARROWED;
+                    else if (ended_count == retries)
+                        ended_outcome = REPETITIVE;
+                    else
+                        ended_outcome = NONE;
+
+                always @(posedge clk) begin
+                    if (out_state == OUT_SEED0)
+                        reseed1 <= reseed_read;
+                    if (out_state == OUT_SEED1)
+                        reseed2 <= reseed_read;
+                    if (out_state == OUT_SIZE)
+                        retried_size <= ended_seed ? reseed2[25:0] - reseed2[51:26]
+                                                   : reseed1[25:0] - reseed1[51:26];
+
+                    if (out_state == OUT_REP && reseed_off) begin
+                        reseed1 <= 52'd0;
+                        reseed2 <= 52'd0;
+                    end
+
+                    if (out_state == OUT_REP) begin
+                        count1   <= 3'd0;
+                        count2   <= 3'd0;
+                        outcome1 <= NONE;
+                        outcome2 <= NONE;
+                        if (done_retry) begin
+                            count1   <= state_read[9:7];
+                            outcome1 <= state_read[12:10];
+                            count2   <= state_read[15:13];
+                            outcome2 <= state_read[18:16];
+                            if (ended_seed) begin
+                                outcome2 <= ended_outcome;
+                                if (ended_code == SEED_FOUND)
+                                    count2 <= ended_count;
+                            end else begin
+                                outcome1 <= ended_outcome;
+                                if (ended_code == SEED_FOUND)
+                                    count1 <= ended_count;
+                            end
+                        end
+                    end
+
+                    // slots of seeds without a completed retry are zero
+                    if (out_state == OUT_DECIDE && !retry_due) begin
+                        outcome1 <= final1;
+                        outcome2 <= final2;
+                        if (count1 == 3'd0)
+                            reseed1 <= 52'd0;
+                        if (count2 == 3'd0)
+                            reseed2 <= 52'd0;
+                    end
+                end
+
+                assign retry_due = due1 || due2;
+
+                // next retry, seed 1 first
+                reg                    pending;
+                reg  [RETRY_WIDTH-1:0] pending_start;
+
+                wire [2:0]  count     = due1 ? count1 : count2;
+                wire [7:0]  anchor    = due1 ? {1'b0, third} : {third, 1'b0};
+                wire [7:0]  extension = {3'd0, count, 2'b00} + {5'd0, count};
+                wire [7:0]  position  = anchor - extension;
+                wire [51:0] original  = due1 ? {out_top[51:26], out_bottom[51:26]}
+                                             : {out_top[77:52], out_bottom[77:52]};
+                wire [51:0] interval  = count == 3'd0 ? original : due1 ? reseed1 : reseed2;
+
+                assign retry_load = out_state == OUT_DECIDE && retry_due && !pending;
+
+                always @(posedge clk)
+                    if (rst)
+                        pending <= 1'b0;
+                    else if (retry_load)
+                        pending <= 1'b1;
+                    else if (retry_move)
+                        pending <= 1'b0;
+
+                always @(posedge clk)
+                    if (retry_load)
+                        pending_start <= {done_lines, !due1, count != 3'd0,
+                                          due1 ? base_seed1 : base_seed2,
+                                          position - 8'd5, position,
+                                          interval[25:0], interval[51:26],
+                                          record_read[59:52], done_context};
+
+                assign retry_valid = pending;
+                assign retry_start = pending_start;
+
+                wire [4:0] extension1 = {count1, 2'b00} + {2'b00, count1};
+                wire [4:0] extension2 = {count2, 2'b00} + {2'b00, count2};
+
+                assign res_reseed = {extension2, outcome2, reseed2[25:0], reseed2[51:26],
+                                     extension1, outcome1, reseed1[25:0], reseed1[51:26]};
+
+            end else begin : plain
+
+                assign retry_due   = 1'b0;
+                assign retry_load  = 1'b0;
+                assign retry_valid = 1'b0;
+                assign retry_start = {RETRY_WIDTH{1'b0}};
+                assign state_codes = 7'd0;
+                assign reseed_off  = 1'b1;
+                assign res_reseed  = 120'd0;
+
+            end
 
         end else begin : whole
 
@@ -884,6 +1255,7 @@ module fmi_lane #(
                 interval_seed      = 1'b0;
                 finish             = 1'b0;
                 finish_aux         = 9'd0;
+                finish_retry       = 1'b0;
 
                 if (d1_error) begin
                     finish     = 1'b1;
@@ -906,19 +1278,21 @@ module fmi_lane #(
             wire        whole_ecc   = done_aux[1];
             wire        seed2_empty = done_aux[0];
 
-            // descriptor as admitted
-            wire [207:0] desc_read;
-            reg          out_read;
+            // descriptor as admitted, bits 214..208 only with reseeding
+            localparam DESC_WIDTH = RESEED ? 215 : 208;
+
+            wire [DESC_WIDTH-1:0] desc_read;
+            reg                   out_read;
 
             fmi_lane_ram #(
-                .WIDTH      (208),
+                .WIDTH      (DESC_WIDTH),
                 .ADDR_WIDTH (5),
                 .BLOCK      (1)
             ) descriptors (
                 .clk           (clk),
                 .write_enable  (accept),
                 .write_address (free_id),
-                .write_data    (in_desc),
+                .write_data    (in_desc[DESC_WIDTH-1:0]),
                 .read_enable   (out_read),
                 .read_address  (done_context),
                 .read_data     (desc_read)
@@ -997,10 +1371,19 @@ module fmi_lane #(
             assign res_bot    = {52'd0, found_bottom};
 
             assign ho_valid       = out_handoff;
-            assign ho_desc        = desc_read;
             assign ho_lines       = done_lines;
             assign ho_seed2       = seed2_empty ? 52'd0 : interval_read;
             assign ho_seed2_empty = seed2_empty;
+
+            if (RESEED) begin : wide
+                assign ho_desc = desc_read;
+            end else begin : narrow
+                assign ho_desc = {7'd0, desc_read};
+            end
+
+            assign retry_valid = 1'b0;
+            assign retry_start = {RETRY_WIDTH{1'b0}};
+            assign res_reseed  = 120'd0;
 
         end
     endgenerate

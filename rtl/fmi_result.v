@@ -4,8 +4,10 @@
 `include "fmi_defs.vh"
 
 module fmi_result #(
-    parameter FLUSH_CYCLES  = 256,
-    parameter FRAME_RECORDS = 45
+    parameter FLUSH_CYCLES       = 256,
+    parameter FRAME_RECORDS      = 45,
+    parameter FRAME_RECORDS_LONG = 30,
+    parameter RESEED             = 0
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -21,10 +23,12 @@ module fmi_result #(
     input  wire [79:0]  res_lines,
     input  wire [389:0] res_top,
     input  wire [389:0] res_bot,
+    input  wire [599:0] res_reseed,
 
     output reg          release_pulse,
     output wire         empty,
 
+    input  wire         reseed_level,
     input  wire [31:0]  credit_limit,
     input  wire         probe_req,
 
@@ -46,8 +50,10 @@ module fmi_result #(
     output reg          ev_reply_frame
 );
 
-    localparam       RECORD_W    = 188;
-    localparam [5:0] FRAME_LIMIT = FRAME_RECORDS;
+    localparam       RECORD_W         = (RESEED != 0) ? 308 : 188;
+    localparam       WORD_W           = (RESEED != 0) ? 4 : 3;
+    localparam [5:0] FRAME_LIMIT      = FRAME_RECORDS;
+    localparam [5:0] FRAME_LIMIT_LONG = FRAME_RECORDS_LONG;
 
     localparam [2:0] IDLE          = 3'd0,
                      RESULT_HEAD0  = 3'd1,
@@ -100,8 +106,31 @@ module fmi_result #(
     reg  [7:0]          write_slot;
     reg  [RECORD_W-1:0] write_data;
 
-    wire [77:0] granted_top = res_top[grant_index * 78 +: 78];
-    wire [77:0] granted_bot = res_bot[grant_index * 78 +: 78];
+    wire [77:0]  granted_top = res_top[grant_index * 78 +: 78];
+    wire [77:0]  granted_bot = res_bot[grant_index * 78 +: 78];
+    wire [187:0] granted_result = {res_status[grant_index * 16 +: 16],
+                                   res_lines[grant_index * 16 +: 16],
+                                   granted_top[25:0],  granted_bot[25:0],
+                                   granted_top[51:26], granted_bot[51:26],
+                                   granted_top[77:52], granted_bot[77:52]};
+    wire [RECORD_W-1:0] granted_record;
+
+    // long record words 8 to 11 above the short record
+    generate
+        if (RESEED != 0) begin : reseed_write
+            wire [119:0] granted_reseed = res_reseed[grant_index * 120 +: 120];
+
+            assign granted_record = {granted_reseed[54:52],   granted_reseed[25:0],
+                                     granted_reseed[59:55],   granted_reseed[51:26],
+                                     granted_reseed[114:112], granted_reseed[85:60],
+                                     granted_reseed[119:115], granted_reseed[111:86],
+                                     granted_result};
+        end else begin : batch_write
+            wire unused_reseed = ^res_reseed;
+
+            assign granted_record = granted_result;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -114,11 +143,7 @@ module fmi_result #(
         end
 
         write_slot <= res_slot[grant_index * 8 +: 8];
-        write_data <= {res_status[grant_index * 16 +: 16],
-                       res_lines[grant_index * 16 +: 16],
-                       granted_top[25:0],  granted_bot[25:0],
-                       granted_top[51:26], granted_bot[51:26],
-                       granted_top[77:52], granted_bot[77:52]};
+        write_data <= granted_record;
     end
 
     // ------------------------------------------------------------------------
@@ -198,32 +223,60 @@ module fmi_result #(
     // Frame decisions
     // ------------------------------------------------------------------------
 
-    reg  [2:0]  phase;
-    reg  [2:0]  word;
-    reg  [5:0]  frame_count;
-    reg  [5:0]  remaining;
-    reg  [8:0]  flush_timer;
-    reg         probe_pending;
-    reg         prefer_reply;
-    reg  [15:0] result_seq;
-    reg         tx_is_result;
-    reg         tx_valid_q;
+    reg  [2:0]        phase;
+    reg  [WORD_W-1:0] word;
+    reg  [5:0]        frame_count;
+    reg  [5:0]        remaining;
+    reg  [8:0]        flush_timer;
+    reg               probe_pending;
+    reg               prefer_reply;
+    reg  [15:0]       result_seq;
+    reg               tx_is_result;
+    reg               tx_valid_q;
+
+    wire              long_records;
+    wire [5:0]        frame_limit;
+    wire [WORD_W-1:0] read_word;
+    wire [WORD_W-1:0] last_word;
+
+    // The record kind is taken as a level from the intake. The intake changes
+    // it only while empty is high, so it never changes inside a frame.
+    generate
+        if (RESEED != 0) begin : reseed_kind
+            assign long_records = reseed_level;
+            assign frame_limit  = reseed_level ? FRAME_LIMIT_LONG : FRAME_LIMIT;
+            assign read_word    = reseed_level ? 4'd10 : 4'd6;
+            assign last_word    = reseed_level ? 4'd11 : 4'd7;
+        end else begin : batch_kind
+            wire unused_level = reseed_level;
+
+            assign long_records = 1'b0;
+            assign frame_limit  = FRAME_LIMIT;
+            assign read_word    = 3'd6;
+            assign last_word    = 3'd7;
+        end
+    endgenerate
 
     wire       advance       = !tx_valid_q || tx_ready;
     wire       timer_expired = flush_timer == FLUSH_CYCLES;
-    wire       full_frame    = ready_count >= FRAME_RECORDS;
+    wire       full_frame    = ready_count >= {3'd0, frame_limit};
     wire       result_due    = full_frame || (ready_count != 9'd0 && timer_expired) || probe_pending;
     wire       open_reply    = phase == IDLE && reply_valid && (!result_due || prefer_reply);
     wire       open_result   = phase == IDLE && result_due && !open_reply;
-    wire [5:0] open_count    = full_frame ? FRAME_LIMIT : ready_count[5:0];
+    wire [5:0] open_count    = full_frame ? frame_limit : ready_count[5:0];
     wire [2:0] body_words    = (reply_body_words > 3'd4) ? 3'd4 : reply_body_words;
-    wire       last_body     = word == body_words - 3'd1;
+    wire       last_body     = word[2:0] == body_words - 3'd1;
+    wire       last_record   = word == last_word;
+
+    // a frame without records is always a RESULT_BATCH
+    wire [7:0] frame_type    = (long_records && frame_count != 6'd0) ? `FMI_T_RESULT_RESEED
+                                                                    : `FMI_T_RESULT_BATCH;
 
     assign store_read = !rst && advance && remaining != 6'd0
-                        && (phase == RESULT_HEAD0 || (phase == RESULT_RECORD && word == 3'd6));
+                        && (phase == RESULT_HEAD0 || (phase == RESULT_RECORD && word == read_word));
 
     assign fetch      = !rst && advance && remaining != 6'd0
-                        && (phase == RESULT_HEAD1 || (phase == RESULT_RECORD && word == 3'd7));
+                        && (phase == RESULT_HEAD1 || (phase == RESULT_RECORD && last_record));
 
     assign reply_ready = !rst && advance
                          && ((phase == REPLY_HEAD1 && body_words == 3'd0)
@@ -245,36 +298,55 @@ module fmi_result #(
     // Frame builder
     // ------------------------------------------------------------------------
 
-    reg  [31:0] record_word;
+    reg  [31:0] short_word;
+    wire [31:0] record_word;
     reg  [31:0] next_data;
     reg         next_last;
     reg         load_word;
 
     always @* begin
-        case (word)
-            3'd0:    record_word = record_id;
-            3'd1:    record_word = record_result[187:156];
-            3'd2:    record_word = {6'd0, record_result[155:130]};
-            3'd3:    record_word = {6'd0, record_result[129:104]};
-            3'd4:    record_word = {6'd0, record_result[103:78]};
-            3'd5:    record_word = {6'd0, record_result[77:52]};
-            3'd6:    record_word = {6'd0, record_result[51:26]};
-            default: record_word = {6'd0, record_result[25:0]};
+        case (word[2:0])
+            3'd0:    short_word = record_id;
+            3'd1:    short_word = record_result[187:156];
+            3'd2:    short_word = {6'd0, record_result[155:130]};
+            3'd3:    short_word = {6'd0, record_result[129:104]};
+            3'd4:    short_word = {6'd0, record_result[103:78]};
+            3'd5:    short_word = {6'd0, record_result[77:52]};
+            3'd6:    short_word = {6'd0, record_result[51:26]};
+            default: short_word = {6'd0, record_result[25:0]};
         endcase
     end
+
+    generate
+        if (RESEED != 0) begin : reseed_select
+            reg [31:0] long_word;
+
+            always @*
+                case (word[1:0])
+                    2'd0:    long_word = {3'd0, record_result[307:279]};
+                    2'd1:    long_word = {1'd0, record_result[278:248]};
+                    2'd2:    long_word = {3'd0, record_result[247:219]};
+                    default: long_word = {1'd0, record_result[218:188]};
+                endcase
+
+            assign record_word = word[WORD_W-1] ? long_word : short_word;
+        end else begin : batch_select
+            assign record_word = short_word;
+        end
+    endgenerate
 
     always @* begin
         load_word = advance;
         next_last = 1'b0;
         case (phase)
-            RESULT_HEAD0:  next_data = {`FMI_T_RESULT_BATCH, 2'b00, frame_count, result_seq};
+            RESULT_HEAD0:  next_data = {frame_type, 2'b00, frame_count, result_seq};
             RESULT_HEAD1: begin
                 next_data = credit_limit;
                 next_last = frame_count == 6'd0;
             end
             RESULT_RECORD: begin
                 next_data = record_word;
-                next_last = word == 3'd7 && remaining == 6'd0;
+                next_last = last_record && remaining == 6'd0;
             end
             REPLY_HEAD0:   next_data = {reply_type, reply_status, reply_seq};
             REPLY_HEAD1: begin
@@ -282,7 +354,7 @@ module fmi_result #(
                 next_last = body_words == 3'd0;
             end
             REPLY_BODY: begin
-                next_data = reply_body[127 - 32 * word -: 32];
+                next_data = reply_body[127 - 32 * word[2:0] -: 32];
                 next_last = last_body;
             end
             default: begin
@@ -295,7 +367,7 @@ module fmi_result #(
     always @(posedge clk)
         if (rst) begin
             phase        <= IDLE;
-            word         <= 3'd0;
+            word         <= {WORD_W{1'b0}};
             frame_count  <= 6'd0;
             remaining    <= 6'd0;
             prefer_reply <= 1'b0;
@@ -324,14 +396,14 @@ module fmi_result #(
 
                 RESULT_HEAD1:
                     if (advance) begin
-                        word  <= 3'd0;
+                        word  <= {WORD_W{1'b0}};
                         phase <= (frame_count == 6'd0) ? IDLE : RESULT_RECORD;
                     end
 
                 RESULT_RECORD:
                     if (advance) begin
-                        word <= word + 3'd1;
-                        if (word == 3'd7 && remaining == 6'd0)
+                        word <= (RESEED != 0 && last_record) ? {WORD_W{1'b0}} : word + 1'b1;
+                        if (last_record && remaining == 6'd0)
                             phase <= IDLE;
                     end
 
@@ -341,13 +413,13 @@ module fmi_result #(
 
                 REPLY_HEAD1:
                     if (advance) begin
-                        word  <= 3'd0;
+                        word  <= {WORD_W{1'b0}};
                         phase <= (body_words == 3'd0) ? IDLE : REPLY_BODY;
                     end
 
                 REPLY_BODY:
                     if (advance) begin
-                        word <= word + 3'd1;
+                        word <= word + 1'b1;
                         if (last_body)
                             phase <= IDLE;
                     end

@@ -3,11 +3,13 @@
 // ============================================================================
 
 module fmi_top #(
-    parameter IMAGE             = 0,
+    parameter IMAGE                = 0,
     // power-up timers, shortened only in simulation
-    parameter PHY_RESET_CYCLES  = 524288,
-    parameter MDIO_POLL_CYCLES  = 65536,
-    parameter RXC_STABLE_CYCLES = 131072
+    parameter PHY_RESET_CYCLES     = 524288,
+    parameter MDIO_POLL_CYCLES     = 65536,
+    parameter RXC_STABLE_CYCLES    = 131072,
+    // capture calibration period in search mode, core cycles
+    parameter RECALIBRATION_CYCLES = 67108864
 ) (
     input  wire        clk_25m,
 
@@ -113,10 +115,11 @@ module fmi_top #(
 
     // ----------------------------------------------------------- engine ----
     fmi_engine #(
-        .IMAGE             (IMAGE),
-        .PHY_RESET_CYCLES  (PHY_RESET_CYCLES),
-        .MDIO_POLL_CYCLES  (MDIO_POLL_CYCLES),
-        .RXC_STABLE_CYCLES (RXC_STABLE_CYCLES)
+        .IMAGE                (IMAGE),
+        .PHY_RESET_CYCLES     (PHY_RESET_CYCLES),
+        .MDIO_POLL_CYCLES     (MDIO_POLL_CYCLES),
+        .RXC_STABLE_CYCLES    (RXC_STABLE_CYCLES),
+        .RECALIBRATION_CYCLES (RECALIBRATION_CYCLES)
     ) engine (
         .clk_core        (clk_core),
         .clk_sram        (clk_sram),
