@@ -135,6 +135,17 @@ $(BUILD)/synth/$(TOP).json: $(RTL) rtl/fmi_defs.vh
 synth: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/report_util.py --yosys-stat $(BUILD)/synth/stat.txt
 
+# The update image (IMAGE = 1) with reseeding, from the same tree
+IMAGES := $(BUILD)/images
+UPDATE_JSON := $(IMAGES)/update/synth/$(TOP).json
+
+$(UPDATE_JSON): $(RTL) rtl/fmi_defs.vh
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "read_verilog -Irtl $(RTL); chparam -set IMAGE 1 $(TOP); \
+	    $(ABC9_SCRIPT); synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -o $(@D)/stat.txt stat"
+	@if grep -q "$(ABC_FAILED)" $(@D)/yosys.log; then \
+	    echo "synth: ABC failed, see $(@D)/yosys.log"; rm -f $@; exit 1; fi
+
 pins: $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_pins.py $(LPF) --ports $(BUILD)/synth/$(TOP).json
 	$(PYTHON) scripts/check_pins_cases.py --ports $(BUILD)/synth/$(TOP).json
@@ -144,11 +155,14 @@ pack: $(BUILD)/synth/$(TOP).json
 	    --log $(BUILD)/synth/pack.log
 	$(PYTHON) scripts/report_util.py --nextpnr $(BUILD)/synth/pack.log
 
-# logic and block RAM per unit of the synthesized netlist, beside the estimates
+# logic and block RAM per unit of both images' netlists, beside the
+# estimates, and the update image against the field upgrade's budget
 .PHONY: unit-table
-unit-table: $(BUILD)/synth/$(TOP).json
+unit-table: $(BUILD)/synth/$(TOP).json $(UPDATE_JSON)
 	$(PYTHON) scripts/unit_table.py --self-test
 	$(PYTHON) scripts/unit_table.py $< | tee $(BUILD)/synth/unit_table.txt
+	$(PYTHON) scripts/unit_table.py $(UPDATE_JSON) | tee $(IMAGES)/update/synth/unit_table.txt
+	$(PYTHON) scripts/unit_table.py --compare $< $(UPDATE_JSON) | tee $(IMAGES)/unit_compare.txt
 
 # ------------------------------------------------------ planted faults ----
 # Every live row of the table must be caught by its check, and the
@@ -166,7 +180,7 @@ model:
 
 # ---------------------------------------------------- route-flow checks ----
 # every route-flow check against its good and planted bad inputs
-FLOW_CHECKS := crossings clocks io_timing rx_timing sram_timing image
+FLOW_CHECKS := crossings clocks io_timing rx_timing sram_timing image same_pins
 
 flow-checks:
 	@status=0; \
@@ -197,16 +211,7 @@ ooc:
 # side, and both are packed from the
 # committed seed, with the boot address and identity that check_image.py
 # holds. Every seed is routed and reported before the status is given.
-IMAGES := $(BUILD)/images
-
-$(IMAGES)/update/synth/$(TOP).json: $(RTL) rtl/fmi_defs.vh
-	@mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "read_verilog -Irtl $(RTL); chparam -set IMAGE 1 $(TOP); \
-	    $(ABC9_SCRIPT); synth_ecp5 -nowidelut -top $(TOP) -json $@"
-	@if grep -q "$(ABC_FAILED)" $(@D)/yosys.log; then \
-	    echo "synth: ABC failed, see $(@D)/yosys.log"; rm -f $@; exit 1; fi
-
-images: $(BUILD)/synth/$(TOP).json $(IMAGES)/update/synth/$(TOP).json
+images: $(BUILD)/synth/$(TOP).json $(UPDATE_JSON)
 	@mkdir -p $(BUILD)/pnr $(IMAGES)/update
 	status=0; \
 	JSON=$(BUILD)/synth/$(TOP).json SEEDS="$(SEEDS)" scripts/pnr_seeds.sh $(BUILD)/pnr \
@@ -216,6 +221,11 @@ images: $(BUILD)/synth/$(TOP).json $(IMAGES)/update/synth/$(TOP).json
 	wait $$golden || status=1; \
 	wait $$update || status=1; \
 	cat $(BUILD)/pnr/seeds.log $(IMAGES)/update/seeds.log; \
+	for seed in $(SEEDS); do \
+	    echo "seed $$seed, update image against the golden image:"; \
+	    $(PYTHON) scripts/check_same_pins.py $(BUILD)/pnr/seed$$seed \
+	        $(IMAGES)/update/seed$$seed || status=1; \
+	done; \
 	ecppack --compress $$($(PYTHON) scripts/check_image.py --pack-options golden) \
 	    $(BUILD)/pnr/seed1/$(TOP).config $(IMAGES)/golden.bit; \
 	ecppack --compress $$($(PYTHON) scripts/check_image.py --pack-options update) \

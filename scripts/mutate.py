@@ -87,6 +87,7 @@ FILES = [
     ("scripts/check_io_timing.py",   "flow",       "flow-checks:io_timing"),
     ("scripts/check_rx_timing.py",   "flow",       "flow-checks:rx_timing"),
     ("scripts/check_sram_timing.py", "flow",       "flow-checks:sram_timing"),
+    ("scripts/check_same_pins.py",   "flow",       "flow-checks:same_pins"),
 ]
 
 # No CI check judges these, so no row is drawn in them. Their faults go
@@ -126,7 +127,7 @@ CHECKS = {
                        "--build", "build/verif", "--jobs", "{jobs}", "--lengths", LENGTHS], 1500),
     "flow-checks":   (["make", "flow-checks"],                                   300),
 }
-FLOW_CHECKS = ["crossings", "io_timing", "rx_timing", "sram_timing"]
+FLOW_CHECKS = ["crossings", "io_timing", "rx_timing", "sram_timing", "same_pins"]
 
 # longest first, so that the slow rows do not trail the run
 COST = {"sim-top": 5, "unit-bank": 4, "sim-core": 3, "unit-lane": 2, "unit-result": 2,
@@ -761,6 +762,11 @@ def sites(root, path, operator):
     return found
 
 
+def within(found, first, last):
+    return {number: site for number, site in found.items()
+            if number >= first and (last is None or number <= last)}
+
+
 # ============================================================================
 # Draw
 # ============================================================================
@@ -777,6 +783,11 @@ def draw(args):
         sys.exit("mutate: %s is not a candidate file" % args.file)
     if args.area and args.area not in AREAS:
         sys.exit("mutate: no area %s" % args.area)
+    first, last = 1, None
+    if args.within:
+        if not args.file or not re.fullmatch(r"\d+:\d+", args.within):
+            sys.exit("mutate: --within takes FIRST:LAST and needs --file")
+        first, last = map(int, args.within.split(":"))
 
     added = []
     while len(added) < args.count:
@@ -805,12 +816,12 @@ def draw(args):
             path = rng.choice(choices)
             kind = kind_of(path)
             usable = [op for op in sorted(operators) if operators[op][0] == kind]
-            usable = [op for op in usable if sites(ROOT, path, op)]
+            usable = [op for op in usable if within(sites(ROOT, path, op), first, last)]
             if not usable:
                 choices.remove(path)
                 continue
             operator = rng.choice(usable)
-            found = sites(ROOT, path, operator)
+            found = within(sites(ROOT, path, operator), first, last)
             number = rng.choice(sorted(found))
             line, variants = found[number]
             mutated = rng.choice(variants)
@@ -1316,6 +1327,8 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--area", help="draw only in this area")
     drawing.add_argument("--file", help="draw only in this candidate file")
+    drawing.add_argument("--within", help="draw only in lines FIRST:LAST of --file, such as "
+                         "a generate block of one image")
 
     for name in ("equivalent", "dropped"):
         marking = commands.add_parser(name)

@@ -15,12 +15,14 @@ pattern = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PA
 targets = {"clk": 89.0, "clk_core": 89.0, "clk_ctrl": 67.0, "clk_rx": 167.0, "clk_tx": 167.0,
            "rxc_raw": 167.0, "clk_sram": 178.0}
 logs = {"bank": ["bank.log"], "tables": ["tables.log"],
-        "lane": ["lane/lane0.pnr.log", "lane/lane1.pnr.log"],
+        "lane": ["lane/lane0.pnr.log", "lane/lane1.pnr.log", "lane/lane1r.pnr.log"],
         "intake": ["intake/timing/nextpnr.log"],
         "loader": ["loader/fmi_loader.pnr.log", "loader/fmi_core_regs.pnr.log"],
         "result": ["result/synth/nextpnr-1.log"],
         "eth": ["eth/ooc/nextpnr_1.log", "eth/ooc/nextpnr_2.log", "eth/ooc/nextpnr_3.log"],
-        "ctrl": ["ctrl/ooc_ctrl_pnr.log", "ctrl/ooc_reset_pnr.log"]}
+        "ctrl": ["ctrl/ooc_ctrl_pnr.log", "ctrl/ooc_reset_pnr.log"],
+        "update": ["update/fmi_intake.log", "update/fmi_core_regs.log",
+                   "update/fmi_result-1.log", "update/fmi_result-2.log"]}
 
 print("commit %s" % (root / "commit.txt").read_text().strip())
 failed = 0
@@ -106,6 +108,33 @@ tables() {
         --out-of-context --freq 89 --placer static --log "$out/tables.log" > /dev/null 2>&1
 }
 
+# the units that reseeding changes, as built in the update image (the seed
+# lane's own runs include it)
+update() {
+    local unit sources seed
+    mkdir -p "$out/update"
+    for unit in fmi_intake fmi_core_regs fmi_result; do
+        case $unit in
+            fmi_intake) sources="rtl/fmi_intake.v rtl/fmi_intake_bases.v" ;;
+            *)          sources="rtl/$unit.v" ;;
+        esac
+        yosys -q -l "$out/update/$unit.yosys.log" -p "read_verilog -Irtl $sources; \
+            chparam -set RESEED 1 $unit; synth_ecp5 -nowidelut -top $unit \
+            -json $out/update/$unit.json" || return 1
+    done
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/update/fmi_intake.json" \
+        --out-of-context --freq 89 --placer static --log "$out/update/fmi_intake.log" \
+        > /dev/null 2>&1
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/update/fmi_core_regs.json" \
+        --out-of-context --freq 89 --placer static --log "$out/update/fmi_core_regs.log" \
+        > /dev/null 2>&1
+    for seed in 1 2; do
+        nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/update/fmi_result.json" \
+            --out-of-context --freq 89 --placer static --seed $seed \
+            --log "$out/update/fmi_result-$seed.log" > /dev/null 2>&1
+    done
+}
+
 # A unit takes as many slots as it runs nextpnr at once, and its exit status
 # is written beside its output, because wait -n does not say which job ended.
 declare -A weights
@@ -139,6 +168,7 @@ start intake  1 make -C tb/unit/intake timing BUILD="$out/intake"
 start loader  1 env OUT="$out/loader" tb/unit/loader/timing.sh
 start result  1 env BUILD="$out/result" tb/unit/result/ooc.sh
 start ctrl    1 tb/unit/ctrl/ooc.sh "$out/ctrl"
+start update  1 update
 wait
 
 summarize "$out"

@@ -291,6 +291,59 @@ def print_tables(path, counts, totals, through_ports):
             (sum_estimate, sum_ram) + ESTIMATE_TOTALS))
 
 
+# ------------------------------------------------------------- two images ----
+# The field upgrade may grow the design by a tenth of the design at 9d69f24
+# (Field Upgrade, section 7.1), counted in LUT4 sites, flip-flops and DP16KD.
+BUDGET = {"sites": 31619, "FF": 23158, "DP16KD": 133}
+
+
+def unit_figures(row):
+    return {"sites": sites(row), "FF": row["TRELLIS_FF"], "DP16KD": row["DP16KD"]}
+
+
+def compare_images(golden_path, update_path, rtl, budget):
+    directions = port_directions(rtl)
+    images = []
+    for path in (golden_path, update_path):
+        counts, totals, _, problems = attribute(load_netlist(path), directions)
+        if problems:
+            raise Failure("%s: %s" % (path, problems[0]))
+        images.append((counts, totals))
+    (golden, golden_totals), (update, update_totals) = images
+
+    rule = "-" * 104
+    print("golden %s" % golden_path)
+    print("update %s" % update_path)
+    print(rule)
+    print("%-20s %9s %9s %7s %9s %9s %7s %7s %7s %5s" % (
+        "unit", "sites", "update", "growth", "FF", "update", "growth", "DP16KD", "update",
+        "grow"))
+    print(rule)
+    for unit in [unit for unit, _, _ in UNITS] + [WIRING_ROW]:
+        old, new = unit_figures(golden[unit]), unit_figures(update[unit])
+        print("%-20s %9d %9d %+7d %9d %9d %+7d %7d %7d %+5d" % (
+            unit, old["sites"], new["sites"], new["sites"] - old["sites"], old["FF"],
+            new["FF"], new["FF"] - old["FF"], old["DP16KD"], new["DP16KD"],
+            new["DP16KD"] - old["DP16KD"]))
+    print(rule)
+    old, new = unit_figures(golden_totals), unit_figures(update_totals)
+    print("%-20s %9d %9d %+7d %9d %9d %+7d %7d %7d %+5d" % (
+        "total", old["sites"], new["sites"], new["sites"] - old["sites"], old["FF"],
+        new["FF"], new["FF"] - old["FF"], old["DP16KD"], new["DP16KD"],
+        new["DP16KD"] - old["DP16KD"]))
+    print()
+    missed = []
+    for key in ("sites", "FF", "DP16KD"):
+        growth = 100.0 * (new[key] - old[key]) / old[key] if old[key] else 0.0
+        verdict = "within" if new[key] <= budget[key] else "OVER"
+        print("%-8s update %7d  budget %7d  %s  growth over this golden image %+.1f %%" % (
+            key, new[key], budget[key], verdict, growth))
+        if new[key] > budget[key]:
+            missed.append("%s %d over the budget of %d" % (key, new[key], budget[key]))
+    if missed:
+        raise Failure("update image " + ", ".join(missed))
+
+
 # -------------------------------------------------------------- self-test ----
 def self_test():
     names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
@@ -321,6 +374,29 @@ def self_test():
             passed = run.returncode == 0 and "FAIL" not in output and found
         ok &= passed
         print("unit_table self-test %-24s exit %d  %s" % (name, run.returncode, "PASS" if passed else "FAIL"))
+
+    # two images against a budget one short of the good netlist's figures
+    good = os.path.join(CASES, "good")
+    for name, margin, code in (("compare_within", 0, 0), ("compare_over_budget", 1, 1)):
+        try:
+            top = load_netlist(os.path.join(good, "netlist.json"))
+            _, totals, _, _ = attribute(top, port_directions(os.path.join(good, "rtl")))
+        except Failure as failure:
+            print("unit_table self-test %-24s FAIL  %s" % (name, failure))
+            ok = False
+            continue
+        figures = unit_figures(totals)
+        budget = ",".join(str(figures[key] - margin) for key in ("sites", "FF", "DP16KD"))
+        run = subprocess.run([sys.executable, os.path.abspath(__file__), "--rtl",
+                              os.path.join(good, "rtl"), "--compare",
+                              os.path.join(good, "netlist.json"),
+                              os.path.join(good, "netlist.json"), "--budget", budget],
+                             capture_output=True, text=True, timeout=120)
+        output = run.stdout + run.stderr
+        passed = run.returncode == code and (("over the budget" in output) == bool(code))
+        ok &= passed
+        print("unit_table self-test %-24s exit %d  %s" % (name, run.returncode,
+                                                           "PASS" if passed else "FAIL"))
     return ok
 
 
@@ -329,9 +405,23 @@ def main():
     parser.add_argument("netlist", nargs="?")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--compare", nargs=2, metavar=("GOLDEN", "UPDATE"),
+                        help="both images' netlists, per unit and against the budget")
+    parser.add_argument("--budget", help="LUT4 sites, flip-flops and DP16KD, comma separated")
     args = parser.parse_args()
     if args.self_test:
         sys.exit(0 if self_test() else 1)
+    if args.compare:
+        budget = dict(BUDGET)
+        if args.budget:
+            budget = dict(zip(("sites", "FF", "DP16KD"), map(int, args.budget.split(","))))
+        try:
+            compare_images(args.compare[0], args.compare[1], args.rtl, budget)
+        except Failure as failure:
+            print("unit_table: FAIL  %s" % failure)
+            sys.exit(1)
+        print("unit_table: update image within the budget")
+        sys.exit(0)
     if not args.netlist:
         parser.error("a netlist or --self-test is needed")
 

@@ -15,20 +15,36 @@ KIND         ?= mixed
 COUNT        ?= 20000
 SEED         ?= 7
 TURNAROUND   ?= 20000
+RETRIES      ?= 0
 RATE         := $(PYTHON) rate.py --build $(BUILD) --jobs $(JOBS)
 
-.PHONY: run smoke all core pins twoline pins-smoke selfcheck
+.PHONY: run smoke all golden core pins twoline reseed reseed-core reseed-pins pins-smoke \
+        selfcheck index
 
-# The runs share the index and the simulator builds, so one at a time.
+# Runs of one image share the simulator builds, so one at a time.
 .NOTPARALLEL:
 
 # one run on the full 32,000,000-base index
 run:
 	$(RATE) --level $(LEVEL) --kind $(KIND) --count $(COUNT) --seed $(SEED) \
-	    --turnaround-ns $(TURNAROUND)
+	    --turnaround-ns $(TURNAROUND) --reseed-retries $(RETRIES)
 
-# the release runs
-all: core pins twoline
+# The release runs. The golden and the update image have simulator builds
+# of their own, so their runs go side by side once the index is built.
+all: index
+	@status=0; \
+	$(MAKE) --no-print-directory golden > $(BUILD)/golden.log 2>&1 & golden=$$!; \
+	$(MAKE) --no-print-directory reseed > $(BUILD)/reseed.log 2>&1 & reseed=$$!; \
+	wait $$golden || status=1; \
+	wait $$reseed || status=1; \
+	cat $(BUILD)/golden.log $(BUILD)/reseed.log; \
+	exit $$status
+
+index:
+	@mkdir -p $(BUILD)
+	$(RATE) --index-only
+
+golden: core pins twoline selfcheck
 
 core:
 	$(RATE) --kind mixed --count 20000 --seed 7
@@ -43,6 +59,21 @@ pins:
 # reads from the planted exact repeats, most steps reading two lines
 twoline:
 	$(RATE) --kind twoline --count 5000 --seed 11
+
+# Update image with four retries per seed: mixed reads at the index's
+# REP_LIMIT, repeats reads at REP_LIMIT 0, one slow read ahead of 31 fast
+# ones, and the reads that cost the most lines
+reseed: reseed-core reseed-pins
+
+reseed-core:
+	$(RATE) --kind mixed --count 20000 --seed 7 --reseed-retries 4
+	$(RATE) --kind repeats --count 5000 --seed 12 --reseed-retries 4 --rep-limit 0
+	$(RATE) --kind fillstall --count 9600 --seed 13 --reseed-retries 4
+	$(RATE) --kind worst --count 2000 --seed 14 --reseed-retries 4
+
+reseed-pins:
+	$(RATE) --level pins --kind mixed --count 20000 --seed 7 --turnaround-ns 20000 \
+	    --reseed-retries 4
 
 # CI index, 500 mixed reads
 smoke:

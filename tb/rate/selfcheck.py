@@ -100,9 +100,11 @@ def check_dump(build, jobs, level):
         return False, "clean smoke run failed:\n" + output[-2000:]
     folder = os.path.join(build, name)
     replies = (0x13,) if level == "core" else (0x13, 0x01, 0x02)
-    ids, status, lines, slots = rate.read_predictions(os.path.join(folder, "predictions.txt"))
+    ids, status, lines, slots, _ = rate.read_long_predictions(
+        os.path.join(folder, "predictions.txt"))
     payloads, problems = rate.tx_frames(os.path.join(folder, "tx.txt"))
-    _, mismatches, _, found = rate.compare(payloads, ids, status, lines, slots, replies)
+    _, mismatches, _, found = rate.compare(payloads, ids, status, lines, slots,
+                                           replies=replies)
     if mismatches or problems or found:
         return False, "clean dump compared unequal"
 
@@ -111,10 +113,66 @@ def check_dump(build, jobs, level):
     altered = bytearray(payloads[index])
     altered[8 + 8 + 3] ^= 0x01
     payloads[index] = bytes(altered)
-    _, mismatches, _, _ = rate.compare(payloads, ids, status, lines, slots, replies)
+    _, mismatches, _, _ = rate.compare(payloads, ids, status, lines, slots, replies=replies)
     if len(mismatches) != 1:
         return False, f"one altered bound gave {len(mismatches)} mismatches"
     return True, mismatches[0]
+
+
+def check_long_dump(build, jobs):
+    # a clean run with reseeding, then one reseed word altered and the frame
+    # retyped as RESULT_BATCH
+    name = "selfcheck-clean-reseed"
+    code, output = run_rate(build, jobs, name, "repeats", [
+        "--reseed-retries", "4", "--rep-limit", "2",
+        "--sim", os.path.join(build, "selfcheck-sim-update")])
+    if code != 0:
+        return [(False, "clean reseeding run failed:\n" + output[-2000:])]
+    folder = os.path.join(build, name)
+    ids, status, lines, slots, words = rate.read_long_predictions(
+        os.path.join(folder, "predictions.txt"))
+    payloads, problems = rate.tx_frames(os.path.join(folder, "tx.txt"))
+    _, mismatches, _, found = rate.compare(payloads, ids, status, lines, slots, words)
+    if mismatches or problems or found:
+        return [(False, "clean reseeding dump compared unequal")]
+
+    results = []
+    index = next(i for i, payload in enumerate(payloads) if payload[0] == 0xB1)
+    altered = bytearray(payloads[index])
+    altered[8 + 32 + 3] ^= 0x01
+    _, mismatches, _, _ = rate.compare(payloads[:index] + [bytes(altered)] +
+                                       payloads[index + 1:], ids, status, lines, slots, words)
+    results.append((len(mismatches) == 1, f"altered reseed word: "
+                    f"{mismatches[0] if mismatches else 'no mismatch'}"))
+    retyped = bytearray(payloads[index])
+    retyped[0] = 0xB0
+    _, _, _, found = rate.compare(payloads[:index] + [bytes(retyped)] + payloads[index + 1:],
+                                  ids, status, lines, slots, words)
+    hits = [text for text in found if "records in a frame of type 0xb0" in text]
+    results.append((bool(hits), f"long records in a RESULT_BATCH: "
+                    f"{hits[0] if hits else 'no failure'}"))
+    return results
+
+
+def check_reseed_figures():
+    # counters and the two rate bounds of the field upgrade on made-up figures
+    results = []
+    found = rate.check_counters({"reg_reseeds_a": 3, "reg_reseeds_b": 4,
+                                 "reg_reads_released": 1}, "core", 0, 1, model_retries=8)
+    hits = [text for text in found if "RESEEDS_A + RESEEDS_B" in text]
+    results.append((bool(hits), f"retry counters one short: "
+                    f"{hits[0] if hits else 'no failure'}"))
+    found = rate.rate_failures({"lines_per_second": 90e6, "reads_per_second": 155_000},
+                               "core", "worst")
+    hits = [text for text in found if "worst reads/s" in text]
+    results.append((bool(hits), f"worst reads below the bound: "
+                    f"{hits[0] if hits else 'no failure'}"))
+    found = rate.rate_failures({"lines_per_second": 90e6, "slots_full_cycles": 0},
+                               "core", "fillstall")
+    hits = [text for text in found if "256 slots" in text]
+    results.append((bool(hits), f"fill-and-stall without a full buffer: "
+                    f"{hits[0] if hits else 'no failure'}"))
+    return results
 
 
 def main():
@@ -129,6 +187,10 @@ def main():
         caught, text = check_dump(build, args.jobs, level)
         print(f"{'caught' if caught else 'MISSED'}  altered {level} tx dump: {text}")
         failures += not caught
+
+    for hit, text in check_long_dump(build, args.jobs) + check_reseed_figures():
+        print(f"{'caught' if hit else 'MISSED'}  {text}")
+        failures += not hit
 
     for name, expected in LOG_CASES:
         path = os.path.join(CASES, name)

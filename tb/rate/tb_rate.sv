@@ -10,6 +10,11 @@
 `define CAPTURE_PHASE 1641
 `endif
 
+// reseeding built into the core, as in the update image
+`ifndef RATE_RESEED
+`define RATE_RESEED 0
+`endif
+
 module tb_rate;
 
     localparam CORE_PERIOD   = 15000;
@@ -70,7 +75,9 @@ module tb_rate;
     wire        sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_clk;
     wire [71:0] sram_a_dq, sram_b_dq;
 
-    fmi_core dut (
+    fmi_core #(
+        .RESEED          (`RATE_RESEED)
+    ) dut (
         .clk_core        (clk_core),
         .clk_sram        (clk_sram),
         .clk_capture_a   (clk_capture),
@@ -159,7 +166,7 @@ module tb_rate;
 
     // ------------------------------------------------------------ files ----
     reg [8*256-1:0] path;
-    reg [31:0]      settings [0:8];
+    reg [31:0]      settings [0:9];
     reg [32:0]      stream   [0:STREAM_DEPTH-1];
     integer         stream_words;
     integer         read_count;
@@ -341,7 +348,7 @@ module tb_rate;
                 tx_type  = tx_data[31:24];
                 tx_count = tx_data[23:16];
             end
-            if (tx_type == 8'hB0 && tx_word == 1) begin
+            if ((tx_type == 8'hB0 || tx_type == 8'hB1) && tx_word == 1) begin
                 credit_limit = tx_data;
                 credit_known = 1'b1;
             end
@@ -356,7 +363,7 @@ module tb_rate;
             end
             tx_word = tx_word + 1;
             if (tx_last) begin
-                if (tx_type == 8'hB0) begin
+                if (tx_type == 8'hB0 || tx_type == 8'hB1) begin
                     result_frames    = result_frames + 1;
                     results_received = results_received + tx_count;
                 end else if (tx_type == 8'h93) begin
@@ -456,6 +463,7 @@ module tb_rate;
     reg [63:0] tx_busy;
     reg [63:0] result_wait [0:4];
     reg [63:0] in_flight_sum;
+    integer    slots_max;
 
     integer i;
 
@@ -476,6 +484,7 @@ module tb_rate;
         {handoff_wait_a, handoff_wait_b} = 128'd0;
         {slots_full, rx_offer, rx_stall, tx_busy} = 256'd0;
         in_flight_sum = 64'd0;
+        slots_max     = 0;
         for (i = 0; i < 5; i = i + 1)
             result_wait[i] = 64'd0;
     end
@@ -547,6 +556,8 @@ module tb_rate;
             in_flight_sum = in_flight_sum + (admitted - released);
             if (admitted - released >= 256)
                 slots_full = slots_full + 1;
+            if (admitted - released > slots_max)
+                slots_max = admitted - released;
 
             if (rx_valid) begin
                 rx_offer = rx_offer + 1;
@@ -654,6 +665,7 @@ module tb_rate;
             stat("handoff_wait_b", handoff_wait_b);
             stat("in_flight_sum", in_flight_sum);
             stat("slots_full", slots_full);
+            stat("slots_max", slots_max);
             stat("rx_offer", rx_offer);
             stat("rx_stall", rx_stall);
             stat("tx_busy", tx_busy);
@@ -669,12 +681,14 @@ module tb_rate;
     endtask
 
     // ---------------------------------------------------------- counters ----
+    localparam COUNTERS = `RATE_RESEED ? 22 : 20;
+
     integer counter;
-    reg [31:0] counters [0:19];
+    reg [31:0] counters [0:21];
 
     task automatic read_counters;
         begin
-            for (counter = 0; counter < 20; counter = counter + 1) begin
+            for (counter = 0; counter < COUNTERS; counter = counter + 1) begin
                 register_read(8'h80 + 8'(counter * 4));
                 counters[counter] = access_data;
             end
@@ -698,6 +712,10 @@ module tb_rate;
             stat("reg_steps_seed_a", counters[17]);
             stat("reg_steps_whole_b", counters[18]);
             stat("reg_steps_seed_b", counters[19]);
+            if (`RATE_RESEED) begin
+                stat("reg_reseeds_a", counters[20]);
+                stat("reg_reseeds_b", counters[21]);
+            end
         end
     endtask
 
@@ -722,6 +740,8 @@ module tb_rate;
         register_write(8'h20, settings[4]);
         register_write(8'h24, settings[5]);
         register_write(8'h28, settings[6]);
+        if (settings[9] != 32'd0)
+            register_write(8'h2C, settings[9]);
 
         // LOAD_CLOSE with the model's checksum, scanned by the card
         phase_start = cycle;

@@ -6,6 +6,11 @@
 
 `include "board.vh"
 
+// boot image of the card, 1 for the update image with reseeding
+`ifndef RATE_IMAGE
+`define RATE_IMAGE 0
+`endif
+
 `define CORE top.engine.core
 
 module tb_rate_pins;
@@ -65,7 +70,9 @@ module tb_rate_pins;
     pullup (flash_dq[2]);
     pullup (flash_dq[3]);
 
-    fmi_top top (
+    fmi_top #(
+        .IMAGE           (`RATE_IMAGE)
+    ) top (
         .clk_25m         (clk_25m),
         .sram_a_addr     (sram_a_addr),
         .sram_a_ce_n     (sram_a_ce_n),
@@ -185,7 +192,7 @@ module tb_rate_pins;
 
     // ------------------------------------------------------------ files ----
     reg [8*256-1:0] path;
-    reg [31:0]      settings [0:8];
+    reg [31:0]      settings [0:9];
     reg [32:0]      stream   [0:STREAM_DEPTH-1];
     integer         stream_words;
     integer         read_count;
@@ -381,7 +388,7 @@ module tb_rate_pins;
                 $fwrite(tx_file, "%0d %08x\n", w == card_word_count - 1, card_words[w]);
             frame_type = card_words[0][31:24];
             count      = card_words[0][23:16];
-            if (frame_type == 8'hB0 && card_word_count >= 2) begin
+            if ((frame_type == 8'hB0 || frame_type == 8'hB1) && card_word_count >= 2) begin
                 result_frames    = result_frames + 1;
                 results_received = results_received + count;
                 last_result_time = $time;
@@ -603,6 +610,7 @@ module tb_rate_pins;
     reg [63:0] full_whole_a = 64'd0, full_whole_b = 64'd0;
     reg [63:0] dispatch_offer = 64'd0, dispatch_wait = 64'd0, dispatch_none = 64'd0;
     reg [63:0] slots_full = 64'd0, in_flight_sum = 64'd0;
+    integer    slots_max = 0;
     reg [63:0] rx_offer = 64'd0, rx_stall = 64'd0, tx_busy = 64'd0, tx_stall = 64'd0;
     reg [63:0] buffered_sum = 64'd0, buffer_empty = 64'd0, buffer_empty_free = 64'd0;
     reg [14:0] steady_buffer_min = 15'h7FFF;
@@ -683,6 +691,8 @@ module tb_rate_pins;
             in_flight_sum = in_flight_sum + 64'(admitted - released);
             if (admitted - released >= 256)
                 slots_full = slots_full + 1;
+            if (admitted - released > slots_max)
+                slots_max = admitted - released;
 
             buffered_sum = buffered_sum + 64'(buffered);
             if (released >= steady_first && released < steady_last && buffered < steady_buffer_min)
@@ -798,6 +808,7 @@ module tb_rate_pins;
             stat("dispatch_none", dispatch_none);
             stat("in_flight_sum", in_flight_sum);
             stat("slots_full", slots_full);
+            stat("slots_max", slots_max);
             stat("buffered_sum", buffered_sum);
             stat("buffer_empty", buffer_empty);
             stat("buffer_empty_free", buffer_empty_free);
@@ -820,10 +831,10 @@ module tb_rate_pins;
     // ---------------------------------------------------------- counters ----
     // Core counters from 0x180, then the Ethernet counters of the control
     // unit from 0x080.
-    localparam CORE_COUNTERS = 20;
+    localparam CORE_COUNTERS = `RATE_IMAGE ? 22 : 20;
     localparam ETH_COUNTERS  = 7;
 
-    reg [8*24-1:0] core_counter_name [0:CORE_COUNTERS-1];
+    reg [8*24-1:0] core_counter_name [0:21];
     reg [8*24-1:0] eth_counter_name  [0:ETH_COUNTERS-1];
     integer counter;
 
@@ -848,6 +859,8 @@ module tb_rate_pins;
         core_counter_name[17] = "reg_steps_seed_a";
         core_counter_name[18] = "reg_steps_whole_b";
         core_counter_name[19] = "reg_steps_seed_b";
+        core_counter_name[20] = "reg_reseeds_a";
+        core_counter_name[21] = "reg_reseeds_b";
         eth_counter_name[0]   = "reg_rx_frames";
         eth_counter_name[1]   = "reg_rx_crc_errors";
         eth_counter_name[2]   = "reg_rx_drop_fifo";
@@ -896,6 +909,8 @@ module tb_rate_pins;
         wait_status(32'h1, 32'h1);
         for (counter = 0; counter < 7; counter = counter + 1)
             register_access(1'b1, 12'h110 + 12'(counter * 4), settings[counter]);
+        if (settings[9] != 32'd0)
+            register_access(1'b1, 12'h12C, settings[9]);
 
         // LOAD_CLOSE with the model's checksum, scanned by the card
         phase_start = cycle;
