@@ -65,11 +65,17 @@ twoline:
 # ones, and the reads that cost the most lines
 reseed: reseed-core reseed-pins
 
+# The fill-and-stall run of the Field Upgrade, section 8.4, with exact
+# 75-base reads behind each slow read, cannot fill the buffer, because a
+# slow read lives fewer cycles than 256 such reads take to be admitted. It
+# runs last and stays in as a listed miss. The run with random 75-base
+# reads, which end after a few steps in both lanes, fills it.
 reseed-core:
 	$(RATE) --kind mixed --count 20000 --seed 7 --reseed-retries 4
 	$(RATE) --kind repeats --count 5000 --seed 12 --reseed-retries 4 --rep-limit 0
-	$(RATE) --kind fillstall --count 9600 --seed 13 --reseed-retries 4
 	$(RATE) --kind worst --count 2000 --seed 14 --reseed-retries 4
+	$(RATE) --kind fillstall --count 9600 --seed 13 --reseed-retries 4 --stall-fast random75
+	$(RATE) --kind fillstall --count 9600 --seed 13 --reseed-retries 4
 
 reseed-pins:
 	$(RATE) --level pins --kind mixed --count 20000 --seed 7 --turnaround-ns 20000 \

@@ -303,7 +303,8 @@ module tb_boot;
                         wait (!update.boot.busy);
                         if (host_present) begin
                             reg_read(32'h004, value, status);
-                            check(value == 32'd1, "host reaches the update image");
+                            check(status == 8'd0 && value == 32'd3,
+                                  "host reaches the update image, reseeding built in");
                             waited = 0;
                             @(posedge clk_ctrl);
                             while ((update.boot.busy || !update.boot.confirmed) && waited < 100000) begin
@@ -324,7 +325,7 @@ module tb_boot;
                 end else begin
                     if (host_present) begin
                         reg_read(32'h004, value, status);
-                        check(value == 32'd0, "host reaches the golden image");
+                        check(status == 8'd0 && value == 32'd0, "host reaches the golden image");
                     end
                     outcome = OUTCOME_GOLDEN;
                     done    = 1'b1;

@@ -14,23 +14,33 @@ export TMPDIR := /tmp
 
 all: lint sim verilator
 
+# golden build in cases, reseeding build in cases_reseed
 cases:
 	mkdir -p $(BUILD)
-	python3 intake_cases.py $(BUILD)/cases --seed $(SEED)
+	python3 intake_cases.py $(BUILD)/cases --seed $(SEED) --reseed 0
+	python3 intake_cases.py $(BUILD)/cases_reseed --seed $(SEED) --reseed 1
 
 lint:
 	verilator --lint-only -Wall -I$(RTL) --top-module fmi_intake $(SOURCES)
+	verilator --lint-only -Wall -I$(RTL) --top-module fmi_intake -GRESEED=1 $(SOURCES)
 
 sim: cases
 	iverilog -g2012 -I$(RTL) -o $(BUILD)/tb_intake.vvp tb_intake.v $(SOURCES)
 	vvp -n $(BUILD)/tb_intake.vvp +cases=$(BUILD)/cases | tee $(BUILD)/sim.log
+	iverilog -g2012 -P tb_intake.RESEED=1 -I$(RTL) -o $(BUILD)/tb_intake_reseed.vvp tb_intake.v $(SOURCES)
+	vvp -n $(BUILD)/tb_intake_reseed.vvp +cases=$(BUILD)/cases_reseed | tee $(BUILD)/sim_reseed.log
 	grep -q "^TB_INTAKE PASS" $(BUILD)/sim.log
+	grep -q "^TB_INTAKE PASS" $(BUILD)/sim_reseed.log
 
 verilator: cases
 	verilator --binary --timing -j 2 -I$(RTL) --top-module tb_intake \
 	    --Mdir $(BUILD)/obj_dir -o tb_intake tb_intake.v $(SOURCES)
 	$(BUILD)/obj_dir/tb_intake +cases=$(BUILD)/cases | tee $(BUILD)/verilator.log
+	verilator --binary --timing -j 2 -GRESEED=1 -I$(RTL) --top-module tb_intake \
+	    --Mdir $(BUILD)/obj_dir_reseed -o tb_intake tb_intake.v $(SOURCES)
+	$(BUILD)/obj_dir_reseed/tb_intake +cases=$(BUILD)/cases_reseed | tee $(BUILD)/verilator_reseed.log
 	grep -q "^TB_INTAKE PASS" $(BUILD)/verilator.log
+	grep -q "^TB_INTAKE PASS" $(BUILD)/verilator_reseed.log
 
 mutants: cases
 	./mutants.sh $(BUILD)

@@ -39,6 +39,11 @@ OP_STALLS = 0x11
 OP_RATE_START = 0x12
 OP_RATE_CHECK = 0x13
 OP_NOTE = 0x14
+OP_RESEED = 0x15
+OP_EMPTY_MODEL = 0x16
+OP_EMPTY_LOW = 0x17
+OP_CHECK_LEVEL = 0x18
+OP_RESET_LATENCY = 0x19
 
 # tb counters
 COUNT_ADM = 0
@@ -75,7 +80,7 @@ def kmer_address(bases, end):
     return address
 
 
-def descriptor(slot, length, bases, positions, rep_limit):
+def descriptor(slot, length, bases, positions, rep_limit, retries=None):
     k = length // 3
     flags = 0
     for p in positions:
@@ -95,9 +100,14 @@ def descriptor(slot, length, bases, positions, rep_limit):
     jump_whole, first_whole = string_fields(length, 8)
     jump_seed0, first_seed0 = string_fields(k, 2)
     jump_seed1, first_seed1 = string_fields(2 * k, 4)
-    return (slot | length << 8 | flags << 16 | rep_limit << 20 |
-            jump_whole << 46 | jump_seed0 << 98 | jump_seed1 << 150 |
-            first_whole << 202 | first_seed0 << 204 | first_seed1 << 206)
+    fields = (slot | length << 8 | flags << 16 | rep_limit << 20 |
+              jump_whole << 46 | jump_seed0 << 98 | jump_seed1 << 150 |
+              first_whole << 202 | first_seed0 << 204 | first_seed1 << 206)
+
+    # reseeding build: bases below seeds 1 and 2, whatever code the record holds
+    if retries is not None:
+        fields |= bases[k - 1] << 208 | bases[2 * k - 1] << 210 | retries << 212
+    return fields
 
 
 # ============================================================================
@@ -114,11 +124,18 @@ class Read:
         self.record = frames.read_record(read_id, "".join(letters), positions=list(positions))
         self.words = len(self.record) // 4
         self.valid = 75 <= length <= 150 and all(p < length for p in positions)
+        self.retries = 0
 
 
 class Scenario:
-    def __init__(self, seed):
+    def __init__(self, seed, reseed):
         self.rng = random.Random(seed)
+        self.reseed_build = reseed
+        self.reseed = 0
+        self.level = 0
+        self.empty_low = False
+        self.kind_hold = False
+        self.kinds = []
         self.commands = []
         self.adm = []
         self.desc = []
@@ -165,7 +182,15 @@ class Scenario:
 
     # model
     def admit_all(self):
+        self.kind_hold = False
         while self.buffer and self.admitted - self.released < RESULT_SLOTS:
+            # a change of kind waits for every earlier read to leave
+            kind = int(self.reseed_build and self.buffer[0].retries != 0)
+            if kind != self.level and (self.admitted != self.released or self.empty_low):
+                self.kind_hold = True
+                break
+            self.level = kind
+            self.kinds.append(kind)
             read = self.buffer.pop(0)
             slot = self.admitted % RESULT_SLOTS
             self.admitted += 1
@@ -173,8 +198,9 @@ class Scenario:
             self.counts[COUNT_ADMITTED] += 1
             self.adm.append((slot, read.read_id))
             if read.valid:
+                retries = read.retries if self.reseed_build else None
                 self.desc.append(descriptor(slot, read.length, read.bases,
-                                            read.positions, self.rep_limit))
+                                            read.positions, self.rep_limit, retries))
                 code = 0
                 for i, x in enumerate(read.bases):
                     code |= x << (2 * i)
@@ -187,8 +213,11 @@ class Scenario:
             if self.release_auto:
                 self.released = self.admitted
 
+    # A read held at a change of kind has been parsed, and so has the read
+    # behind it, so neither takes buffer space.
     def buffered_words(self):
-        return sum(r.words for r in self.buffer)
+        parsed = 2 if self.kind_hold else 0
+        return sum(r.words for r in self.buffer[parsed:])
 
     def credit(self):
         return (self.t_latest - self.buffered_words() + BUFFER_WORDS) & MASK32
@@ -212,6 +241,8 @@ class Scenario:
         self.seq = (self.seq + 1) & 0xFFFF
         if lost:
             return
+        for r in reads:
+            r.retries = self.reseed
         self.send(payload)
         if malformed:
             self.counts[COUNT_UNKNOWN] += 1
@@ -261,6 +292,7 @@ class Scenario:
         for index, value in enumerate(self.counts):
             self.op(OP_CHECK_COUNT, index, value)
         self.op(OP_CHECK_OUTSTANDING, self.admitted - self.released)
+        self.op(OP_CHECK_LEVEL, self.level)
 
     # A batch takes its verdict a few cycles after its last word is accepted.
     def set_mode_load(self, value):
@@ -276,6 +308,18 @@ class Scenario:
     def set_rep_limit(self, value):
         self.rep_limit = value
         self.op(OP_REP_LIMIT, value)
+
+    # R is latched at parse, so it changes only when no sent read waits to be
+    # parsed. The caller leaves at most one read held ahead of the parser.
+    def set_reseed(self, value):
+        self.op(OP_WAIT, 150)
+        self.reseed = value
+        self.op(OP_RESEED, value)
+
+    def set_empty_low(self, value):
+        self.empty_low = value
+        self.op(OP_EMPTY_LOW, int(value))
+        self.admit_all()
 
     def release_hold(self):
         self.release_auto = False
@@ -298,9 +342,14 @@ class Scenario:
         self.buffer = []
         self.admitted = 0
         self.released = 0
+        self.level = 0
+        self.kind_hold = False
 
     def global_reset(self):
         self.op(OP_GLOBAL_RESET, 4)
+        self.reseed = 0
+        self.level = 0
+        self.kind_hold = False
         self.buffer = []
         self.admitted = 0
         self.released = 0
@@ -350,8 +399,8 @@ class Scenario:
 # ============================================================================
 # Cases
 # ============================================================================
-def build(seed):
-    sc = Scenario(seed)
+def build(seed, reseed):
+    sc = Scenario(seed, reseed)
     rng = sc.rng
     sc.op(OP_STALLS, 1)
     sc.op(OP_FREE_MODE, 0)
@@ -552,6 +601,107 @@ def build(seed):
     sc.op(OP_CHECK_EMPTY, 1)
     sc.check_all()
 
+    # 13 descriptor fields of reseeding for every length, R from 1 to 4
+    sc.note(13)
+    reads = [sc.random_read(length) for length in range(75, 151)]
+    for length in range(75, 151):
+        k = length // 3
+        reads.append(sc.random_read(length, [rng.choice([k - 1, 2 * k - 1, k - 2, 2 * k - 2])]))
+    reads.append(sc.random_read(75, [24, 49]))
+    reads.append(sc.random_read(150, [49, 99]))
+    rng.shuffle(reads)
+    quarter = len(reads) // 4 + 1
+    for retries in (1, 2, 3, 4):
+        sc.set_reseed(retries)
+        for group in sc.batches_of(reads[(retries - 1) * quarter:retries * quarter]):
+            sc.batch(group)
+        sc.settle()
+        sc.check_all()
+
+    # 14 R latched at parse across RESEED writes, reads held behind a change
+    # of kind, with empty falling one and two cycles after the decision
+    for lag in (2, 1):
+        sc.note(14)
+        sc.op(OP_EMPTY_MODEL, lag, 10)
+        sc.release_hold()
+        sc.set_reseed(4)
+        sc.batch([sc.random_read() for _ in range(5)])
+        sc.settle()
+        sc.set_reseed(3)
+        sc.batch([sc.random_read() for _ in range(2)])
+        sc.settle()
+        sc.check_all()
+        sc.set_reseed(0)
+        sc.batch([sc.random_read()])
+        sc.op(OP_WAIT, 300)
+        sc.check_all()
+        sc.set_reseed(2)
+        sc.batch([sc.random_read() for _ in range(4)])
+        sc.settle()
+        sc.check_all()
+        sc.release_resume()
+        sc.settle()
+        sc.check_all()
+
+    # 15 an INVALID read with R = 0 into an empty buffer, then a read with
+    # R = 4 that is ready two cycles after it and must wait for the buffer.
+    # Empty rises 10 cycles after a release, the length of a frame of one
+    # 32-byte record.
+    sc.op(OP_STALLS, 0)
+    sc.op(OP_FREE_MODE, 2)
+    for lag in (2, 1):
+        sc.note(15)
+        sc.op(OP_EMPTY_MODEL, lag, 10)
+        sc.release_hold()
+        sc.set_reseed(4)
+        sc.batch([sc.random_read(150)])
+        sc.settle()
+        sc.set_reseed(0)
+        sc.batch([sc.random_read(invalid_length=0)])
+        sc.op(OP_WAIT, 100)
+        sc.set_reseed(4)
+        sc.batch([sc.random_read(75), sc.random_read(75)])
+        sc.settle()
+        sc.check_all()
+        sc.release_resume()
+        sc.settle()
+        sc.check_all()
+
+    # 16 empty held low: a change of kind waits in the reseeding build only
+    sc.note(16)
+    sc.op(OP_EMPTY_MODEL, 2, 10)
+    sc.set_empty_low(True)
+    sc.batch([sc.random_read() for _ in range(3)])
+    sc.settle()
+    sc.check_all()
+    sc.set_reseed(0)
+    sc.batch([sc.random_read() for _ in range(3)])
+    sc.op(OP_WAIT, 400)
+    sc.check_all()
+    sc.set_empty_low(False)
+    sc.settle()
+    sc.check_all()
+
+    # 17 after a core reset the level is 0 and a first read with R above zero
+    # is admitted as soon as a read with R = 0 would be
+    sc.note(17)
+    sc.core_reset()
+    sc.batch([sc.random_read(120)])
+    sc.settle()
+    sc.op(OP_RESET_LATENCY, 0)
+    sc.set_reseed(4)
+    sc.batch([sc.random_read(120) for _ in range(3)])
+    sc.settle()
+    sc.check_all()
+    sc.core_reset()
+    sc.op(OP_CHECK_LEVEL, 0)
+    sc.batch([sc.random_read(120)])
+    sc.settle()
+    sc.op(OP_RESET_LATENCY, 1)
+    sc.check_all()
+    sc.op(OP_STALLS, 1)
+    sc.op(OP_FREE_MODE, 0)
+
     sc.op(OP_END)
     return sc
 
@@ -566,7 +716,10 @@ def write(sc, out):
             f.write(f"{slot:02x}{read_id:08x}\n")
     with open(os.path.join(out, "desc.hex"), "w") as f:
         for d in sc.desc:
-            f.write(f"{d:052x}\n")
+            f.write(f"{d:054x}\n")
+    with open(os.path.join(out, "kind.hex"), "w") as f:
+        for kind in sc.kinds:
+            f.write(f"{kind:x}\n")
     with open(os.path.join(out, "bases.hex"), "w") as f:
         for b in sc.bases:
             f.write(f"{b:075x}\n")
@@ -584,8 +737,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reseed", type=int, choices=(0, 1), default=0,
+                        help="expectations of the build with reseeding")
     args = parser.parse_args()
-    sc = build(args.seed)
+    sc = build(args.seed, args.reseed)
     write(sc, args.out)
     print(f"{len(sc.commands)} commands, {len(sc.adm)} admissions, "
           f"{len(sc.desc)} dispatches, {len(sc.res)} invalid results")

@@ -6,6 +6,8 @@
 
 module tb_intake;
 
+    parameter RESEED = 0;
+
     // ========================================================================
     // Clock, DUT and stimulus signals
     // ========================================================================
@@ -25,6 +27,9 @@ module tb_intake;
     reg          mode_load = 1'b0;
     reg          index_valid = 1'b1;
     reg  [25:0]  rep_limit = 26'd0;
+    reg  [2:0]   reseed_retries = 3'd0;
+    reg          result_empty = 1'b1;
+    wire         reseed_level;
     wire         adm_valid;
     wire [7:0]   adm_slot;
     wire [31:0]  adm_id;
@@ -33,7 +38,7 @@ module tb_intake;
     reg  [51:0]  jump_data = 52'd0;
     wire [1:0]   disp_valid;
     reg  [1:0]   disp_ready = 2'b00;
-    wire [207:0] disp_desc;
+    wire [214:0] disp_desc;
     reg  [5:0]   free_a = 6'd0;
     reg  [5:0]   free_b = 6'd0;
     reg          base_rd_en_a = 1'b0;
@@ -61,7 +66,7 @@ module tb_intake;
     wire         ev_record_invalid;
     wire         ev_read_admitted;
 
-    fmi_intake dut (
+    fmi_intake #(.RESEED(RESEED)) dut (
         .clk                   (clk),
         .rst                   (rst),
         .rst_global            (rst_global),
@@ -76,6 +81,9 @@ module tb_intake;
         .mode_load             (mode_load),
         .index_valid           (index_valid),
         .rep_limit             (rep_limit),
+        .reseed_retries        (reseed_retries),
+        .result_empty          (result_empty),
+        .reseed_level          (reseed_level),
         .adm_valid             (adm_valid),
         .adm_slot              (adm_slot),
         .adm_id                (adm_id),
@@ -120,7 +128,8 @@ module tb_intake;
     localparam MAX_LOAD = 1024;
 
     reg [39:0]  expect_adm   [0:MAX_ADM-1];
-    reg [207:0] expect_desc  [0:MAX_ADM-1];
+    reg [214:0] expect_desc  [0:MAX_ADM-1];
+    reg         expect_kind  [0:MAX_ADM-1];
     reg [299:0] expect_bases [0:MAX_ADM-1];
     reg [7:0]   expect_res   [0:MAX_ADM-1];
     reg [35:0]  expect_load  [0:MAX_LOAD-1];
@@ -169,10 +178,12 @@ module tb_intake;
     reg [5:0] free_b_prev = 6'd0;
     reg [1:0] disp_valid_prev = 2'b00;
     reg [1:0] disp_fire_prev = 2'b00;
-    reg [207:0] disp_desc_prev = 208'd0;
+    reg [214:0] disp_desc_prev = 215'd0;
 
     // release bookkeeping, slots in admission order
     reg [7:0]   order_slot [0:255];
+    reg         order_kind [0:255];
+    integer     held_kind [0:1];
     integer     order_head = 0;
     integer     order_count = 0;
     reg [255:0] slot_done = 256'd0;
@@ -195,6 +206,18 @@ module tb_intake;
     reg         rst_prev = 1'b1;
     reg         first_cycle_read = 1'b0;
 
+    // result unit empty flag: drain time after each release, lag of the fall
+    // behind an admission (1 in the cycle of adm_valid, 2 in the cycle after)
+    integer     drain_left = 0;
+    integer     drain_cycles = 10;
+    reg         drain_kind = 1'b0;
+    integer     empty_lag = 2;
+    reg         empty_low = 1'b0;
+    reg         level_prev = 1'b0;
+    integer     reset_cycle = 0;
+    integer     reset_latency = -1;
+    integer     stored_latency = -1;
+
     // rate measurement
     reg     rate_armed = 1'b0;
     integer rate_adm = 0;
@@ -204,6 +227,8 @@ module tb_intake;
     initial begin
         for (i = 0; i < 11; i = i + 1)
             counts[i] = 0;
+        held_kind[0] = 0;
+        held_kind[1] = 0;
         for (i = 0; i < 8; i = i + 1) begin
             check_a_valid[i] = 3'd0;
             check_b_valid[i] = 3'd0;
@@ -254,6 +279,9 @@ module tb_intake;
             disp_valid_prev = 2'b00;
             disp_fire_prev  = 2'b00;
             tie_to_b        = 1'b0;
+            level_prev      = 1'b0;
+            reset_cycle     = cycle + 1;
+            reset_latency   = -1;
         end else begin
             // admission
             if (adm_valid) begin
@@ -265,6 +293,22 @@ module tb_intake;
                         $display("  adm %0d got slot %h id %h expected %h", counts[0], adm_slot, adm_id, adm_expected);
                         fail("admission mismatch");
                     end
+                if (counts[0] < n_adm) begin
+                    if (reseed_level !== (RESEED != 0 && expect_kind[counts[0]]))
+                        fail("reseed level differs from the admitted read's kind");
+                    if (held_kind[!expect_kind[counts[0]]] != 0 ||
+                        (drain_left > 0 && drain_kind != expect_kind[counts[0]]))
+                        begin
+                            $display("  adm %0d kind %0d, buffer holds %0d and %0d, drain %0d",
+                                     counts[0], expect_kind[counts[0]], held_kind[0],
+                                     held_kind[1], drain_left);
+                            fail("read admitted while the buffer holds the other kind");
+                        end
+                    order_kind[(order_head + order_count) % 256] = expect_kind[counts[0]];
+                    held_kind[expect_kind[counts[0]]] = held_kind[expect_kind[counts[0]]] + 1;
+                end
+                if (reset_latency < 0)
+                    reset_latency = cycle - reset_cycle;
                 counts[0] = counts[0] + 1;
                 order_slot[(order_head + order_count) % 256] = adm_slot;
                 order_count = order_count + 1;
@@ -277,6 +321,13 @@ module tb_intake;
                     rate_last = cycle;
                 end
             end
+
+            // kind level
+            if (RESEED == 0 && reseed_level !== 1'b0)
+                fail("reseed level set in a build without reseeding");
+            if (reseed_level !== level_prev && !adm_valid)
+                fail("reseed level changed without an admission");
+            level_prev = reseed_level;
 
             // dispatch
             disp_fire = disp_valid & disp_ready;
@@ -386,9 +437,15 @@ module tb_intake;
         base_rd_en_a   <= 1'b0;
         base_rd_en_b   <= 1'b0;
 
+        if (drain_left > 0)
+            drain_left = drain_left - 1;
+
         if (rst) begin
             order_head     = 0;
             order_count    = 0;
+            held_kind[0]   = 0;
+            held_kind[1]   = 0;
+            drain_left     = 0;
             slot_done      = 256'd0;
             readback_head  = 0;
             readback_count = 0;
@@ -414,6 +471,9 @@ module tb_intake;
                 (release_auto || release_budget > 0) && (!stalls || draw_release[0])) begin
                 release_pulse <= 1'b1;
                 slot_done[order_slot[order_head]] = 1'b0;
+                held_kind[order_kind[order_head]] = held_kind[order_kind[order_head]] - 1;
+                drain_kind = order_kind[order_head];
+                drain_left = drain_cycles;
                 order_head  = (order_head + 1) % 256;
                 order_count = order_count - 1;
                 if (!release_auto)
@@ -451,6 +511,10 @@ module tb_intake;
             end
         end
         rst_prev = rst;
+
+        // The fall of empty follows adm_valid by empty_lag - 1 cycles.
+        result_empty <= !empty_low && order_count == 0 && drain_left == 0 &&
+                        !(empty_lag == 1 && adm_valid && !rst);
     end
 
     // ========================================================================
@@ -515,6 +579,7 @@ module tb_intake;
         $fclose(fd);
         $readmemh({cases, "/adm.hex"}, expect_adm, 0, n_adm - 1);
         $readmemh({cases, "/desc.hex"}, expect_desc, 0, n_desc - 1);
+        $readmemh({cases, "/kind.hex"}, expect_kind, 0, n_adm - 1);
         $readmemh({cases, "/bases.hex"}, expect_bases, 0, n_desc - 1);
         $readmemh({cases, "/res.hex"}, expect_res, 0, n_res - 1);
         $readmemh({cases, "/load.hex"}, expect_load, 0, n_load - 1);
@@ -554,8 +619,10 @@ module tb_intake;
                     end
                     8'h09, 8'h0A: begin
                         rst = 1'b1;
-                        if (op == 8'h0A)
-                            rst_global = 1'b1;
+                        if (op == 8'h0A) begin
+                            rst_global     = 1'b1;
+                            reseed_retries = 3'd0;
+                        end
                         repeat (arg_a) @(negedge clk);
                         rst        = 1'b0;
                         rst_global = 1'b0;
@@ -596,6 +663,28 @@ module tb_intake;
                             fail("admission slower than the bound");
                     end
                     8'h14: $display("case %0d at cycle %0d", arg_a, cycle);
+                    8'h15: reseed_retries = arg_a[2:0];
+                    8'h16: begin
+                        empty_lag    = arg_a;
+                        drain_cycles = arg_b;
+                    end
+                    8'h17: empty_low = arg_a[0];
+                    8'h18: begin
+                        #2;
+                        if (reseed_level !== arg_a[0])
+                            fail("reseed level mismatch");
+                    end
+                    // latency from the end of a core reset to the first admission
+                    8'h19: begin
+                        if (reset_latency < 0)
+                            fail("no admission since the last reset");
+                        else if (arg_a[0] && reset_latency != stored_latency) begin
+                            $display("  first admission %0d cycles after reset, expected %0d",
+                                     reset_latency, stored_latency);
+                            fail("first admission after reset held");
+                        end
+                        stored_latency = reset_latency;
+                    end
                     default: begin
                         fail("unknown command");
                         done = 1'b1;

@@ -36,6 +36,10 @@ mutate selftest_counted fmi_loader.v   's/cmd_addr  <= {pointer, march_phase != 
 mutate setting_in_scan fmi_core_regs.v 's/(!settled_load || loader_busy)/!settled_load/'
 mutate setting_keeps_valid fmi_core_regs.v 's/write_start || write_setting ||/write_start ||/'
 mutate read_across_reset fmi_core_regs.v 's/creg_status <= (!held_write \&\& rst) ? ST_REFUSED : held_status;/creg_status <= held_status;/'
+mutate reseed_limit    fmi_core_regs.v 's/creg_wdata\[2:0\] > 3.d4/creg_wdata[2:0] > 3'"'"'d5/'
+mutate reseed_core_reset fmi_core_regs.v 's/^\( *\)if (rst_global)$/\1if (rst_global || rst)/'
+mutate retry_swapped   fmi_core_regs.v 's/{ev_retry, golden_events}/{ev_retry[0], ev_retry[1], golden_events}/'
+mutate golden_reseed   fmi_core_regs.v 's/assign is_writable    = is_golden;/assign is_writable    = is_golden || creg_addr == 8'"'"'h2C;/'
 
 # testbench runs side by side
 xargs -P "$JOBS" -I{} sh -c 'RTL="$1/$3/rtl" OUT="$1/$3" "$2/run.sh" verilator > "$1/$3.log" 2>&1' \

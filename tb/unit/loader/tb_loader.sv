@@ -71,6 +71,19 @@ module tb_loader;
     reg  [3:0]   lanes_idle   = 4'hF;
     reg          result_empty = 1'b1;
     reg  [20:0]  events       = 21'd0;
+    reg  [1:0]   retry_events = 2'd0;
+    wire [2:0]   reseed_retries;
+
+    // register file of the update image, beside the golden one
+    wire         creg_ack_update;
+    wire [31:0]  creg_rdata_update;
+    wire [1:0]   creg_status_update;
+    wire         load_mode_update, mode_load_req_update, index_valid_update;
+    wire         selftest_start_update;
+    wire [103:0] c_table_update;
+    wire [24:0]  sentinel_update, text_length_update;
+    wire [25:0]  rep_limit_update;
+    wire [2:0]   reseed_retries_update;
 
     // --------------------------------------------------------------- units ----
     fmi_loader #(.SELFTEST_WORD_BITS(SELFTEST_WORD_BITS)) loader (
@@ -123,7 +136,33 @@ module tb_loader;
         .ev_record_invalid(events[10]), .ev_read_admitted(events[11]),
         .ev_read_released(events[12]), .ev_result_frame(events[13]),
         .ev_reply_frame(events[14]), .ev_load_refused(ev_load_refused | events[15]),
-        .ev_step(events[19:16])
+        .ev_step(events[19:16]), .ev_retry(retry_events), .reseed_retries(reseed_retries)
+    );
+
+    fmi_core_regs #(.RESEED(1)) registers_update (
+        .clk(clk), .rst(rst), .rst_global(rst_global),
+        .creg_valid(creg_valid), .creg_write(creg_write), .creg_addr(creg_addr),
+        .creg_wdata(creg_wdata), .creg_ack(creg_ack_update), .creg_rdata(creg_rdata_update),
+        .creg_status(creg_status_update),
+        .intake_empty(intake_empty), .lanes_idle(lanes_idle), .result_empty(result_empty),
+        .loader_busy(loader_busy),
+        .load_mode(load_mode_update), .mode_load_req(mode_load_req_update),
+        .index_valid(index_valid_update), .c_table(c_table_update), .sentinel(sentinel_update),
+        .text_length(text_length_update), .rep_limit(rep_limit_update),
+        .selftest_start(selftest_start_update), .close_done(close_done), .close_match(close_match),
+        .selftest_done(selftest_done), .selftest_fail(selftest_fail),
+        .selftest_fail_addr_a(selftest_fail_addr_a), .selftest_fail_addr_b(selftest_fail_addr_b),
+        .selftest_errors_a(selftest_errors_a), .selftest_errors_b(selftest_errors_b),
+        .checksum_a(checksum_a), .checksum_b(checksum_b),
+        .ev_corrected_a(events[0]), .ev_corrected_b(events[1]),
+        .ev_uncorrectable_a(events[2]), .ev_uncorrectable_b(events[3]),
+        .ev_line_a(events[4]), .ev_line_b(events[5]),
+        .ev_batch_drop_load(events[6]), .ev_batch_drop_invalid(events[7]),
+        .ev_batch_drop_full(events[8]), .ev_frame_unknown(events[9]),
+        .ev_record_invalid(events[10]), .ev_read_admitted(events[11]),
+        .ev_read_released(events[12]), .ev_result_frame(events[13]),
+        .ev_reply_frame(events[14]), .ev_load_refused(ev_load_refused | events[15]),
+        .ev_step(events[19:16]), .ev_retry(retry_events), .reseed_retries(reseed_retries_update)
     );
 
     tb_bank_model bank_a (
@@ -207,6 +246,29 @@ module tb_loader;
         end
     end
 
+    // ------------------------------------------------- update register file ----
+    // The update image's register file sees the same requests and events and
+    // must answer as the golden one everywhere but at RESEED and its counters.
+    localparam [7:0] RESEED_REG = 8'h2C, RESEEDS_A = 8'hD0, RESEEDS_B = 8'hD4;
+
+    wire update_only = creg_addr == RESEED_REG || creg_addr == RESEEDS_A || creg_addr == RESEEDS_B;
+
+    always @(negedge clk) begin
+        if (creg_ack_update !== creg_ack)
+            check(0, $sformatf("update register file ack %b, golden %b", creg_ack_update, creg_ack));
+        else if (creg_ack && !update_only &&
+                 (creg_rdata_update !== creg_rdata || creg_status_update !== creg_status))
+            check(0, $sformatf("update register file answers %02x with %h status %0d, golden %h status %0d",
+                               creg_addr, creg_rdata_update, creg_status_update, creg_rdata, creg_status));
+        if ({load_mode_update, mode_load_req_update, index_valid_update, selftest_start_update,
+             c_table_update, sentinel_update, text_length_update, rep_limit_update} !==
+            {load_mode, mode_load_req, index_valid, selftest_start,
+             c_table, sentinel, text_length, rep_limit})
+            check(0, "update register file outputs differ from the golden ones");
+        if (reseed_retries !== 3'd0)
+            check(0, $sformatf("golden register file drives R = %0d", reseed_retries));
+    end
+
     // -------------------------------------------------------------- stream ----
     reg [33:0] stream [0:65535];
 
@@ -275,6 +337,9 @@ module tb_loader;
     endtask
 
     // ------------------------------------------------------------ registers ----
+    reg [31:0] update_rdata;
+    reg [1:0]  update_status;
+
     task automatic creg(input bit write, input [7:0] addr, input [31:0] data,
                         output [31:0] rdata, output [1:0] status);
         integer n;
@@ -296,6 +361,46 @@ module tb_loader;
         check(creg_ack, $sformatf("no ack within 8 cycles at %02x", addr));
         rdata  = creg_rdata;
         status = creg_status;
+        update_rdata  = creg_rdata_update;
+        update_status = creg_status_update;
+    endtask
+
+    // One request to both register files: the golden one must refuse it
+    // with status 2, the update one answer with want_status and want_data.
+    task automatic reseed_access(input bit write, input [7:0] addr, input [31:0] data,
+                                 input [1:0] want_status, input [31:0] want_data,
+                                 input string what);
+        reg [31:0] rdata;
+        reg [1:0]  status;
+        creg(write, addr, data, rdata, status);
+        check(status == 2'd2, $sformatf("%s: golden status %0d, expected 2", what, status));
+        check(update_status == want_status && (write || want_status != 2'd0 || update_rdata == want_data),
+              $sformatf("%s: update status %0d data %h, expected %0d and %h", what, update_status,
+                        update_rdata, want_status, want_data));
+    endtask
+
+    task automatic expect_reseed(input [2:0] want, input string what);
+        reseed_access(1'b0, RESEED_REG, 32'd0, 2'd0, {19'd0, 5'd5, 5'd0, want}, what);
+        check(reseed_retries_update == want,
+              $sformatf("%s: reseed_retries %0d, expected %0d", what, reseed_retries_update, want));
+    endtask
+
+    task automatic pulse_retries(input integer count_a, input integer count_b);
+        integer k;
+        for (k = 0; k < count_a || k < count_b; k = k + 1) begin
+            @(posedge clk);
+            #1;
+            retry_events = {k < count_b, k < count_a};
+            @(posedge clk);
+            #1;
+            retry_events = 2'd0;
+        end
+        wait_cycles(3);
+    endtask
+
+    task automatic expect_retry_counts(input [31:0] want_a, input [31:0] want_b, input string what);
+        reseed_access(1'b0, RESEEDS_A, 32'd0, 2'd0, want_a, {what, ", RESEEDS_A"});
+        reseed_access(1'b0, RESEEDS_B, 32'd0, 2'd0, want_b, {what, ", RESEEDS_B"});
     endtask
 
     task automatic reg_write(input [7:0] addr, input [31:0] data, input [1:0] want);
@@ -663,6 +768,35 @@ module tb_loader;
             end
             reg_write(8'hD0, 32'd0, 2'd2);
 
+            // RESEED and the retry counters, status 2 in the golden build
+            $display("%t reseed register and retry counters", $time);
+            expect_reseed(3'd0, "RESEED after the global reset");
+            for (i = 0; i <= 4; i = i + 1) begin
+                reseed_access(1'b1, RESEED_REG, i, 2'd0, 32'd0, $sformatf("RESEED write %0d", i));
+                expect_reseed(i, $sformatf("RESEED after writing %0d", i));
+            end
+            for (i = 5; i <= 7; i = i + 1) begin
+                reseed_access(1'b1, RESEED_REG, i, 2'd2, 32'd0, $sformatf("RESEED write %0d", i));
+                expect_reseed(3'd4, $sformatf("RESEED after refusing %0d", i));
+            end
+            reseed_access(1'b1, RESEED_REG, 32'hFFFF_E0F2, 2'd0, 32'd0, "RESEED write with high bits set");
+            expect_reseed(3'd2, "RESEED reads the step in bits 12..8");
+            core_reset(3);
+            expect_reseed(3'd2, "RESEED kept through a core reset");
+
+            pulse_retries(5, 3);
+            expect_retry_counts(32'd5, 32'd3, "retry pulses counted");
+            reg_write(CONTROL, 32'd2, 2'd0);
+            expect_retry_counts(32'd0, 32'd0, "after CONTROL bit 1");
+            pulse_retries(2, 7);
+            expect_retry_counts(32'd2, 32'd7, "retry pulses counted again");
+            core_reset(3);
+            expect_retry_counts(32'd0, 32'd0, "after a core reset");
+            reseed_access(1'b1, RESEEDS_A, 32'd0, 2'd2, 32'd0, "write to RESEEDS_A");
+            reseed_access(1'b1, 8'hD8, 32'd0, 2'd2, 32'd0, "write past the last counter");
+            reseed_access(1'b0, 8'hD8, 32'd0, 2'd2, 32'd0, "read past the last counter");
+            reseed_access(1'b1, RESEED_REG, 32'd4, 2'd0, 32'd0, "RESEED write 4 before the global reset");
+
             // Self-test requested while a close scan runs
             $display("%t self-test behind a close", $time);
             fork
@@ -727,6 +861,7 @@ module tb_loader;
             rst = 1'b0;
             check(!index_valid && !load_mode && text_length == 25'd0 && c_table == 104'd0 &&
                   rep_limit == 26'd64, "global reset clears settings");
+            expect_reseed(3'd0, "RESEED after a global reset");
 
             // Register requests meeting a core reset
             $display("%t register requests across a core reset", $time);

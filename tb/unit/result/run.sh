@@ -14,40 +14,54 @@ cases="$root/tests/cases/result"
 seeds="${RANDOM_SEEDS:-1 2 3}"
 mkdir -p "$build"
 
-case "$simulator" in
-    icarus)
-        iverilog -g2012 -I"$root/rtl" -o "$build/tb_result.vvp" \
-            "$root/tb/unit/result/tb_result.v" "$rtl" || { echo "FAIL: testbench did not build"; exit 1; }
-        run_case() { timeout 600 vvp -n "$build/tb_result.vvp" "$@"; }
-        ;;
-    verilator)
-        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -I"$root/rtl" \
-            --top-module tb_result --Mdir "$build/obj" -o tb_result \
-            "$root/tb/unit/result/tb_result.v" "$rtl" > "$build/build.log" 2>&1 \
-            || { echo "FAIL: testbench did not build"; tail -20 "$build/build.log"; exit 1; }
-        run_case() { timeout 600 "$build/obj/tb_result" "$@"; }
-        ;;
-    *)
-        echo "FAIL: unknown simulator $simulator"; exit 1 ;;
-esac
-
+# The golden build runs the present cases, the reseeding build every case.
+builds="${RESEED_BUILDS:-0 1}"
 passed=0
 failed=0
-for case_file in "$cases"/*.case; do
-    name="$(basename "$case_file" .case)"
-    case_seeds=1
-    [ "$name" = random ] && case_seeds="$seeds"
-    for seed in $case_seeds; do
-        log="$build/$name-$seed.log"
-        run_case "+case=$case_file" "+seed=$seed" > "$log" 2>&1
-        if grep -q "^PASS" "$log" && ! grep -q "ERROR" "$log"; then
-            passed=$((passed + 1))
-            echo "PASS $name seed $seed: $(grep '^admitted' "$log")"
-        else
-            failed=$((failed + 1))
-            echo "FAIL $name seed $seed"
-            grep -m5 "ERROR\|FAIL" "$log" | sed 's/^/     /'
-        fi
+
+for reseed in $builds; do
+    out="$build/reseed$reseed"
+    mkdir -p "$out"
+    case "$simulator" in
+        icarus)
+            iverilog -g2012 -P tb_result.RESEED=$reseed -I"$root/rtl" -o "$out/tb_result.vvp" \
+                "$root/tb/unit/result/tb_result.v" "$rtl" || { echo "FAIL: testbench did not build"; exit 1; }
+            run_case() { timeout 600 vvp -n "$out/tb_result.vvp" "$@"; }
+            ;;
+        verilator)
+            verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GRESEED=$reseed -I"$root/rtl" \
+                --top-module tb_result --Mdir "$out/obj" -o tb_result \
+                "$root/tb/unit/result/tb_result.v" "$rtl" > "$out/build.log" 2>&1 \
+                || { echo "FAIL: testbench did not build"; tail -20 "$out/build.log"; exit 1; }
+            run_case() { timeout 600 "$out/obj/tb_result" "$@"; }
+            ;;
+        *)
+            echo "FAIL: unknown simulator $simulator"; exit 1 ;;
+    esac
+
+    for case_file in "$cases"/*.case; do
+        name="$(basename "$case_file" .case)"
+        case "$name" in
+            reseed_*) [ "$reseed" = 1 ] || continue ;;
+        esac
+        # The reseeding build repeats the golden random case on one seed only.
+        case_seeds=1
+        case "$name" in
+            random) [ "$reseed" = 0 ] && case_seeds="$seeds" ;;
+            reseed_random) case_seeds="$seeds" ;;
+        esac
+        for seed in $case_seeds; do
+            log="$out/$name-$seed.log"
+            run_case "+case=$case_file" "+seed=$seed" > "$log" 2>&1
+            if grep -q "^PASS" "$log" && ! grep -q "ERROR" "$log"; then
+                passed=$((passed + 1))
+                echo "PASS RESEED=$reseed $name seed $seed: $(grep '^admitted' "$log")"
+            else
+                failed=$((failed + 1))
+                echo "FAIL RESEED=$reseed $name seed $seed"
+                grep -m5 "ERROR\|FAIL" "$log" | sed 's/^/     /'
+            fi
+        done
     done
 done
 

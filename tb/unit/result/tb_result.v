@@ -6,8 +6,10 @@
 
 module tb_result;
 
-    localparam FLUSH_CYCLES  = 256;
-    localparam FRAME_RECORDS = 45;
+    parameter  RESEED             = 0;
+    localparam FLUSH_CYCLES       = 256;
+    localparam FRAME_RECORDS      = 45;
+    localparam FRAME_RECORDS_LONG = 30;
     localparam RING          = 1024;
 
     reg clk = 1'b0;
@@ -28,6 +30,8 @@ module tb_result;
     reg  [79:0]  res_lines;
     reg  [389:0] res_top;
     reg  [389:0] res_bot;
+    reg  [599:0] res_reseed;
+    reg          reseed_level;
     wire         release_pulse;
     wire         empty;
     reg  [31:0]  credit_limit;
@@ -43,15 +47,18 @@ module tb_result;
     wire [31:0]  tx_data;
     wire         tx_last;
     wire         tx_valid;
-    reg          tx_ready;
+    reg          tx_ready_drive;
+    wire         tx_ready;
     wire         ev_result_frame;
     wire         ev_reply_frame;
 
-    fmi_result #(.FLUSH_CYCLES(FLUSH_CYCLES), .FRAME_RECORDS(FRAME_RECORDS)) dut (
+    fmi_result #(.FLUSH_CYCLES(FLUSH_CYCLES), .FRAME_RECORDS(FRAME_RECORDS),
+                 .FRAME_RECORDS_LONG(FRAME_RECORDS_LONG), .RESEED(RESEED)) dut (
         .clk(clk), .rst(rst),
         .adm_valid(adm_valid), .adm_slot(adm_slot), .adm_id(adm_id),
         .res_valid(res_valid), .res_ready(res_ready), .res_slot(res_slot),
         .res_status(res_status), .res_lines(res_lines), .res_top(res_top), .res_bot(res_bot),
+        .res_reseed(res_reseed), .reseed_level(reseed_level),
         .release_pulse(release_pulse), .empty(empty),
         .credit_limit(credit_limit), .probe_req(probe_req),
         .reply_valid(reply_valid), .reply_ready(reply_ready), .reply_type(reply_type),
@@ -103,6 +110,8 @@ module tb_result;
 
     // reads by admission number
     reg [31:0] read_id     [0:RING-1];
+    reg        read_long   [0:RING-1];
+    integer    read_writer [0:RING-1];
     reg        read_done   [0:RING-1];
     integer    slot_read   [0:255];
     reg        slot_ready_to_finish [0:255];
@@ -140,11 +149,15 @@ module tb_result;
     integer    reply_events;
     integer    records_sent;
     integer    last_frame_count;
+    reg [7:0]  last_frame_type;
     integer    last_frame_open_cycle;
     integer    empty_frames;
     integer    frame_gaps;
     reg        in_frame;
     reg [31:0] limit_at_load;
+    integer    parse_record_words;
+    integer    long_frames;
+    integer    long_records;
 
     // stimulus controls
     integer    admit_pending;
@@ -162,6 +175,19 @@ module tb_result;
     reg        verbose;
     reg        probe_request;
     integer    reset_edges;
+
+    // kind level as the intake drives it, and the last word of each frame
+    // held in the output register for stall_last cycles
+    reg        level_request;
+    reg        level_random;
+    reg        empty_q;
+    integer    since_admission;
+    integer    stall_last;
+    integer    last_held;
+    wire       last_hold = stall_last > 0 && tx_valid && tx_last && parse_state == P_RECORD
+                           && last_held < stall_last;
+
+    assign tx_ready = tx_ready_drive && !last_hold;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -197,6 +223,10 @@ module tb_result;
             reply_get          = 0;
             parse_state        = P_HEAD0;
             expected_frame_seq = 0;
+            reseed_level      <= 1'b0;
+            level_request      = 1'b0;
+            empty_q            = 1'b1;
+            since_admission    = 2;
             result_frames      = 0;
             reply_frames       = 0;
             result_events      = 0;
@@ -243,6 +273,7 @@ module tb_result;
                         w = writer;
                     end
                     slot_ready_to_finish[pick % 256] = 1'b0;
+                    read_writer[pick % RING] = w;
                     queue[w][queue_tail[w] % 256] = pick % 256;
                     queue_tail[w] = queue_tail[w] + 1;
                 end
@@ -272,20 +303,41 @@ module tb_result;
                 res_lines[w*16 +: 16]   <= lines[15:0];
                 res_top[w*78 +: 78]     <= {top2[25:0], top1[25:0], top0[25:0]};
                 res_bot[w*78 +: 78]     <= {bot2[25:0], bot1[25:0], bot0[25:0]};
+                res_reseed[w*120 +: 120] <= reseed_fields(n, w);
             end else begin
                 res_valid[w] <= 1'b0;
             end
         end
     endtask
 
+    // Seed lanes drive the reseeded slots, whole-read lanes and the intake zeros.
+    function [119:0] reseed_fields;
+        input integer n;
+        input integer w;
+        reg [127:0] words;
+        begin
+            words = {mix(n, 9), mix(n, 10), mix(n, 11), mix(n, 12)};
+            if (w == 1 || w == 3)
+                reseed_fields = words[119:0];
+            else
+                reseed_fields = 120'd0;
+        end
+    endfunction
+
     function [31:0] expected_word;
         input integer n;
         input integer k;
-        reg [31:0] status, lines;
+        reg [31:0]  status, lines;
+        reg [119:0] fields;
         begin
             status = mix(n, 1);
             lines  = mix(n, 2);
+            fields = reseed_fields(n, read_writer[n % RING]);
             case (k)
+                8:  expected_word = {3'd0, fields[54:52], fields[25:0]};
+                9:  expected_word = {1'd0, fields[59:55], fields[51:26]};
+                10: expected_word = {3'd0, fields[114:112], fields[85:60]};
+                11: expected_word = {1'd0, fields[119:115], fields[111:86]};
                 0: expected_word = read_id[n % RING];
                 1: expected_word = {status[15:0], lines[15:0]};
                 2: expected_word = mix(n, 3) & 32'h3FFFFFF;
@@ -310,12 +362,22 @@ module tb_result;
             case (parse_state)
                 P_HEAD0: begin
                     if (last) fail("header word 0 marked last");
-                    if (data[31:24] == `FMI_T_RESULT_BATCH) begin
+                    if (data[31:24] == `FMI_T_RESULT_BATCH || data[31:24] == `FMI_T_RESULT_RESEED) begin
+                        if (data[31:24] == `FMI_T_RESULT_RESEED) begin
+                            if (RESEED == 0) fail("RESULT_RESEED frame from a build without reseeding");
+                            if (data[23:16] == 8'd0) fail("RESULT_RESEED frame without records");
+                            if (data[23:16] > FRAME_RECORDS_LONG) fail("RESULT_RESEED frame holds more than 30 records");
+                            long_frames = long_frames + 1;
+                        end
                         if (data[23:16] > FRAME_RECORDS) fail("frame holds more than 45 records");
+                        if (data[23:16] != 8'd0 && sent < admitted &&
+                            (data[31:24] == `FMI_T_RESULT_RESEED) != read_long[sent % RING])
+                            fail("frame type differs from the kind of its records");
                         if (data[15:0] != expected_frame_seq[15:0]) fail("result frame seq out of step");
                         expected_frame_seq = expected_frame_seq + 1;
                         parse_left  = data[23:16];
                         last_frame_count = parse_left;
+                        last_frame_type  = data[31:24];
                         if (verbose) $display("cycle %0d: result frame %0d with %0d records", cycle, data[15:0], parse_left);
                         if (parse_left == 0) empty_frames = empty_frames + 1;
                         parse_state = P_RESULT_HEAD1;
@@ -340,8 +402,14 @@ module tb_result;
                 end
                 P_RECORD: begin
                     if (sent >= released) fail("record sent before its slot was released");
-                    if (data != expected_word(sent, parse_word)) fail("record word differs from the read's result");
-                    if (parse_word == 7) begin
+                    if (data != expected_word(sent, parse_word)) begin
+                        fail("record word differs from the read's result");
+                        if (verbose) $display("       read %0d word %0d got %h expected %h",
+                                              sent, parse_word, data, expected_word(sent, parse_word));
+                    end
+                    parse_record_words = read_long[sent % RING] ? 12 : 8;
+                    if (parse_word == parse_record_words - 1) begin
+                        if (read_long[sent % RING]) long_records = long_records + 1;
                         sent        = sent + 1;
                         records_sent = records_sent + 1;
                         parse_left  = parse_left - 1;
@@ -392,6 +460,7 @@ module tb_result;
     integer    w;
     reg [31:0] r;
     reg        admit_now;
+    reg [31:0] level_draw;
 
     always @(posedge clk) begin
         cycle = cycle + 1;
@@ -411,6 +480,10 @@ module tb_result;
             if (ev_reply_frame)  reply_events  = reply_events + 1;
 
             // tx stream
+            if (last_hold)
+                last_held = last_held + 1;
+            else if (tx_valid && tx_ready)
+                last_held = 0;
             if (tx_valid && tx_ready) begin
                 parse_word_in(tx_data, tx_last);
                 in_frame = !tx_last;
@@ -457,7 +530,7 @@ module tb_result;
             rst        <= 1'b1;
             adm_valid  <= 1'b0;
             probe_req  <= 1'b0;
-            tx_ready   <= r[2];
+            tx_ready_drive <= r[2];
 
             // offer everything; nothing may be taken while in reset
             res_valid   <= 5'b11111;
@@ -486,6 +559,26 @@ module tb_result;
             next_random(r);
             admit_now = (admit_pending > 0 || (random_mode && r[3:0] < 5) || first_after_reset)
                         && (outstanding - (release_pulse ? 1 : 0)) < 256;
+
+            // The intake changes the level on the edge of an admission, once
+            // its registered copy of empty is high and two cycles passed
+            // without an admission.
+            // drawn only when asked for, so that the other cases keep their sequence
+            if (level_random)
+                next_random(level_draw);
+            if (level_random && random_mode && level_draw[11:0] == 0 && level_request == reseed_level)
+                level_request = !level_request;
+            if (level_request != reseed_level) begin
+                if (empty_q && since_admission >= 2 && !first_after_reset) begin
+                    if (parse_state != P_HEAD0 || sent != admitted || tx_valid)
+                        fail("kind level changed with a frame open");
+                    reseed_level <= level_request;
+                end else begin
+                    admit_now = 1'b0;
+                end
+            end
+            since_admission = admit_now ? 0 : since_admission + 1;
+            empty_q = empty;
             outstanding = outstanding + (admit_now ? 1 : 0) - ((release_pulse && !rst) ? 1 : 0);
             adm_valid <= admit_now;
             if (admit_now) begin
@@ -493,6 +586,7 @@ module tb_result;
                 adm_slot <= admitted % 256;
                 adm_id   <= r;
                 read_id[admitted % RING]   = r;
+                read_long[admitted % RING] = RESEED != 0 && level_request;
                 read_done[admitted % RING] = 1'b0;
                 slot_read[admitted % 256]  = admitted;
                 mark_slot = admitted % 256;
@@ -521,17 +615,17 @@ module tb_result;
             next_random(r);
             if (stall_left > 0) begin
                 stall_left = stall_left - 1;
-                tx_ready <= 1'b0;
+                tx_ready_drive <= 1'b0;
             end else if (random_mode) begin
                 if (random_stall_left > 0) begin
                     random_stall_left = random_stall_left - 1;
-                    tx_ready <= 1'b0;
+                    tx_ready_drive <= 1'b0;
                 end else begin
                     if (r[9:0] == 0) random_stall_left = 2000 + r[21:10];
-                    tx_ready <= r[12:11] != 0;
+                    tx_ready_drive <= r[12:11] != 0;
                 end
             end else begin
-                tx_ready <= tx_ready_level;
+                tx_ready_drive <= tx_ready_level;
             end
 
             // probes and replies
@@ -674,6 +768,7 @@ module tb_result;
     endfunction
     integer         start_cycle;
     integer         frames_before;
+    integer         j;
     reg [8*256-1:0] case_file;
 
     initial begin
@@ -710,7 +805,17 @@ module tb_result;
         probe_req = 1'b0;
         reply_valid = 1'b0; reply_type = 0; reply_status = 0; reply_seq = 0; reply_arg = 0;
         reply_body = 0; reply_body_words = 0;
-        tx_ready = 1'b1;
+        tx_ready_drive = 1'b1;
+        res_reseed = 600'd0;
+        level_random = 1'b0;
+        stall_last = 0;
+        last_held = 0;
+        long_frames = 0;
+        long_records = 0;
+        for (a = 0; a < RING; a = a + 1) begin
+            read_long[a] = 1'b0;
+            read_writer[a] = 0;
+        end
         clear_model;
         reset_left = 4;
         wait_cycles(6);
@@ -753,6 +858,30 @@ module tb_result;
                 wait_cycles(a);
             end else if (command == "stall") begin
                 stall_left = a;
+            end else if (command == "level") begin
+                level_request = a;
+                j = 0;
+                while (reseed_level != a && j < 200000) begin
+                    @(posedge clk);
+                    j = j + 1;
+                end
+                if (reseed_level != a) fail("kind level did not change");
+            end else if (command == "level_random") begin
+                level_random = a;
+            end else if (command == "stall_last") begin
+                stall_last = a;
+            end else if (command == "expect_last_type") begin
+                checks = checks + 1;
+                if (last_frame_type != a) begin
+                    fail("result frame of the wrong type");
+                    $display("       got %h, expected %h", last_frame_type, a);
+                end
+            end else if (command == "expect_long_records") begin
+                checks = checks + 1;
+                if (long_records != a) begin
+                    fail("long record count differs");
+                    $display("       got %0d long records, expected %0d", long_records, a);
+                end
             end else if (command == "tx_ready") begin
                 tx_ready_level = a;
             end else if (command == "probe") begin
@@ -820,8 +949,9 @@ module tb_result;
             errors = errors + 1;
         end
 
-        $display("admitted %0d, records %0d, result frames %0d (empty %0d), reply frames %0d, cycles %0d",
-                 admitted, records_sent, expected_frame_seq, empty_frames, reply_number, cycle);
+        $display("admitted %0d, records %0d (long %0d), result frames %0d (empty %0d, long %0d), reply frames %0d, cycles %0d",
+                 admitted, records_sent, long_records, expected_frame_seq, empty_frames, long_frames,
+                 reply_number, cycle);
         if (errors == 0) $display("PASS");
         else $display("FAIL %0d error(s)", errors);
         $finish;
