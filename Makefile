@@ -99,7 +99,7 @@ mutants-intake:
 	$(MAKE) -C tb/unit/intake mutants BUILD=$(abspath $(BUILD))/unit/intake
 
 mutants-lane:
-	$(MAKE) -C tb/unit/lane mutants BUILD=$(abspath $(BUILD))/unit/lane
+	MUTANT_JOBS=$(MUTANT_JOBS) $(MAKE) -C tb/unit/lane mutants BUILD=$(abspath $(BUILD))/unit/lane
 
 mutants-loader:
 	OUT=$(abspath $(BUILD))/unit/loader MUTANT_JOBS=$(MUTANT_JOBS) tb/unit/loader/mutants.sh

@@ -618,3 +618,67 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
        R = 0 prediction of the mixed workload equal to the recorded one
        (run record Reseeding predicted on the mixed workload). Planned:
        every present case on IMAGE = 1 with R = 0.
+
+5.1 Changes made while building the upgrade
+-------------------------------------------
+
+The plan changed in eight places while the upgrade was built: when R is
+latched, the input buffer count during a hold, the cycles of the result
+stage, the stores of the seed lane, the width of the result port, the
+measured growth, the stimulus of the fill-and-stall run and the reads of the
+worst-read run. The changes were reviewed against the requirements and the
+plan alone, before the release runs. Changes 4, 5, 6 and 8 showed no fault
+in the cases worked through them. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - With 255 slots unreleased and a read X parsed and held at a change of
+       kind, a read Y parsed behind X would pass a free-slot test that counts
+       only admitted reads, and its bases would overwrite the head read's
+       slot while that read is still in retry.
+     - serious if built so
+     - The intake counts a slot from the start of parsing, not from
+       admission, so a parsed and held read holds its slot and its bases
+       (Specification, section 5.2.3). The hold changes only when the
+       descriptor leaves.
+     - Intake testbench, a hold with 254 and 255 slots in use.
+   * - G2
+     - The planned fill-and-stall run, one fully retried 150-base read ahead
+       of 31 exact 75-base reads, reached 243 of 256 slots and 247 with one
+       slow read per 64, because a slow read lives about 8,400 cycles and a
+       read is admitted every 44 cycles.
+     - moderate
+     - The planned run stays in and is listed as failing its check. A second
+       run puts 31 random 75-base reads, which end after a few steps in both
+       lanes, behind each slow read.
+     - Rate runs fillstall (listed miss) and fillstall with random reads.
+   * - G3
+     - A read held at a change of kind with R = 4 is admitted with R = 4
+       after the host has written RESEED to 0 during the hold, against the
+       rule that a write takes effect for reads admitted after it.
+     - minor
+     - R and REP_LIMIT are taken when the parser hands the read on, and a
+       held read keeps them (Field Upgrade, sections 2.1, 4.4, 5 and 8.6.3;
+       Interface Specification, section 4.1).
+     - Top-level case reseed_change, RESEED written 0, 4 and 0 inside one
+       hold.
+   * - G4
+     - With an evaluation of 6 cycles, a record of 7 and the result port's
+       round robin of up to 4 more, the least line rate of a read with one
+       candidate seed is 34 lines in 35 cycles, below the one line per
+       cycle that section 6.2 of the Field Upgrade rests on.
+     - minor
+     - The bound is restated as 0.97 line per cycle with one candidate seed
+       and 1.15 with two, still above the 0.6375 that the target needs, and
+       the estimates of sections 3.2 and 6.3 are redone.
+     - Lane testbench on the repeats workload at REP_LIMIT 0 and R = 4, bank
+       requested in at least 70 % of cycles.

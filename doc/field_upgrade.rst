@@ -9,16 +9,22 @@ vetchling-fmi Field Upgrade
 ------------
 
 The field upgrade adds reseeding of repetitive seeds to the update image. It
-is planned and reviewed. Its reference model in fmimodel and two Murphi models
-of its admission hold and long record are built and have been run, as given
-in the run records Reseeding predicted on the mixed workload
+was planned and reviewed before it was built. Its reference model in fmimodel
+and two Murphi models of its admission hold and long record have been run, as
+given in the run records Reseeding predicted on the mixed workload
 (runs/model-reseed) and Murphi models of reseeding (runs/murphi-reseed). The
-RTL of the upgrade is not built, so the update image does not reseed yet and
-no figure in this document comes from a run of the RTL. The lines, outcomes
-and mapping figures of the mixed workload (100,000 reads of the run record
-Reference model workloads and mapping rates, at REP_LIMIT 64) come from the
-reference model. The figures marked as estimates are worked out from the plan
-and stay estimates until the RTL is built.
+RTL is built into the update image under the parameter RESEED of fmi_core,
+which fmi_engine sets from IMAGE, in the intake (rtl/fmi_intake.v), the seed
+lanes (rtl/fmi_lane.v through rtl/fmi_half.v), the result unit
+(rtl/fmi_result.v) and the core register file (rtl/fmi_core_regs.v). The
+Specification describes it as built, in sections 3.5, 4.3, 4.4, 5.2.4, 5.3.6
+and 5.6. No figure in this document comes yet from a run of that RTL. The
+lines, outcomes and mapping figures of the mixed workload (100,000 reads of
+the run record Reference model workloads and mapping rates, at REP_LIMIT 64)
+come from the reference model. The figures marked as estimates are worked out
+from the plan and stay estimates until the unit table and the rate runs of the
+update image are recorded, and each is marked [figure: ...] where its measured
+value will go.
 
 Reseeding makes a repetitive seed longer. A seed whose interval exceeds
 REP_LIMIT is extended backwards, five bases at a time, into the bases of the
@@ -50,7 +56,8 @@ offered once, after the last retry.
 1.2 Images
 ----------
 
-Reseeding is built only when IMAGE is 1. It is off after the global reset, and
+Reseeding is built only when IMAGE is 1, through RESEED = 1 on fmi_core. It is
+off after the global reset, and
 with the number of retries R at 0 the update image returns the golden image's
 records, frames and line counts bit for bit. The update image is packed and
 shipped through the update slot as given in the Specification, section 11. The
@@ -63,7 +70,9 @@ golden image and its build are unchanged.
 ------------
 
 The settings are given in the following table. R is written in the RESEED
-register (section 5) and latched with each read at admission, as REP_LIMIT is.
+register (section 5) and latched with each read when the intake's parser
+hands it on, at the same moment as REP_LIMIT. A read held at a change of kind
+keeps the values it was handed on with.
 
 ========== ========= ======================================================
 Setting    Values    Meaning
@@ -184,8 +193,10 @@ never holds both kinds and the frame builder takes the kind as a level from
 the intake. Because the empty signal of the result unit lags an admission, the
 intake waits for it to be high with no admission in the two cycles before. The
 hold lasts at most the life of the slowest read in flight, 269 steps at one
-step every 128 core cycles, or 34,432 cycles (0.52 ms, estimate), plus the
-flush time. A change between two non-zero values of R needs no hold.
+step every 128 core cycles, or 34,432 cycles, plus its 9 evaluations of up to
+7 cycles behind 31 other contexts, 2,049 cycles, and the flush time, in all
+about 36,481 cycles (0.55 ms, estimate). [figure: longest hold in a run with reads in flight at each
+change of kind] A change between two non-zero values of R needs no hold.
 
 3.3 Cost
 --------
@@ -220,7 +231,7 @@ holds two of them. The pin-level rate run (run record Rate run at the pins, mixe
 workload through RGMII on the full index) kept the transmit wire busy 38 % of the time against 34 % computed for its
 read rate in full frames, because the flush timer sends partial frames. At the
 same read rate long records are expected to keep it busy about 57 % of the
-time (estimate).
+time (estimate). [figure: transmit wire use, pin-level rate run at R = 4]
 
 4 Seed Lane
 ===========
@@ -276,9 +287,12 @@ For a retry finish it reads the retried seed's reseed entry, updates its count
 or outcome and decides again. It sends a retry for the lowest seed that is a
 candidate, has not ended and has fewer than R completed retries, and otherwise
 forms the record. The reseed store is read beside the interval and record
-stores, so one evaluation, forming the record included, takes at most 6 core
-cycles (estimate). The context stays busy until its record is taken, so
-free_contexts, idle and the handoff keep their meaning.
+stores. An evaluation that sends a retry takes 6 core cycles, and one that
+forms the record takes 7, counting its first cycle on the result port. A
+retry decision waits while the retry register is still full. A read admitted
+with R = 0 skips the decision cycle, so its record leaves in the cycle that
+the golden image's would. The context stays busy until its record is taken,
+so free_contexts, idle and the handoff keep their meaning.
 
 4.3 Other units
 ---------------
@@ -317,8 +331,9 @@ core reset                      clears the retry register, the reseed state, the
                                 the kind level and the admission hold, as it clears every
                                 context. RESEED is kept
 core global reset               as the core reset, and RESEED returns to 0
-RESEED write, reads in flight   reads admitted before the write keep their R. A change between
-                                zero and non-zero holds admission as in section 3.2
+RESEED write, reads in flight   reads handed on before the write keep their R, a held read
+                                included. A change between zero and non-zero holds admission
+                                as in section 3.2
 boot fell back to golden        IMAGE reads 0, RESEED gives status 2, records are 32 bytes
 =============================== ================================================================
 
@@ -373,8 +388,9 @@ Address Name       Access Reset Core reset Content
 RESEED, RESEEDS_A and RESEEDS_B are undefined in the golden image and give
 status 2 there. The two counters behave as the other core counters of the
 Interface Specification, section 3.3, and are also cleared by CONTROL bit 1.
-RESEED can be written in either mode and takes effect for reads admitted after
-the write. A host that uses reseeding reads IMAGE after every connection and
+RESEED can be written in either mode and takes effect for reads handed on by
+the intake's parser after the write. A read held at a change of kind keeps
+the value it was handed on with, so it can be admitted after a later write. A host that uses reseeding reads IMAGE after every connection and
 after any loss of contact, since the card may come back on the golden image,
 and writes RESEED again after a global reset.
 
@@ -403,16 +419,17 @@ candidate seed the lines and the evaluations are bounded as follows:
   k - 7 >= 18 steps over it,
 * a completed retry reads at least 5 lines and a failed one at least 1, and a
   seed has at most one failed retry,
-* a read with c completed and f failed retries takes 1 + c + f evaluations of
-  at most 6 cycles.
+* a read with c completed and f failed retries takes c + f evaluations of 6
+  cycles and one of 7, and the result port's round robin over five writers
+  can add up to 4 cycles to the last.
 
 With one candidate seed a read brings at least 18 + 5c + f lines per
-6(1 + c + f) cycles of the result stage, with c + f <= 4 and f <= 1. The least
-value, at c = 3 and f = 1, is 34 lines per 30 cycles, 1.13 lines per cycle.
-With two candidate seeds it is 68 lines per 54 cycles, 1.26 lines per cycle.
-The bank reads one line per cycle, so while the result stage is busy with
-such reads the bank has more lines to read than it can serve, and the bank
-sets the rate. Reads without a candidate seed are evaluated once, as in the
+6(c + f) + 11 cycles of the result stage, with c + f <= 4 and f <= 1. The
+least value, at c = 3 and f = 1, is 34 lines per 35 cycles, 0.97 line per
+cycle. With two candidate seeds it is 68 lines per 59 cycles, 1.15 lines per
+cycle. Both are above the 0.6375 line per cycle that the target needs, so the
+result stage can hold a half below the bank's rate only briefly and never
+below the target. Reads without a candidate seed are evaluated once, as in the
 golden image. The bound counts whole-read lines, so it is checked on a half
 fed through its whole-read lane (section 8.2).
 
@@ -423,13 +440,14 @@ A fully retried read spends 40 steps more in its lane. With 32 contexts on
 two-line steps and half a bank, a context steps once every 128 cycles, 5,120
 cycles for the 40 steps. Each of its eight retries also leaves the loop for
 about 12 cycles and can wait in the done queue behind the 31 other contexts
-for 186 cycles. The read is therefore held back by about 6,704 cycles, 127
+for 217 cycles. The read is therefore held back by about 6,952 cycles, 132
 reads of the mixed workload at one read every 52.6 cycles. Added to the mean
 of 110.8 slots in use in the rate runs of the Specification, section 12.3,
-this gives about 238 of the 256 slots. That sum is an estimate and not a
-bound, because it adds a worst-case delay to a mean. The reorder buffer stays
-at 256 slots, and the rate runs of section 8.4 report the largest occupancy
-and fill every slot once on purpose.
+this gives about 243 of the 256 slots [figure: largest reorder buffer
+occupancy, rate runs at R = 4]. That sum is an estimate and not a bound,
+because it adds a worst-case delay to a mean. The reorder buffer stays at
+256 slots, and the rate runs of section 8.4 report the largest occupancy and
+fill every slot once on purpose.
 
 6.4 Cost and mapping
 --------------------
@@ -503,11 +521,16 @@ control unit, IMAGE bit 1                                1          0           
 total                                                    1,323      851         7
 with 30 % for estimating error                           1,720      1,106       7
 budget, a tenth of 9d69f24                               2,874      2,105       12
+measured growth, update image against golden             [figure:   [figure:    [figure:
+                                                         unit       unit        unit
+                                                         table]     table]      table]
 ======================================================== ========== =========== ======
 
 The reseed store is placed in block RAM. In distributed RAM it would take 312
 LUT4 sites per lane, and the total with margin would be 2,531 sites. Every
-figure in the table is an estimate until the unit table is run on both images.
+figure in the table is an estimate until the unit table is run on both images
+(``make unit-table``, which compares the two netlists and fails above the
+budget). The last row takes the measured growth.
 
 7.2 Timing
 ----------
@@ -525,7 +548,8 @@ six, and its record register remains the one stage between the stores and the
 word select.
 
 The targets are unchanged. The seed lane and the result unit must reach 89 MHz
-out of context, and the update image must meet every clock, hold included, on
+out of context [figure: out-of-context Fmax of the seed lane and the result
+unit with RESEED = 1], and the update image must meet every clock, hold included, on
 the committed seed and on at least one of three others, with every route-flow
 check passing. Clocks, pins, floorplan regions and I/O timing are untouched.
 
@@ -652,7 +676,20 @@ A fill-and-stall run interleaves one 150-base repeats read, retried at
 REP_LIMIT 0 and R = 4, with 31 exact 75-base reads, so that slow reads hold
 the head of the reorder buffer while fast ones finish behind them. It must
 report the cycles in which all 256 slots are in use, fail when there are none,
-and still reach 85 million lines per second with zero mismatches.
+and still reach 85 million lines per second with zero mismatches. The slow
+read is one of the worst reads below (tb/rate/worst.py), so it takes all four
+retries of both seeds. A slow read lives about 8,400 cycles, and an exact
+75-base read is admitted every 44 cycles, so this run cannot fill the buffer
+(Design Review of the Engine, section 5.1, finding G2). It stays in as a
+listed miss, and a second run with the same checks puts 31 random 75-base
+reads behind each slow read. A random read ends after a few steps of each
+search, so reads are admitted faster than the slow read finishes.
+
+The worst-read run draws 2,000 150-base reads from clean windows of the
+tandem-repeat copies with their first base changed, so that the whole-read
+search fails at its last step and both seeds take four retries over repeat
+sequence, and runs them at REP_LIMIT 0 and R = 4. It reports the reads per
+second against 156,000 and the lines per read against 538.
 
 8.5 Planted faults and models
 -----------------------------
@@ -664,8 +701,8 @@ image. A row that survives shows a gap in the testbenches and gets a case.
 
 The long record and the admission hold change rules that the Murphi models of
 the Specification, section 14.4, check. Those two models are kept unchanged,
-and two new models check the new rules before the RTL of the result unit and
-the intake changes (section 8.6). The retry path is a loop inside one context
+and two new models checked the new rules before the RTL of the result unit
+and the intake was changed (section 8.6). The retry path is a loop inside one context
 and is checked by the lane testbench's assertions.
 
 8.6 Model checking of the admission hold
@@ -803,8 +840,8 @@ which the core reset clears.
 The following rules were decided in writing the models, and the RTL must keep
 them:
 
-* R is latched when the intake parses the read, so a held read keeps its R
-  across a later RESEED write. Only zero and non-zero matter to the hold and
+* R is latched when the intake's parser hands the read on, so a held read
+  keeps its R across a later RESEED write. Only zero and non-zero matter to the hold and
   the builder, so R is one bit in both models.
 * The level is a register of the intake, loaded on the edge that raises
   adm_valid for the held read.
@@ -835,8 +872,8 @@ the lane testbench (section 8.2). Neither model bounds the length of a hold.
 The Specification, sections 13.4, 13.5 and 14.4, already gives the model's
 long prediction file, the repeats workload and the two new Murphi models, and
 the Design Review of the Engine, section 5, gives the review of this plan.
-Once the upgrade is built, the sections of the project documents given in the
-following table change.
+The upgrade is built, and the sections of the project documents given in the
+following table have been changed to describe it.
 
 ============================================= ===========================================================
 Document and section                          Change
@@ -870,5 +907,5 @@ The plan rests on the following assumptions:
 * a retry that reads an uncorrectable line is reported in its outcome only, so
   the status word keeps its meaning,
 * the evaluation of 6 cycles, the re-entry of 12 cycles, the hold at a change
-  of kind and every resource figure are estimates until the RTL is built and
-  its unit table and out-of-context runs are recorded.
+  of kind and every resource figure are estimates until the unit table, the
+  out-of-context runs and the rate runs of the update image are recorded.
