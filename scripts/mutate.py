@@ -788,6 +788,10 @@ def draw(args):
         if not args.file or not re.fullmatch(r"\d+:\d+", args.within):
             sys.exit("mutate: --within takes FIRST:LAST and needs --file")
         first, last = map(int, args.within.split(":"))
+    if args.check:
+        problem = check_problem(args.check)
+        if problem:
+            sys.exit("mutate: --check %s" % problem)
 
     added = []
     while len(added) < args.count:
@@ -829,7 +833,8 @@ def draw(args):
                    for r in taken):
                 continue
             row = {"id": "M%03d" % (len(taken) + 1), "seed": args.seed, "file": path,
-                   "line": number, "operator": operator, "check": area_of(path)[1],
+                   "line": number, "operator": operator,
+                   "check": args.check or area_of(path)[1],
                    "status": "drawn", "original": line.strip(), "mutated": mutated.strip()}
         if row is None:
             sys.exit("mutate: no operator applies to %s" % " or ".join(choices or [args.file or "the area"]))
@@ -1329,6 +1334,8 @@ def main():
     drawing.add_argument("--file", help="draw only in this candidate file")
     drawing.add_argument("--within", help="draw only in lines FIRST:LAST of --file, such as "
                          "a generate block of one image")
+    drawing.add_argument("--check", help="judge the rows by this check, when only it builds "
+                         "the drawn lines (the update image's, say)")
 
     for name in ("equivalent", "dropped"):
         marking = commands.add_parser(name)
