@@ -44,6 +44,7 @@ OP_EMPTY_MODEL = 0x16
 OP_EMPTY_LOW = 0x17
 OP_CHECK_LEVEL = 0x18
 OP_RESET_LATENCY = 0x19
+OP_READBACK_HELD = 0x1A
 
 # tb counters
 COUNT_ADM = 0
@@ -214,9 +215,11 @@ class Scenario:
                 self.released = self.admitted
 
     # A read held at a change of kind has been parsed, and so has the read
-    # behind it, so neither takes buffer space.
+    # behind it if a slot is left for it, so neither takes buffer space.
     def buffered_words(self):
-        parsed = 2 if self.kind_hold else 0
+        parsed = 0
+        if self.kind_hold:
+            parsed = min(2, RESULT_SLOTS - (self.admitted - self.released))
         return sum(r.words for r in self.buffer[parsed:])
 
     def credit(self):
@@ -699,6 +702,52 @@ def build(seed, reseed):
     sc.settle()
     sc.op(OP_RESET_LATENCY, 1)
     sc.check_all()
+
+    # 18 a change of kind with 254 and then 255 slots in use. The held read
+    # and the read behind it take a slot only when one is free, and every
+    # slot in use reads back its own bases while the hold lasts. The golden
+    # build has no hold and skips the case.
+    sc.op(OP_STALLS, 0)
+    sc.op(OP_FREE_MODE, 2)
+    rounds = ((254, 0, 3), (255, 3, 0)) if reseed else ()
+    for in_use, before, after in rounds:
+        sc.note(18)
+        sc.release_hold()
+        sc.op(OP_READBACK, 0)
+        sc.set_reseed(before)
+        fill = [sc.random_read(150)] + [sc.random_read(75) for _ in range(in_use - 2)]
+        fill.append(sc.random_read(150))
+        for group in sc.batches_of(fill):
+            sc.batch(group)
+        sc.settle()
+        sc.check_all()
+
+        sc.op(OP_READBACK, 1)
+        sc.set_reseed(after)
+        sc.batch([sc.random_read(150), sc.random_read(150), sc.random_read(75),
+                  sc.random_read(invalid_length=200)])
+        sc.op(OP_WAIT, 200)
+        sc.check_all()
+        sc.op(OP_READBACK_HELD, sc.admitted - sc.released)
+        sc.settle()
+        sc.check_all()
+
+        # with 255 in use the read behind the held one takes the slot just freed
+        sc.release(1)
+        sc.op(OP_WAIT, 200)
+        sc.check_all()
+        if in_use == 255:
+            sc.op(OP_READBACK_HELD, sc.admitted - sc.released)
+            sc.settle()
+            sc.check_all()
+
+        sc.release(in_use - 1)
+        sc.settle()
+        sc.check_all()
+        sc.release_resume()
+        sc.settle()
+        sc.check_all()
+
     sc.op(OP_STALLS, 1)
     sc.op(OP_FREE_MODE, 0)
 

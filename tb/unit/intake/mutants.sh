@@ -27,6 +27,8 @@ fmi_intake.v|rec_window_seed1[15:14], rec_window_seed0[15:14]}|rec_window_seed0[
 fmi_intake.v|empty_seen <= result_empty;|empty_seen <= 1'b1;|1
 fmi_intake.v|assign admit_open   = 1'b1;|assign admit_open   = result_empty;|0
 fmi_intake.v|assign desc_reseed  = 7'd0;|assign desc_reseed  = 7'd4;|0
+fmi_intake.v|(ap_state == AP_ID && slot_free)|(ap_state == AP_ID && outstanding - {8'd0, rec_valid && !admit_open} != `FMI_RESULT_SLOTS)|1
+fmi_intake.v|cur_slot <= admitted[7:0];|cur_slot <= admitted[7:0] - {7'd0, rec_valid};|1
 LIST
 
 # one broken copy: patch, build, run

@@ -152,6 +152,12 @@ module tb_intake;
             errors = errors + 1;
             if (errors < 20)
                 $display("ERROR cycle %0d: %0s", cycle, what);
+
+            // Stop at 50 errors, because a broken copy can otherwise run on to the watchdog.
+            if (errors == 50) begin
+                $display("TB_INTAKE FAIL, stopped at %0d errors", errors);
+                $finish;
+            end
         end
     endtask
 
@@ -187,6 +193,13 @@ module tb_intake;
     integer     order_head = 0;
     integer     order_count = 0;
     reg [255:0] slot_done = 256'd0;
+    reg [255:0] slot_busy = 256'd0;
+
+    // dispatched read of each slot, for a second readback
+    reg [255:0] slot_read = 256'd0;
+    integer     slot_index [0:255];
+    integer     held;
+    integer     queued;
 
     // base readback, one read at a time over both ports
     reg [7:0]   readback_slot [0:511];
@@ -293,6 +306,10 @@ module tb_intake;
                         $display("  adm %0d got slot %h id %h expected %h", counts[0], adm_slot, adm_id, adm_expected);
                         fail("admission mismatch");
                     end
+                if (slot_busy[adm_slot])
+                    fail("admission into a slot in use");
+                slot_busy[adm_slot] = 1'b1;
+                slot_read[adm_slot] = 1'b0;
                 if (counts[0] < n_adm) begin
                     if (reseed_level !== (RESEED != 0 && expect_kind[counts[0]]))
                         fail("reseed level differs from the admitted read's kind");
@@ -360,6 +377,8 @@ module tb_intake;
                     end
                     shadow_bases[disp_desc[7:0]] = expect_bases[counts[1]];
                     shadow_valid[disp_desc[7:0]] = 1'b1;
+                    slot_index[disp_desc[7:0]]   = counts[1];
+                    slot_read[disp_desc[7:0]]    = 1'b1;
                     if (readback) begin
                         readback_slot[(readback_head + readback_count) % 512] = disp_desc[7:0];
                         readback_index[(readback_head + readback_count) % 512] = counts[1];
@@ -447,6 +466,7 @@ module tb_intake;
             held_kind[1]   = 0;
             drain_left     = 0;
             slot_done      = 256'd0;
+            slot_busy      = 256'd0;
             readback_head  = 0;
             readback_count = 0;
             readback_busy  = 1'b0;
@@ -471,6 +491,7 @@ module tb_intake;
                 (release_auto || release_budget > 0) && (!stalls || draw_release[0])) begin
                 release_pulse <= 1'b1;
                 slot_done[order_slot[order_head]] = 1'b0;
+                slot_busy[order_slot[order_head]] = 1'b0;
                 held_kind[order_kind[order_head]] = held_kind[order_kind[order_head]] - 1;
                 drain_kind = order_kind[order_head];
                 drain_left = drain_cycles;
@@ -684,6 +705,23 @@ module tb_intake;
                             fail("first admission after reset held");
                         end
                         stored_latency = reset_latency;
+                    end
+                    // every unreleased slot with a dispatched read, read back again
+                    8'h1A: begin
+                        queued = 0;
+                        for (held = 0; held < order_count; held = held + 1)
+                            if (slot_read[order_slot[(order_head + held) % 256]]) begin
+                                readback_slot[(readback_head + readback_count) % 512] =
+                                    order_slot[(order_head + held) % 256];
+                                readback_index[(readback_head + readback_count) % 512] =
+                                    slot_index[order_slot[(order_head + held) % 256]];
+                                readback_count = readback_count + 1;
+                                queued = queued + 1;
+                            end
+                        if (queued != arg_a) begin
+                            $display("  %0d slots read back, expected %0d", queued, arg_a);
+                            fail("slots in use not all read back");
+                        end
                     end
                     default: begin
                         fail("unknown command");
