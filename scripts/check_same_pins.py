@@ -142,9 +142,13 @@ def self_test():
     def no_pad(placed, routed):
         del placed["modules"]["top"]["cells"]["led0"]
 
+    def no_ports(placed, routed):
+        placed["modules"]["top"]["ports"] = {}
+
     cases = [("good", None, True), ("bad_moved_pin", moved, False),
              ("bad_io_type", io_type, False), ("bad_pll_setting", pll, False),
              ("bad_missing_port", port_gone, False), ("bad_no_io_cell", no_pad, False),
+             ("bad_no_ports", no_ports, False),
              ("bad_missing_file", "missing", False)]
     ok = True
     with tempfile.TemporaryDirectory(prefix="check_same_pins.") as work:
@@ -154,7 +158,7 @@ def self_test():
                 folder = os.path.join(work, name, image)
                 os.makedirs(folder)
                 placed, routed = small_design()
-                if image == "update" and callable(change):
+                if callable(change) and (image == "update" or change.__name__ == "no_ports"):
                     change(placed, routed)
                 if not (image == "update" and change == "missing"):
                     with open(os.path.join(folder, "placed.json"), "w") as handle:
