@@ -25,7 +25,7 @@ export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 # benches' folders, so neither may overlap its own group.
 TEST_SIMS   := sim-core sim-top sim-rx-window
 TEST_BUILD  := lint model-test unit unit-mutants synth pins pack flow-checks
-TEST_FAULTS := mutation
+TEST_FAULTS := mutation sim-upgrade
 
 test:
 	@$(MAKE) --no-print-directory -j3 -O test-sims test-build test-faults
@@ -247,7 +247,7 @@ release-checks:
 # Every full-size run, side by side under make -j. The Murphi models run
 # first and alone, because their five-minute limit is wall time, and under
 # eight routes the pipeline model ran past it.
-FULL_PARALLEL := images ooc unit-table rate release-checks mutants-full
+FULL_PARALLEL := images ooc unit-table rate release-checks mutants-full sims-full
 
 full:
 	@status=0; \
@@ -256,6 +256,12 @@ full:
 	if [ $$status -eq 0 ]; then echo "make full: every stage passed"; \
 	else echo "make full: a stage failed"; fi; \
 	exit $$status
+
+# every present case on the update image, and every field update case
+.PHONY: sims-full
+sims-full:
+	$(MAKE) --no-print-directory sim-update-all VERIF_BUILD=$(abspath $(BUILD))/verif-update
+	$(MAKE) --no-print-directory sim-upgrade-full VERIF_BUILD=$(abspath $(BUILD))/verif-update
 
 clean:
 	rm -rf $(BUILD)/*

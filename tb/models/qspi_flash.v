@@ -39,6 +39,13 @@ module qspi_flash #(
     integer   refused;
     integer   i;
 
+    // load, dump and power loss
+    reg [8*512-1:0] load_name;
+    reg [8*512-1:0] dump_name;
+    reg             power_lost;
+    reg [7:0]       last_write;
+    reg [23:0]      last_address;
+
     initial begin
         for (i = 0; i < BYTES; i = i + 1)
             mem[i] = 8'hFF;
@@ -50,6 +57,8 @@ module qspi_flash #(
         programs = 0;
         erases   = 0;
         refused  = 0;
+        if ($value$plusargs("flash_load=%s", load_name))
+            load(load_name);
     end
 
     task preload;
@@ -107,6 +116,78 @@ module qspi_flash #(
         #(1000000);
         if (status[0] && $time >= busy_until) status[0] = 1'b0;
     end
+
+    // ------------------------------------------------------ load and dump ----
+    // A chain of boots carries the array from one simulation to the next.
+    // The load replaces every byte, the boot log parameter included, and the
+    // dump lists the pages that are not blank in $readmemh form. The dump is
+    // written out in place because Icarus calls no task from a final block.
+    task load;
+        input [8*512-1:0] file;
+        begin
+            for (i = 0; i < BYTES; i = i + 1)
+                mem[i] = 8'hFF;
+            $readmemh(file, mem);
+        end
+    endtask
+
+    integer dump_file;
+    integer dump_start;
+    integer dump_byte;
+    reg     dump_used;
+
+    final if ($value$plusargs("flash_dump=%s", dump_name)) begin
+        dump_file = $fopen(dump_name, "w");
+        $fdisplay(dump_file, "// busy %0d lost %0d command %02x address %06x", status[0],
+                  power_lost, last_write, last_address);
+        for (dump_start = 0; dump_start < BYTES; dump_start = dump_start + 256) begin
+            dump_used = 1'b0;
+            for (dump_byte = 0; dump_byte < 256; dump_byte = dump_byte + 1)
+                if (mem[dump_start + dump_byte] != 8'hFF) dump_used = 1'b1;
+            if (dump_used) begin
+                $fdisplay(dump_file, "@%06x", dump_start);
+                for (dump_byte = 0; dump_byte < 256; dump_byte = dump_byte + 16)
+                    $fdisplay(dump_file, "%02x %02x %02x %02x %02x %02x %02x %02x %02x %02x %02x %02x %02x %02x %02x %02x",
+                              mem[dump_start + dump_byte],      mem[dump_start + dump_byte + 1],
+                              mem[dump_start + dump_byte + 2],  mem[dump_start + dump_byte + 3],
+                              mem[dump_start + dump_byte + 4],  mem[dump_start + dump_byte + 5],
+                              mem[dump_start + dump_byte + 6],  mem[dump_start + dump_byte + 7],
+                              mem[dump_start + dump_byte + 8],  mem[dump_start + dump_byte + 9],
+                              mem[dump_start + dump_byte + 10], mem[dump_start + dump_byte + 11],
+                              mem[dump_start + dump_byte + 12], mem[dump_start + dump_byte + 13],
+                              mem[dump_start + dump_byte + 14], mem[dump_start + dump_byte + 15]);
+            end
+        end
+        $fclose(dump_file);
+    end
+
+    // Power is lost while the accepted program or erase command numbered
+    // +flash_power_loss is in progress. The flash then stays busy, so the
+    // card sees no further command complete, and the dump marks the command.
+    integer power_loss_at;
+    integer writes_seen;
+
+    initial begin
+        if (!$value$plusargs("flash_power_loss=%d", power_loss_at))
+            power_loss_at = 0;
+        writes_seen  = 0;
+        power_lost   = 1'b0;
+        last_write   = 8'h00;
+        last_address = 24'd0;
+    end
+
+    task write_accepted;
+        begin
+            writes_seen  = writes_seen + 1;
+            last_write   = command;
+            last_address = address;
+            if (writes_seen == power_loss_at) begin
+                power_lost = 1'b1;
+                busy_until = {64{1'b1}};
+                $display("NOTE %s power lost during command %02x at %06x", NAME, command, address);
+            end
+        end
+    endtask
 
     // the next byte to shift out for the current command
     function [7:0] next_out;
@@ -305,6 +386,7 @@ module qspi_flash #(
                                 mem[base + ((address[7:0] + n) % 256)] & page[n];
                         programs = programs + 1;
                         busy_for(PROGRAM_TIME);
+                        write_accepted;
                     end else begin
                         refused = refused + 1;
                     end
@@ -321,6 +403,7 @@ module qspi_flash #(
                             mem[base + n] = 8'hFF;
                         erases = erases + 1;
                         busy_for(command == 8'h20 ? ERASE_4K_TIME : ERASE_64K_TIME);
+                        write_accepted;
                     end else begin
                         refused = refused + 1;
                     end

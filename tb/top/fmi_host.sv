@@ -204,6 +204,7 @@ module fmi_host #(
         integer r;
         reg [7:0] frame_type;
         reg [7:0] count;
+        integer   record_size;
         begin
             $fwrite(log, "F %0d %0d", cycle, words);
             for (w = 0; w < words && w < 1024; w = w + 1)
@@ -212,14 +213,15 @@ module fmi_host #(
 
             frame_type = rx_buffer[0][31:24];
             count      = rx_buffer[0][23:16];
-            if (frame_type == 8'hB0 && words >= 2) begin
+            record_size = frame_type == 8'hB1 ? 12 : 8;
+            if ((frame_type == 8'hB0 || frame_type == 8'hB1) && words >= 2) begin
                 limit      = rx_buffer[1];
                 have_limit = 1'b1;
                 last_frame_cycle = cycle;
                 if (count != 0)
                     last_result_cycle = cycle;
-                for (r = 0; r < count && 2 + 8 * r < words; r = r + 1)
-                    take_result(rx_buffer[2 + 8 * r]);
+                for (r = 0; r < count && 2 + record_size * r < words; r = r + 1)
+                    take_result(rx_buffer[2 + record_size * r]);
             end else if (call_open && frame_type == (call_type | 8'h80) &&
                          rx_buffer[0][15:0] == call_seq) begin
                 call_answered = 1'b1;

@@ -12,6 +12,8 @@ from dataclasses import dataclass, field
 
 READ_BATCH = 0x30
 RESULT_BATCH = 0xB0
+RESULT_RESEED = 0xB1
+RESULT_TYPES = (RESULT_BATCH, RESULT_RESEED)
 ARP = 0xFF
 INPUT_WORDS = 16384
 
@@ -271,11 +273,13 @@ class Reconciler:
         """Match the host's result frames to the frames seen at the core port."""
         stamps = []
         committed = [entry for entry in self.bench.core_out
-                     if entry[0] == RESULT_BATCH and entry[5] == 0]
+                     if entry[0] in RESULT_TYPES and entry[5] == 0]
         cursor = 0
         for frame in self.host.frames:
             start = cursor
-            while cursor < len(committed) and committed[cursor][1] != frame["seq"]:
+            while cursor < len(committed) and (committed[cursor][1] != frame["seq"] or
+                                               committed[cursor][0] != frame.get("type",
+                                                                                 RESULT_BATCH)):
                 cursor += 1
             if cursor == len(committed):
                 self.fail(f"RESULT_BATCH {frame['seq']} at cycle {frame['cycle']} "
@@ -287,7 +291,8 @@ class Reconciler:
             cursor += 1
         return stamps
 
-    # frame numbers count up from zero after each core reset and nowhere else
+    # Frame numbers count up from zero after each core reset and nowhere
+    # else, one sequence across both result frame types.
     def frame_numbers(self):
         # commit stamps at the core port where known, else arrival at the host
         times = [stamp if stamp is not None else frame["cycle"]
@@ -303,15 +308,15 @@ class Reconciler:
         windows.sort()
         expected = None
         epoch_start = 0
-        frames = [entry for entry in self.bench.core_out if entry[0] == RESULT_BATCH]
+        frames = [entry for entry in self.bench.core_out if entry[0] in RESULT_TYPES]
         for frame_type, seq, count, first, last, flag in frames:
             after = [w for w in windows if epoch_start <= w[1] <= first]
             if after:
                 expected = 0
                 epoch_start = first
             if expected is not None and seq != expected:
-                self.fail(f"RESULT_BATCH number {seq} at the core port at cycle {first}, "
-                          f"expected {expected}")
+                self.fail(f"result frame number {seq} (type {frame_type:#x}) at the core port "
+                          f"at cycle {first}, expected {expected}")
             expected = (seq + 1) & 0xFFFF
 
     def gap_positions(self):
@@ -422,7 +427,7 @@ class Reconciler:
             return
         queued = [(entry[0], entry[1]) for entry in self.bench.core_out if entry[5] == 0]
         queued += [(entry[0], entry[1]) for entry in self.bench.ctrl_out if entry[5] == 0]
-        got = [(RESULT_BATCH, frame["seq"]) for frame in self.host.frames]
+        got = [(frame.get("type", RESULT_BATCH), frame["seq"]) for frame in self.host.frames]
         got += [(frame_type, seq) for frame_type, seq, _ in self.host.replies]
         missing = len(queued) - len(got)
         on_cable = sum(1 for entry in self.bench.cable if entry[0] != ARP)
@@ -437,7 +442,7 @@ class Reconciler:
         if missing != on_cable + counted:
             self.fail(f"{missing} frames missing at the host, but {on_cable} lost on the cable "
                       f"and {counted} counted by TX_DROP_LINK and TX_DISCARD_RESET")
-        lost_results = sum(1 for entry in self.bench.cable if entry[0] == RESULT_BATCH)
+        lost_results = sum(1 for entry in self.bench.cable if entry[0] in RESULT_TYPES)
         if gaps > lost_results + counted:
             self.fail(f"{gaps} result frames missing, more than the {lost_results + counted} "
                       f"accounted for")

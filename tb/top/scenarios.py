@@ -12,7 +12,8 @@ from script import (BOTH_BANKS, EV_ARP, EV_BRIDGE, EV_CLEAR_FAULTS, EV_CORE_RESE
                     EV_CRC_ERRORS, EV_DATA_FAULT, EV_GLOBAL_RESET, EV_LINK, EV_MARK,
                     EV_PLL_UNLOCK, EV_PPM, EV_RX_FAULT, EV_RX_FIRST, EV_RXC_START, EV_RXC_STOP,
                     EV_STUCK, EV_TX_BACKPRESSURE, EV_TX_STALL, FAULT_RUNT, FAULT_RX_ER,
-                    FAULT_TRUNCATE, FIRST_REGISTER, FIRST_RX, PLL_CORE, PLL_CTRL, Reads)
+                    FAULT_TRUNCATE, FIRST_REGISTER, FIRST_RX, PLL_CORE, PLL_CTRL, Reads,
+                    predict)
 
 # ---------------------------------------------------------------- registers ----
 CORE = 0x100
@@ -23,7 +24,9 @@ C_REGISTERS = [CORE + 0x10, CORE + 0x14, CORE + 0x18, CORE + 0x1C]
 SENTINEL = CORE + 0x20
 TEXT_LENGTH = CORE + 0x24
 REP_LIMIT = CORE + 0x28
+RESEED = CORE + 0x2C
 COUNTERS = CORE + 0x80
+RESEED_STEP = 5 << 8
 
 DEVICE_ID_REGISTER = 0x000
 DEVICE_ID = 0x464D4931
@@ -62,7 +65,15 @@ COUNTER_NAMES = (
 )
 
 
+# counters after the golden sixteen, read only by the cases that use them
+LATER_COUNTERS = ("steps_whole_a", "steps_seed_a", "steps_whole_b", "steps_seed_b",
+                  "reseeds_a", "reseeds_b")
+LATER_BASE = COUNTERS + 0x40
+
+
 def counter_address(name):
+    if name in LATER_COUNTERS:
+        return LATER_BASE + 4 * LATER_COUNTERS.index(name)
     return COUNTERS + 4 * COUNTER_NAMES.index(name)
 
 
@@ -152,11 +163,24 @@ class Context:
         self.extra_index = extra_index
         self.reads = Reads(script)
         self.rep_limit = index.rep_limit
+        self.retries = 0
+        self.case_rep_limit = None
+        self.read_kind = None
+        self.rewrite_reseed = False
+        self.pending_reseed = 0
+        self.resent = {}
+        self.sent_bases = {}
+        self.required_outcomes = ()
+        self.retries_in_flight = ()
+        self.empty_after_long = False
+        self.later_counters = ()
         self.allow_loss = False
         self.allow_duplicates = False
         self.expected_counters = {}
         self.plusargs = []
         self.pair_checks = []
+        self.bound_checks = []
+        self.sum_checks = []
         self.phases = []
         self.allow_bad_fcs = False
         self.alternatives = {}
@@ -197,7 +221,9 @@ def write_settings(ctx, index, rep_limit=None):
         ctx.script.reg_write(register, value, label="C")
     ctx.script.reg_write(SENTINEL, settings["sentinel"], label="SENTINEL")
     ctx.script.reg_write(TEXT_LENGTH, settings["text_length"], label="TEXT_LENGTH")
-    limit = settings["rep_limit"] if rep_limit is None else rep_limit
+    if rep_limit is None:
+        rep_limit = settings["rep_limit"] if ctx.case_rep_limit is None else ctx.case_rep_limit
+    limit = rep_limit
     ctx.script.reg_write(REP_LIMIT, limit, label="REP_LIMIT")
     ctx.rep_limit = limit
 
@@ -240,8 +266,9 @@ def check_counter(ctx, name, value):
 
 
 def mixed_bases(ctx, count, seed):
+    kind = ctx.read_kind or "mixed"
     return [read.bases for read in
-            workload.make_workload("mixed", ctx.genome, ctx.repeats, count, seed)]
+            workload.make_workload(kind, ctx.genome, ctx.repeats, count, seed)]
 
 
 def kind_bases(ctx, kind, count, seed):
@@ -249,18 +276,50 @@ def kind_bases(ctx, kind, count, seed):
             workload.make_workload(kind, ctx.genome, ctx.repeats, count, seed)]
 
 
-def make_reads(ctx, bases_list, index=None, bad_lines=frozenset(), rep_limit=None):
+def make_reads(ctx, bases_list, index=None, bad_lines=frozenset(), rep_limit=None,
+               retries=None):
     index = ctx.index if index is None else index
     limit = ctx.rep_limit if rep_limit is None else rep_limit
-    if not bases_list:
-        return []
-    status, lines, slots = search.search_batch(index, bases_list, limit, bad_lines)
+    retries = ctx.retries if retries is None else retries
     items = []
-    for n, bases in enumerate(bases_list):
-        expected = search.Result(int(status[n]), int(lines[n]),
-                                 [(int(slots[n, s, 0]), int(slots[n, s, 1])) for s in range(3)])
-        items.append(ctx.reads.add(index, bases, limit, expected=expected))
+    for bases, expected in zip(bases_list, predict(index, bases_list, limit, retries,
+                                                   bad_lines)):
+        items.append(ctx.reads.add(index, bases, limit, expected=expected, retries=retries))
+        ctx.sent_bases[items[-1][0]] = (index, bases, limit, bad_lines)
     return items
+
+
+# RESEED takes effect for reads parsed after the write is answered.
+def set_reseed(ctx, value, expect_status=0, label=None):
+    ctx.script.reg_write(RESEED, value, expect_status=expect_status,
+                         label=label or f"RESEED {value}")
+    if expect_status == 0:
+        ctx.retries = value
+
+
+def reseed_after_global_reset(ctx, setting):
+    """RESEED is 0 after a global reset. A host that reseeds writes it again,
+    else a read sent again after the reset gets a 32-byte record."""
+    ctx.retries = 0
+    if not setting:
+        return
+    if ctx.rewrite_reseed:
+        ctx.pending_reseed = setting
+        return
+    expect_short_if_resent(ctx, [read_id for read_id in ctx.sent_bases
+                                 if ctx.script.reads[read_id].words is not None])
+
+
+def expect_short_if_resent(ctx, ids):
+    """Reads that a reset may clear, sent again once RESEED is 0."""
+    groups = {}
+    for read_id in ids:
+        index, bases, limit, bad_lines = ctx.sent_bases[read_id]
+        groups.setdefault((id(index), limit, bad_lines), (index, []))[1].append((read_id, bases))
+    for (_, limit, bad_lines), (index, reads) in groups.items():
+        results = predict(index, [bases for _, bases in reads], limit, 0, bad_lines)
+        for (read_id, _), result in zip(reads, results):
+            ctx.resent[read_id] = result
 
 
 # Resets of one domain. The core testbench drives the core resets itself,
@@ -277,6 +336,7 @@ def reset_core(ctx, cycles=20):
 
 
 def reset_global(ctx, cycles=20):
+    setting = ctx.retries
     if ctx.level == "core":
         ctx.script.event(EV_GLOBAL_RESET, cycles, FIRST_REGISTER | FIRST_RX, CORE_STATUS - CORE)
         ctx.first_accesses.append((0, 0, STATUS_KEPT))
@@ -289,6 +349,17 @@ def reset_global(ctx, cycles=20):
         ctx.script.reg_read(DEVICE_ID_REGISTER, value=DEVICE_ID, timeout=4_000_000,
                             label="card answers after the global reset")
         ctx.flash.first_reply()
+    reseed_after_global_reset(ctx, setting)
+
+
+# The host's probe after a global reset, then RESEED again where the case
+# reseeds. The probe comes first, because the core testbench holds it for
+# the first rx cycle after the reset.
+def resync(ctx):
+    ctx.script.resync()
+    if ctx.pending_reseed:
+        set_reseed(ctx, ctx.pending_reseed, label="RESEED written again after the global reset")
+        ctx.pending_reseed = 0
 
 
 def traffic_then(ctx, p, event):
@@ -715,9 +786,13 @@ def sc_global_reset(ctx, p):
     first = make_reads(ctx, mixed_bases(ctx, p["reads"], p["seed"]))
     ctx.reads.send(first)
     ctx.script.wait_results(p.get("flowing", 20))
+    reseeding = ctx.retries
     reset_global(ctx, p.get("reset_cycles", 20))
-    ctx.script.resync()
+    resync(ctx)
     ctx.script.reg_read(CORE_STATUS, value=(0, STATUS_KEPT), label="status after global reset")
+    if reseeding:
+        ctx.script.reg_read(RESEED, value=RESEED_STEP | ctx.retries,
+                            label="RESEED after the global reset")
     load_index(ctx, ctx.index)
     second = make_reads(ctx, mixed_bases(ctx, p["reads"], p["seed"] + 1))
     ctx.reads.send(second)
@@ -769,6 +844,23 @@ def sc_boot_registers(ctx, p):
     boot_registers(ctx, p)
 
 
+def reseeding_built(ctx, p):
+    """Whether the image under test has RESEED and its counters, from the case file."""
+    return bool(image_expectation(ctx, p).get("reseed", False))
+
+
+def reseed_register(ctx):
+    script = ctx.script
+    script.reg_read(RESEED, value=RESEED_STEP, label="RESEED after reset")
+    for value in (5, 7):
+        script.reg_write(RESEED, value, expect_status=2, label=f"RESEED {value} refused")
+    script.reg_read(RESEED, value=RESEED_STEP, label="RESEED unchanged by a refused write")
+    script.reg_write(RESEED, 3, label="RESEED 3")
+    script.reg_read(RESEED, value=RESEED_STEP | 3, label="RESEED 3, step 5")
+    script.reg_write(RESEED, 0, label="RESEED 0")
+    script.reg_read(RESEED, value=RESEED_STEP, label="RESEED back to 0")
+
+
 def sc_registers(ctx, p):
     """Core register reset values and access rules."""
     script = ctx.script
@@ -785,11 +877,20 @@ def sc_registers(ctx, p):
     script.reg_write(CONTROL, 1, expect_status=1, label="self-test start in search mode")
     script.reg_write(REP_LIMIT, 17, label="REP_LIMIT in search mode")
     script.reg_read(REP_LIMIT, value=17, label="REP_LIMIT written")
-    for address in (CORE_STATUS, CORE + 0x30, CORE + 0x34, CORE + 0x40, CORE + 0x80,
-                    CORE + 0xCC):
+    read_only = [CORE_STATUS, CORE + 0x30, CORE + 0x34, CORE + 0x40, CORE + 0x80, CORE + 0xCC]
+    unassigned = [CORE + 0x0C, CORE + 0x4C, CORE + 0x7C, CORE + 0xFC]
+    reseed_registers = [RESEED, counter_address("reseeds_a"), counter_address("reseeds_b")]
+    if reseeding_built(ctx, p):
+        read_only += reseed_registers[1:]
+        unassigned.append(counter_address("reseeds_b") + 4)
+        reseed_register(ctx)
+        for address in reseed_registers[1:]:
+            script.reg_read(address, value=0, label=f"retry counter {address:#x} after reset")
+    else:
+        unassigned += reseed_registers
+    for address in read_only:
         script.reg_write(address, 1, expect_status=2, label=f"write to read-only {address:#x}")
-    for address in (CORE + 0x0C, CORE + 0x2C, CORE + 0x4C, CORE + 0x7C, CORE + 0xD0,
-                    CORE + 0xFC):
+    for address in unassigned:
         script.reg_read(address, expect_status=2, label=f"read of unassigned {address:#x}")
         script.reg_write(address, 1, expect_status=2, label=f"write to unassigned {address:#x}")
     enter_load_mode(ctx)
@@ -947,13 +1048,17 @@ def sc_core_unlock(ctx, p):
     ctx.reads.send(first)
     ctx.script.wait_results(p.get("flowing", 20))
     unlocked = p.get("unlock_ns", 10000)
+    setting = ctx.retries
     ctx.script.event(EV_PLL_UNLOCK, PLL_CORE, unlocked)
     ctx.script.reg_read(CORE_STATUS, expect_status=1, value=0,
                         label="core register read while the core PLL is unlocked")
     ctx.script.delay(unlocked // 8)
     ctx.script.reg_read(CORE_STATUS, value=(0, STATUS_KEPT), label="status after the unlock")
     ctx.script.reg_read(REP_LIMIT, value=64, label="REP_LIMIT after the unlock")
-    ctx.script.resync()
+    if setting:
+        ctx.script.reg_read(RESEED, value=RESEED_STEP, label="RESEED after the unlock")
+    reseed_after_global_reset(ctx, setting)
+    resync(ctx)
     load_index(ctx, ctx.index)
     second = make_reads(ctx, mixed_bases(ctx, p["reads"], p["seed"] + 1))
     ctx.reads.send(second)
@@ -970,12 +1075,14 @@ def sc_ctrl_unlock(ctx, p):
     first = make_reads(ctx, mixed_bases(ctx, p["reads"], p["seed"]))
     ctx.reads.send(first)
     ctx.script.wait_results(p.get("flowing", 20))
+    setting = ctx.retries
     ctx.script.event(EV_PLL_UNLOCK, PLL_CTRL, p.get("unlock_ns", 2000))
     ctx.script.delay(20000)
     ctx.script.reg_read(DEVICE_ID_REGISTER, value=DEVICE_ID, timeout=4_000_000,
                         label="card answers after the ctrl PLL unlock")
     ctx.script.reg_read(CORE_STATUS, value=(0, STATUS_KEPT), label="status after the unlock")
-    ctx.script.resync()
+    reseed_after_global_reset(ctx, setting)
+    resync(ctx)
     load_index(ctx, ctx.index)
     second = make_reads(ctx, mixed_bases(ctx, p["reads"], p["seed"] + 1))
     ctx.reads.send(second)

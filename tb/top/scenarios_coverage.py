@@ -11,8 +11,9 @@ from fmimodel import frames
 from scenarios import (BOOT_BUSY, BOOT_CONTROL, BOOT_HANDED, BOOT_MASK, BOOT_STATUS,
                        CORE_STATUS, DEVICE_ID, DEVICE_ID_REGISTER, IMAGE_REGISTER as IMAGE,
                        KEY_REBOOT, KEY_RETRY, LOG_BASE, REP_LIMIT, RESET, RESET_CORE, RESET_RX,
+                       image_expectation,
                        RESET_TX, STATUS_INDEX_VALID, finish, load_index, make_reads,
-                       mixed_bases, reset_global)
+                       mixed_bases, reset_global, resync)
 from script import EV_PLL_UNLOCK, PLL_CORE
 
 # ------------------------------------------------------ control registers ----
@@ -123,23 +124,7 @@ def global_resets(ctx, count):
 
 
 # -------------------------------------------------------------- scenarios ----
-def sc_flash_update(ctx, p):
-    """Field update through flash frames, the boot check and the hand-over."""
-    script = ctx.script
-    global_resets(ctx, 3)
-    rng = np.random.default_rng(p["seed"])
-    image = bytes(rng.integers(0, 256, p.get("image_bytes", 600), dtype=np.uint8))
-    crc = zlib.crc32(image)
-
-    # power-up on a blank flash
-    script.reg_read(IMAGE, value=0, label="golden image")
-    boot_done(ctx, 0, "blank flash, no header")
-    script.reg_read(BOOT_LENGTH, value=0xFFFFFFFF, label="length of a blank header")
-    script.reg_read(FLASH_CONFIG, value=1, label="quad reads after reset")
-    flash(ctx, FLASH_READ_ID, 0, 1, label="READ_ID")
-    flash(ctx, FLASH_READ, HEADER_BASE, 4, label="blank header read")
-
-    # refused frames
+def refused_frames(ctx):
     flash(ctx, 5, UPDATE_BASE, 0, expect_status=STATUS_BAD, label="operation 5")
     flash(ctx, FLASH_READ, 0, 1, expect_status=STATUS_BAD, arg=(1 << 27) | UPDATE_BASE,
           label="arg bit 27 set")
@@ -164,14 +149,66 @@ def sc_flash_update(ctx, p):
     flash(ctx, FLASH_ERASE_BLOCK, UPDATE_BASE, 0, bytes(4), expect_status=STATUS_BAD,
           label="ERASE_BLOCK with a body")
 
-    # update in the order of the field update, first with a wrong image CRC
+
+def write_image(ctx, image):
     flash(ctx, FLASH_ERASE_SECTOR, HEADER_BASE, label="erase header sector")
     flash(ctx, FLASH_ERASE_BLOCK, UPDATE_BASE, label="erase image block")
     program(ctx, UPDATE_BASE, image, "image")
     flash(ctx, FLASH_READ, UPDATE_BASE, 64, label="image read back, quad")
-    script.reg_write(FLASH_CONFIG, 0, label="fast reads")
+    ctx.script.reg_write(FLASH_CONFIG, 0, label="fast reads")
     flash(ctx, FLASH_READ, UPDATE_BASE + PAGE, 16, label="image read back, single line")
-    script.reg_write(FLASH_CONFIG, 1, label="quad reads")
+    ctx.script.reg_write(FLASH_CONFIG, 1, label="quad reads")
+
+
+# The update image runs no boot check, refuses RETRY and goes back to the
+# golden image on REBOOT, so only its flash frames and keys are checked.
+def flash_update_on_update(ctx, p, want, image):
+    script = ctx.script
+    script.reg_read(IMAGE, value=want["image"], label="update image")
+    script.poll(BOOT_STATUS, BOOT_BUSY | BOOT_CONFIRMED, BOOT_CONFIRMED)
+    script.reg_read(BOOT_STATUS, value=(int(want["boot_status"], 0), BOOT_MASK),
+                    label="BOOT_STATUS confirmed")
+    script.reg_read(FLASH_CONFIG, value=1, label="quad reads after reset")
+    flash(ctx, FLASH_READ_ID, 0, 1, label="READ_ID")
+    flash(ctx, FLASH_READ, HEADER_BASE, 4, label="blank header read")
+    refused_frames(ctx)
+    write_image(ctx, image)
+    flash(ctx, FLASH_PROGRAM, HEADER_BASE, 4, update_header(len(image), zlib.crc32(image)),
+          label="good header")
+    flash(ctx, FLASH_READ, HEADER_BASE, 4, label="header read back")
+    script.reg_write(BOOT_CONTROL, KEY_RETRY, expect_status=want["retry_status"],
+                     label="RETRY in the update image")
+    script.reg_write(BOOT_CONTROL, 0x12345678, expect_status=STATUS_BAD, label="unknown key")
+    script.reg_write(BOOT_CONTROL, KEY_REBOOT, label="REBOOT to the golden image")
+    ctx.handovers += 1
+    boot_done(ctx, int(want["boot_status_after"], 0), "hand-over after REBOOT")
+
+
+def sc_flash_update(ctx, p):
+    """Field update through flash frames, the boot check and the hand-over."""
+    script = ctx.script
+    want = image_expectation(ctx, p)
+    rng = np.random.default_rng(p["seed"])
+    image = bytes(rng.integers(0, 256, p.get("image_bytes", 600), dtype=np.uint8))
+    crc = zlib.crc32(image)
+    if ctx.image != "golden":
+        flash_update_on_update(ctx, p, want, image)
+        return
+    global_resets(ctx, 3)
+
+    # power-up on a blank flash
+    script.reg_read(IMAGE, value=want["image"], label="golden image")
+    boot_done(ctx, 0, "blank flash, no header")
+    script.reg_read(BOOT_LENGTH, value=0xFFFFFFFF, label="length of a blank header")
+    script.reg_read(FLASH_CONFIG, value=1, label="quad reads after reset")
+    flash(ctx, FLASH_READ_ID, 0, 1, label="READ_ID")
+    flash(ctx, FLASH_READ, HEADER_BASE, 4, label="blank header read")
+
+    # refused frames
+    refused_frames(ctx)
+
+    # update in the order of the field update, first with a wrong image CRC
+    write_image(ctx, image)
     flash(ctx, FLASH_PROGRAM, HEADER_BASE, 4, update_header(len(image), crc ^ 1),
           label="header with a wrong image CRC")
     script.reg_write(BOOT_CONTROL, KEY_RETRY, label="RETRY")
@@ -344,7 +381,7 @@ def sc_resets_each(ctx, p):
     ctx.reads.send(items)
     script.wait_results(answered + 1)
     reset_global(ctx)
-    script.resync()
+    resync(ctx)
     script.reg_read(CORE_STATUS, value=(0, STATUS_INDEX_VALID),
                     label="index cleared by the global reset")
     load_index(ctx, ctx.index)

@@ -7,7 +7,7 @@ from scenarios import (CONTROL, CORE, CORE_STATUS, DEVICE_ID, DEVICE_ID_REGISTER
                        STATUS_LOAD_MODE, STATUS_SELFTEST_DONE, TEXT_LENGTH, check_counter,
                        clear_counters, enter_load_mode, finish, index_kept, leave_load_mode,
                        load_close, load_index, make_reads, mixed_bases, reset_global,
-                       write_settings)
+                       resync, write_settings)
 from script import BOTH_BANKS, EV_CLEAR_FAULTS, EV_DATA_FAULT
 
 SELFTEST_FAIL_ADDR_A = CORE + 0x40
@@ -44,7 +44,7 @@ def sc_settings_close(ctx, p):
         ctx.expected_resets = {"core": 1, "core_global": 1, "ctrl": 1, "rx": (1, 3), "tx": 1}
         ctx.tx_accounting = False
     reset_global(ctx)
-    ctx.script.resync()
+    resync(ctx)
     enter_load_mode(ctx)
     ctx.script.reg_write(TEXT_LENGTH, ctx.index.n, label="TEXT_LENGTH alone")
     seq = ctx.script.next_seq()

@@ -2,8 +2,9 @@
 # script.py : host script writer and expected results
 # ============================================================================
 import struct
+from dataclasses import dataclass
 
-from fmimodel import frames, search
+from fmimodel import frames, reseed, search
 
 # Host script operations
 OP_CALL = 1
@@ -59,6 +60,22 @@ BOTH_BANKS = 3
 
 FRAME_BYTES = 1472
 MAX_RECORDS = 255
+
+
+@dataclass
+class Expected(search.Result):
+    """A read's predicted record. words holds bytes 32 to 47 of a long record,
+    None for a 32-byte one, and retries the retries the read starts."""
+    words: tuple = None
+    retries: int = 0
+    outcomes: tuple = ()
+
+
+def expected_of(result, retries=0):
+    if isinstance(result, Expected):
+        return result
+    words = (0, 0, 0, 0) if retries else None
+    return Expected(result.status, result.lines, list(result.slots), words)
 
 
 def words_of(payload):
@@ -127,7 +144,7 @@ class Script:
     def read(self, read_id, record, expected):
         if read_id in self.reads:
             raise ValueError(f"read id {read_id} used twice")
-        self.reads[read_id] = expected
+        self.reads[read_id] = expected_of(expected)
         self._op(OP_READ, read_id, len(record) // 4, words=words_of(record))
 
     def flush(self, timeout=4_000_000):
@@ -177,13 +194,13 @@ class Reads:
         self.next_id = first_id
 
     def add(self, index, bases, rep_limit, bad_lines=frozenset(), positions=None,
-            length=None, expected=None):
+            length=None, expected=None, retries=0):
         read_id = self.next_id
         self.next_id += 1
         record = frames.read_record(read_id, bases, positions, length)
         if expected is None:
-            expected = search.search_read(index, bases, rep_limit, bad_lines)
-        return read_id, record, expected
+            expected = predict(index, [bases], rep_limit, retries, bad_lines)[0]
+        return read_id, record, expected_of(expected, retries)
 
     def send(self, items, per_batch=None, flush_timeout=4_000_000):
         """Queue reads and flush them in batches of one frame at most."""
@@ -199,3 +216,22 @@ class Reads:
             count += 1
         if count:
             self.script.flush(flush_timeout)
+
+
+# Bytes 0 to 31 as in the golden image, lines with the retry steps, and the
+# long record words when the read is admitted with R above zero.
+def predict(index, bases_list, rep_limit, retries, bad_lines=frozenset()):
+    if not bases_list:
+        return []
+    status, lines, slots, reseeds = reseed.reseed_batch(index, bases_list, rep_limit, retries,
+                                                        bad_lines)
+    words = reseed.words_of(reseeds)
+    out = []
+    for n in range(len(bases_list)):
+        out.append(Expected(
+            int(status[n]), int(lines[n]),
+            [(int(slots[n, s, 0]), int(slots[n, s, 1])) for s in range(3)],
+            tuple(int(word) for word in words[n]) if retries else None,
+            int(reseeds.retries[n].sum()),
+            tuple(int(code) for code in reseeds.outcome[n]) if retries else ()))
+    return out

@@ -109,7 +109,12 @@ module tb_core;
     wire        sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n, sram_b_clk;
     wire [71:0] sram_a_dq, sram_b_dq;
 
-    fmi_core dut (
+    // the update image's core reseeds
+    fmi_core #(
+`ifdef CORE_RESEED
+        .RESEED (1)
+`endif
+    ) dut (
         .clk_core        (clk_core),
         .clk_sram        (clk_sram),
         .clk_capture_a   (clk_capture_a),
