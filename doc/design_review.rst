@@ -648,9 +648,12 @@ table.
      - serious if built so
      - The intake counts a slot from the start of parsing, not from
        admission, so a parsed and held read holds its slot and its bases
-       (Specification, section 5.2.3). The hold changes only when the
-       descriptor leaves.
-     - Intake testbench, a hold with 254 and 255 slots in use.
+       (Specification, section 5.2.4). The input buffer count then leaves
+       out the held read, and the limit still equals the buffer's free
+       space (section 5.2.3).
+     - Intake testbench case 18, a hold with 254 and 255 slots in use, every
+       in-use slot's bases read back during the hold. The planted fault of
+       a free-slot test that leaves out the held read is caught only by it.
    * - G2
      - The planned fill-and-stall run, one fully retried 150-base read ahead
        of 31 exact 75-base reads, reached 243 of 256 slots and 247 with one

@@ -620,12 +620,15 @@ at least 70 % of cycles, against the 63.75 % that the target needs.
 
 The intake testbench checks the new descriptor fields for every length, R
 latched across a RESEED write, and the admission hold at a change of kind with
-the result unit's empty signal late by one and by two cycles. The result
+the result unit's empty signal late by one and by two cycles, and a hold with
+254 and 255 slots unreleased, during which no read takes a slot in use and
+the bases of every slot in use are unchanged. The result
 testbench checks long and short records in every word, zeros in bytes 32 to
 47 from the whole-read lanes and the intake, frames of 30 long records, the
-store read at word 10 and a change of kind. The core register testbench
-checks RESEED's reset and refusals, the two counters, and status 2 at 0x12C,
-0x1D0 and 0x1D4 with IMAGE = 0.
+store read at word 10 and a change of kind. The core register file is
+checked in the loader testbench, which runs a golden and an update build
+side by side: RESEED's reset and refusals, the two counters, and status 2 at
+0x12C, 0x1D0 and 0x1D4 in the golden build.
 
 8.3 Top-level cases
 -------------------

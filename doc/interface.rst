@@ -105,9 +105,12 @@ LOAD_CLOSE   0x93, 24     after the scan, 15.3 ms at full    0, 1, 2 as LOAD_LIN
 FLASH        0xA0, 8      when the flash is done             0, 1 boot logic owns the flash,
              bytes and                                       2 bad operation, count, body,
              read data                                       page or region, 5 busy for 5 s
-READ_BATCH   none         results in RESULT_BATCH frames     none
+READ_BATCH   none         results in RESULT_BATCH frames, or none
+                          RESULT_RESEED frames for reads
+                          admitted with R of 1 or more
 probe        RESULT_BATCH first result frame that opens      none
-                          after the probe
+                          after the probe, a RESULT_BATCH
+                          when it carries no record
 other type   none         dropped, counted in RX_DROP_OTHER  none
 ============ ============ ================================== ================================
 
@@ -125,7 +128,15 @@ The ordering rules seen by the host are the following:
 * Result records leave in the order of the read records in the input stream,
   whatever the order in which the reads finish.
 * RESULT_BATCH frame numbers count up by one per frame from zero after the
-  core reset. A gap means a lost frame.
+  core reset. A gap means a lost frame. In the update image RESULT_RESEED
+  frames take their numbers from the same sequence.
+* Every result frame holds records of one kind, short (32 bytes, in a
+  RESULT_BATCH) or long (48 bytes, in a RESULT_RESEED), as given in the
+  Specification, sections 4.3 and 4.4. A read's kind follows from the R
+  latched when the card parsed it, long when R is not zero.
+* When the kind changes between two reads, the second is not admitted until
+  every read before it has been released and its frame sent. Its result and
+  every later one therefore follow the last frame of the old kind.
 * The admission limit in successive RESULT_BATCH frames never decreases
   except at the global reset.
 * Load frames are executed one at a time in arrival order, each answered by
@@ -167,7 +178,9 @@ other reset.
 Address   Name             Access Reset        Content
 ========= ================ ====== ============ =========================================
 0x000     ID               R      0x464D4931   device identifier
-0x004     IMAGE            R      IMAGE        bit 0 is 1 in the update image
+0x004     IMAGE            R      IMAGE        bit 0 update image, bit 1 reseeding
+                                               built in. Reads 0 in the golden image
+                                               and 3 in the update image
 0x008     STATUS           R      live         link and clock state, below
 0x00C     RESET            W      0            reset requests, below
 0x010     MAC_HIGH         RW     0x0246       MAC address bits 47..32
@@ -328,6 +341,9 @@ Offset Addr   Name                 Access Reset   Core reset   Content
 0x20   0x120  SENTINEL             RW     0       kept         25 bits
 0x24   0x124  TEXT_LENGTH          RW     0       kept         n, 25 bits
 0x28   0x128  REP_LIMIT            RW     64      kept         26 bits
+0x2C   0x12C  RESEED               RW     0       kept         update image only,
+                                                               bits 2..0 R, bits
+                                                               12..8 read 5, below
 0x30   0x130  CHECKSUM_A_LO        R      0       cleared      bank A checksum,
                                                                bits 31..0
 0x34   0x134  CHECKSUM_A_HI        R      0       cleared      bits 63..32
@@ -345,7 +361,9 @@ Offset Addr   Name                 Access Reset   Core reset   Content
                                                                last self-test
 0x54   0x154  SELFTEST_ERRORS_B    R      0       cleared      the same for bank B
 0x80   0x180  counters             R      0       cleared      20 counters to
-                                                               0xCC, below
+                                                               0xCC, 22 to 0xD4 in
+                                                               the update image,
+                                                               below
 ====== ====== ==================== ====== ======= ============ ===================
 
 C_A to TEXT_LENGTH are written only when load mode is in force, no change is
@@ -356,6 +374,17 @@ written in any mode and takes effect for reads admitted after the write. It
 resets to 64, the reference model's default, so a host that never writes it
 gets the model's predictions. A write to CONTROL with bit 0 set gives status 1, and has no
 effect on either bit, unless load mode is in force and no change is pending.
+
+RESEED holds the number of retries R of reseeding (Specification, section
+3.5) and exists in the update image only. It can be written in either mode
+and takes effect for reads that the card parses after the write, as REP_LIMIT
+does. A write of 0 to 4 to bits 2..0 is executed, and a write of 5 to 7 gives
+status 2 and has no effect. Bits 12..8 always read 5, the bases added by one
+retry. RESEED is kept through the core reset and returns to 0 at the global
+reset, so a host that reseeds writes it again after a global reset. In the
+golden image 0x12C, 0x1D0 and 0x1D4 are unassigned and give status 2. A host
+that uses reseeding reads IMAGE after every connection and after any loss of
+contact, because the card may come back on the golden image.
 The checksum registers show the result of the last LOAD_CLOSE scan, and the
 fail address and error registers that of the last self-test. A self-test
 error is counted once per failing line read, up to five per line, and never in
@@ -401,10 +430,13 @@ A failed calibration is repeated on the next entry into load mode and at the
 next period in search mode.
 
 Every core counter is 32 bits wide and wraps, so the host takes differences
-modulo 2^32. The counters are cleared by the core reset and by a write of 1 to
-CONTROL bit 1. A counter lags its event by two core cycles, and an event
-strobed in the core cycle before the clearing write executes is lost. The
-counters are given in the following table.
+modulo 2^32. The steps of a retry count in STEPS_SEED_A or STEPS_SEED_B and
+their lines in LINES_A or LINES_B. RESEEDS_A and RESEEDS_B count each retry
+once, when it enters its seed lane's step loop, whether it completes or not.
+The counters are cleared by the core reset and by a write of 1 to CONTROL
+bit 1. A counter lags its event by two core cycles, and an event strobed in
+the core cycle before the clearing write executes is lost. The counters are
+given in the following table.
 
 ====== ====== ======================= ===============================================
 Offset Addr   Name                    Event
@@ -431,6 +463,8 @@ Offset Addr   Name                    Event
 0xC4   0x1C4  STEPS_SEED_A            step completed, seed lane A
 0xC8   0x1C8  STEPS_WHOLE_B           step completed, whole-read lane B
 0xCC   0x1CC  STEPS_SEED_B            step completed, seed lane B
+0xD0   0x1D0  RESEEDS_A               retry started in seed lane A, update image only
+0xD4   0x1D4  RESEEDS_B               retry started in seed lane B, update image only
 ====== ====== ======================= ===============================================
 
 4 Requests That Meet
@@ -463,6 +497,14 @@ seen and the host must not depend on it.
      - executed. Writing the mode in force cancels the pending change, and batches dropped meanwhile stay dropped.
    * - REP_LIMIT write with reads in flight
      - executed. Reads admitted before the write keep the old limit.
+   * - RESEED write with reads in flight (update image)
+     - executed. Every read keeps the R latched when the card parsed it, also while it is held at a change of kind. Reads sent after the reply get the new R. A read sent earlier but still in the input buffer when the write executes gets the new R as well, so the order is free for reads in flight, and a host that needs the old R for reads already sent waits for their results before it writes.
+   * - reads of both kinds in flight, a RESEED write between zero and a non-zero value (update image)
+     - the first read of the new kind is held before admission until every earlier read has been released and the frame that carries it has been sent, so no frame mixes kinds. The hold lasts as long as the slowest earlier read, and reads behind it wait in the input buffer. A change between two non-zero values of R needs no hold.
+   * - probe while the reads in flight have long records (update image)
+     - answered by the first result frame that opens, a RESULT_RESEED when it carries records and a RESULT_BATCH when it carries none
+   * - RESEED write of 5 to 7
+     - status 2, no effect
    * - load frame while a change to load mode is pending (drain)
      - status 1, nothing written, LOAD_REFUSED counts it
    * - load frame while a change to search mode is pending

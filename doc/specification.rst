@@ -29,6 +29,12 @@ read passes to the seed lane of the same half, which searches the two seeds
 that the whole-read search has not already covered. Results are released to
 the host in read order.
 
+Two images are built from the same source, a golden image and an update image
+for the update slot of the flash. They differ in the boot logic (section 11)
+and in reseeding. In the update image a seed lane can search a repetitive seed
+again over a longer string (section 3.5), and a read admitted with reseeding
+on gets a long result record in frames of their own type (section 4.4).
+
 1.2 Units
 ---------
 
@@ -225,6 +231,70 @@ WHOLE_ECC set and no interval, and no seed is searched. An uncorrectable line
 in a seed search ends that seed with its ECC flag set and no interval, and the
 read goes on with the next seed. The lines of the failing step are counted.
 
+3.5 Reseeding
+-------------
+
+The update image can narrow a repetitive seed. Seed s (1 or 2, starting at
+a = sk) is extended backwards into the seed before it, five bases per retry,
+by continuing its own backward search from its interval, so no jump lookup is
+needed. Seed 0 starts at position 0 and is never reseeded. The number of
+retries R, 0 to 4, is written in the RESEED register and latched with each
+read as REP_LIMIT is. R = 0 turns reseeding off. The register reads the step
+of five bases in bits 12..8 (Interface Specification, section 3.3).
+
+A seed is a candidate for retries when all of the following hold:
+
+* it is seed 1 or seed 2,
+* the read was handed to the seed lane (WHOLE, WHOLE_ECC and INVALID clear),
+* its original search gave an interval (EMPTY, N and ECC clear) and its REP
+  bit is set,
+* the read's R is at least 1.
+
+A candidate whose neighbour, seed s - 1, holds a non-ACGT base is BLOCKED and
+not retried. The lane knows only whether a seed holds such a base (descriptor
+flags[1] and flags[2]), so the rule applies to the whole neighbour. Every
+other candidate is retried.
+
+Retry r (1 to R) starts from the interval of retry r - 1, or from the
+original interval for r = 1. It takes one backward step at each position
+from a - 5(r - 1) - 1 down to a - 5r, with the line sharing of section 2.5.
+Every step taken is counted in the read's lines, in LINES_A or LINES_B and in
+STEPS_SEED_A or STEPS_SEED_B, the failing step of an empty or uncorrectable
+retry included. A retry completes when all five steps give a non-empty
+interval. It fails when a step gives an empty interval, or reads an
+uncorrectable line once both lines of that step have returned. After a
+completed retry the seed ends as NARROWED when the new size is at most
+REP_LIMIT, ends as REPETITIVE when r = R, and otherwise goes on with retry
+r + 1. The retries of seed 1 run before those of seed 2, and neither seed
+changes the other's outcome, lines or interval. Since k is at least 25, the
+lowest position that a retry reads, a - 20, is at least position 5, and a
+retry never passes through the whole neighbouring seed.
+
+The status word, the REP bits and slots 0 to 2 describe the original searches
+exactly as in the golden image. A retry that read an uncorrectable line is
+reported in its outcome alone, and the seed's ECC bit stays clear. The
+reseeded slot of a seed holds the interval of its last completed retry, which
+is the interval of read[a - e, b) with e = 5 times the completed retries. It
+holds zeros when no retry completed. The outcomes are given in the following
+table. Codes 6 and 7 are never sent.
+
+==== =========== ============================================ ==========================
+Code Outcome     Condition                                    Reseeded slot
+==== =========== ============================================ ==========================
+0    NONE        the seed is not a candidate                  zeros, e = 0
+1    NARROWED    a completed retry reached size <= REP_LIMIT  that retry's interval
+2    REPETITIVE  R retries completed, size above REP_LIMIT    retry R's interval, e = 5R
+3    RETRY_EMPTY a retry became empty                         last completed, or zeros
+4    RETRY_ECC   a retry read an uncorrectable line           last completed, or zeros
+5    BLOCKED     the neighbour seed holds a non-ACGT base     zeros, e = 0
+==== =========== ============================================ ==========================
+
+An extension that crosses a substitution can complete inside a diverged
+repeat family and give a small interval that excludes the read's origin. The
+reseeded interval is therefore reported beside the original one and never
+replaces it, and the host verifies its hits and falls back on the original
+seed interval when they fail.
+
 4 Host Protocol
 ===============
 
@@ -248,29 +318,31 @@ Byte   Name  Meaning
 The frame types are listed in the following table. A reply has the type of
 its frame with bit 7 set and echoes its seq and arg.
 
-====== ============ ================================================================
-Type   Name         Body
-====== ============ ================================================================
-0x01   REG_READ     arg = register address, no body. Reply 0x81, count = status,
-                    body = 4-byte value.
-0x02   REG_WRITE    arg = register address, body = 4-byte value. Reply 0x82,
-                    count = status, no body.
-0x10   LOAD_LINES   arg = first line, count = 1 to 64 lines of 16 bytes (word 0
-                    data, word 1 data), last line at most 0xFFFFD. Reply 0x90,
-                    count = status.
-0x11   LOAD_JUMP    arg = first entry, count = 1 to 128 entries of 8 bytes (top,
-                    bot, 32 bits each). Reply 0x91.
-0x12   LOAD_SUPER   arg = first entry, count = 1 to 128 entries of 8 bytes (0,
-                    count). Reply 0x92.
-0x13   LOAD_CLOSE   body = 8-byte checksum. Reply 0x93 after the scan, count =
-                    status, body = the checksums of bank A and bank B.
-0x20   FLASH        flash access, section 4.9. Reply 0xA0.
-0x30   READ_BATCH   count = 0 to 255 read records, arg = host's running total of
-                    record words sent, this batch included. count = 0 is a probe.
-                    No reply.
-0xB0   RESULT_BATCH card to host, count = 0 to 45 result records, seq = card's
-                    result frame number, arg = admission limit.
-====== ============ ================================================================
+====== ============= ================================================================
+Type   Name          Body
+====== ============= ================================================================
+0x01   REG_READ      arg = register address, no body. Reply 0x81, count = status,
+                     body = 4-byte value.
+0x02   REG_WRITE     arg = register address, body = 4-byte value. Reply 0x82,
+                     count = status, no body.
+0x10   LOAD_LINES    arg = first line, count = 1 to 64 lines of 16 bytes (word 0
+                     data, word 1 data), last line at most 0xFFFFD. Reply 0x90,
+                     count = status.
+0x11   LOAD_JUMP     arg = first entry, count = 1 to 128 entries of 8 bytes (top,
+                     bot, 32 bits each). Reply 0x91.
+0x12   LOAD_SUPER    arg = first entry, count = 1 to 128 entries of 8 bytes (0,
+                     count). Reply 0x92.
+0x13   LOAD_CLOSE    body = 8-byte checksum. Reply 0x93 after the scan, count =
+                     status, body = the checksums of bank A and bank B.
+0x20   FLASH         flash access, section 4.9. Reply 0xA0.
+0x30   READ_BATCH    count = 0 to 255 read records, arg = host's running total of
+                     record words sent, this batch included. count = 0 is a probe.
+                     No reply.
+0xB0   RESULT_BATCH  card to host, count = 0 to 45 result records, seq = card's
+                     result frame number, arg = admission limit.
+0xB1   RESULT_RESEED card to host, update image only, count = 1 to 30 long
+                     result records, otherwise as RESULT_BATCH (section 4.4).
+====== ============= ================================================================
 
 The count byte is zero in REG_READ, REG_WRITE and LOAD_CLOSE frames from the
 host. The reply status values are given in the following table.
@@ -349,6 +421,27 @@ N bits describe the read and are set wherever they apply, also with
 WHOLE_ECC, because no seed is searched then. A result with INVALID has status
 0x0008 and no other bit set.
 
+In the update image a read admitted with R of 1 or more gets a long record of
+48 bytes, and a read admitted with R = 0 gets the 32-byte record above. The
+first 32 bytes of a long record are the record above, with the lines of the
+retry steps included in lines. The four words that follow carry the reseeded
+slots of section 3.5 and are given in the following table. WHOLE, WHOLE_ECC
+and INVALID reads admitted with R of 1 or more also get a long record, with
+bytes 32 to 47 zero.
+
+======= ============= ==========================================================
+Bytes   Field         Contents
+======= ============= ==========================================================
+32..35  reseed 1 top  bits 25..0 top, bits 28..26 outcome of seed 1, 31..29 zero
+36..39  reseed 1 bot  bits 25..0 bot, bits 30..26 e of seed 1, bit 31 zero
+40..43  reseed 2 top  as bytes 32..35, for seed 2
+44..47  reseed 2 bot  as bytes 36..39, for seed 2
+======= ============= ==========================================================
+
+The host finds the hits of a reseeded slot from read[a - e, b). With R = 0 the
+update image returns the records and line counts of the golden image bit for
+bit.
+
 4.4 Result frames
 -----------------
 
@@ -366,21 +459,35 @@ Word             Contents
                  slot 2 top, slot 2 bot, each zero-extended from 26 bits
 ================ ===========================================================
 
+A RESULT_RESEED frame has the same two-word header with type 0xB1 and carries
+long records of twelve words each. Record r then takes words 2 + 12r to
+13 + 12r, the first eight laid out as above and the last four as bytes 32 to
+47 of section 4.3. Thirty long records make the same 1,448-byte payload as 45
+short ones.
+
 Records leave in admission order, which is the order of the records in the
 input stream. The frame number starts at zero after the core reset and counts
-result frames. A frame opens when the builder is idle and one of the
-conditions in the following table holds. The record count is fixed when the
-frame opens, as the smaller of the ready run and 45, where the ready run is
-the number of finished reads that follow the last released one without a
-gap.
+result frames of both types in one sequence. A frame opens when the builder
+is idle and one of the conditions in the following table holds. The record
+count is fixed when the frame opens, as the smaller of the ready run and the
+frame limit, 45 for short records and 30 for long ones. The ready run is the
+number of finished reads that follow the last released one without a gap.
 
 =============================================== ======================================
 Condition                                       Frame
 =============================================== ======================================
-ready run of 45 or more                         45 records
+ready run at or above the frame limit           frame limit of records
 ready run of at least 1, flush timer expired    the ready run
 probe pending                                   the ready run, possibly no record
 =============================================== ======================================
+
+Every frame holds records of one kind. The intake keeps the kind of the last
+admitted read as a level, and changes it only when the reorder buffer, the
+frame builder and its output register are empty (section 5.2.4), so the
+level never changes while a frame is open. A frame with at least one record
+is a RESULT_RESEED when the level is high and a RESULT_BATCH otherwise. A
+frame without records is always a RESULT_BATCH, also when a probe opens it
+with the level high. The golden image sends RESULT_BATCH frames only.
 
 The flush timer counts the cycles in which at least one record is ready. It
 restarts when a result frame opens and expires after 256 core cycles
@@ -404,16 +511,16 @@ The card keeps the latest T received and reports::
 
     limit = T_latest - buffered_words + 16384   (mod 2^32)
 
-in every RESULT_BATCH, where buffered_words is the number of record words in
+in every result frame, where buffered_words is the number of record words in
 the input buffer not yet admitted. A new T replaces T_latest only when
 T - T_latest, as a signed 32-bit value, is above zero. The host keeps its
 running total at or below the latest limit, and a host that does so never
 has a batch dropped as full. Reads lost on the link, batches dropped whole
 and reads cleared by a core reset are in T but never buffered, so they cost
 no credit. A probe (count = 0) updates T_latest and makes the card send a
-RESULT_BATCH, empty if no result is due. A host that is short of credit must
-probe, because the card sends no frame while nothing is released. T_latest
-is cleared only by the global reset. The limit never decreases except at the
+result frame, an empty RESULT_BATCH if no result is due. A host that is
+short of credit must probe, because the card sends no frame while nothing is
+released. T_latest is cleared only by the global reset. The limit never decreases except at the
 global reset.
 
 A batch is checked while it arrives and is kept only when it is well formed,
@@ -567,7 +674,7 @@ Stream          Frames                                           FIFO
 =============== ================================================ ==========
 rx to core      READ_BATCH, LOAD_LINES to LOAD_CLOSE             8 KiB
 rx to ctrl      REG_READ, REG_WRITE, FLASH                       2 KiB
-core to tx      RESULT_BATCH and load replies                    4 KiB
+core to tx      result frames and load replies                   4 KiB
 ctrl to tx      register and flash replies                       2 KiB
 =============== ================================================ ==========
 
@@ -608,13 +715,16 @@ ld_valid, ld_ready     2     out/in
 mode_load              1     in     load mode requested or in force
 index_valid            1     in     INDEX_VALID
 rep_limit              26    in     REP_LIMIT, latched per read
+reseed_retries         3     in     R from RESEED, latched per read
 adm_valid              1     out    one cycle per admitted record
 adm_slot, adm_id       40    out    result slot and read id
 release_pulse          1     in     one slot released by the result unit
+result_empty           1     in     empty of the result unit, section 5.6
+reseed_level           1     out    kind of the last admitted read, 1 long
 jump_addr, jump_data   66    out/in jump table port, FMI_TABLE_LATENCY
 disp_valid             2     out    descriptor for half A (bit 0) or B (bit 1)
 disp_ready             2     in
-disp_desc              208   out    descriptor, section 5.2.4
+disp_desc              215   out    descriptor, section 5.2.4
 free_a, free_b         12    in     free whole-read contexts of each half
 base_rd_en/slot/pos_a  17    in     base store read, half A
 base_rd_data_a         2     out    FMI_BASE_LATENCY cycles after base_rd_en_a
@@ -641,17 +751,21 @@ commit pointer to it, and a dropped batch moves it back, so the admission side
 sees whole batches only. A word fits while fewer than 16,384 words lie between
 the speculative pointer and the words read so far. After one word fails to fit,
 the rest of that batch is not written either. buffered_words is the number of
-committed words that the parser has not yet read, which are exactly the words
-of records not yet admitted. T_latest and the commit pointer change in the
+committed words that the parser has not yet read. These are the words of
+records not yet admitted, except in the update image during an admission
+hold (section 5.2.4), when the held record and the one behind it have been
+read. The limit then still equals the free space of the buffer. T_latest and the commit pointer change in the
 same cycle, and credit_limit is registered, so it is always a consistent
 value. mode_load and index_valid are sampled at the verdict.
 
 5.2.4 Admission and descriptor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Records are admitted in buffer order into slot s = admitted count mod 256
-while fewer than 256 admitted records are unreleased. Each release_pulse frees
-one slot. adm_valid is strobed for every record, INVALID ones included,
+Records are admitted in buffer order. A record takes slot s = n mod 256,
+where n counts the records whose parsing has begun, and its parsing begins
+only while fewer than 256 such records are unreleased. A record that is
+parsed and held at a change of kind therefore holds its slot and its bases.
+Each release_pulse frees one slot. adm_valid is strobed for every record, INVALID ones included,
 together with ev_read_admitted.
 
 An INVALID record gets a result with status 0x0008 and zero lines and
@@ -678,12 +792,37 @@ jump_seed1   52    201..150   jump entry of read[2k-7, 2k)       flags[2] set
 first_whole  2     203..202   read[L-8]                          flags[3] set
 first_seed0  2     205..204   read[k-8]                          flags[1] set
 first_seed1  2     207..206   read[2k-8]                         flags[2] set
+base_seed1   2     209..208   read[k-1], first symbol of retry 1 golden image
+                              of seed 1
+base_seed2   2     211..210   read[2k-1], first symbol of retry  golden image
+                              1 of seed 2
+retries      3     214..212   R at admission                     golden image
 ============ ===== ========== ================================== ===============
 
 The whole-read string is tested against seed 2 because a read with a non-ACGT
 base is searched only over seed 2 (section 3.3). The three jump addresses go
 out on consecutive cycles and their entries are taken FMI_TABLE_LATENCY
-cycles later.
+cycles later. Both bases of bits 211..208 are taken from the eight-base
+windows that the parser already captures, and they are not cleared by the N
+flags, because a seed with an N in it or in its neighbour is never retried.
+
+In the update image the parser latches reseed_retries with the record, as it
+latches rep_limit, when it has read the record's last word. A record is long
+when its R is not zero. The intake keeps the kind of the last admitted record
+as a level (reseed_level), which the result unit takes to build its frames
+(section 4.4). A record of the other kind is held before admission until both
+of the following hold:
+
+* the result unit's empty signal, registered once in the intake, is high,
+* neither of the two cycles before made an admission decision.
+
+The level is loaded on the edge that raises adm_valid for the held record, so
+the reorder buffer and every frame hold one kind. INVALID records are held
+and admitted like any other, and a change between two non-zero values of R
+needs no hold. The result unit's empty signal lags an admission decision by
+one cycle and its registered copy by one more, which is why two quiet cycles
+are needed (Field Upgrade, section 8.6.2). A hold lasts until every earlier
+read has been released and its frame sent.
 
 5.2.5 Dispatch and base store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -716,6 +855,10 @@ taken as the first word of a frame. ld_valid is low during reset. T_latest is
 cleared only by rst_global. The input buffer and base store contents are not
 cleared.
 
+In the update image the core reset also sets the level to 0, the registered
+empty signal high and the quiet count full, so a first record with R of 1 or
+more is admitted at once.
+
 empty is high when no committed word is unread, the parser waits for a record
 and no descriptor or INVALID result is pending. A batch still arriving is not
 counted, so empty is a drain condition only while mode_load is held high, in
@@ -746,7 +889,9 @@ Read                            Record words Cycles per read
 Both lanes of a half are the module fmi_lane. With SEED_LANE = 0 it is the
 whole-read lane, fed by the intake. With SEED_LANE = 1 it is the seed lane,
 fed by the handoff of the whole-read lane of the same half. Each lane holds 32
-contexts, one read per context.
+contexts, one read per context. With RESEED = 1 the seed lane also holds the
+retry path of section 5.3.6, and the whole-read lane stores and hands over
+the descriptor at its full 215 bits.
 
 The search state of a step travels as a token through a ring made of the
 request queue, the bank, a five-stage rank pipeline and two decide stages, and
@@ -779,13 +924,14 @@ Signal               Width Dir    Meaning
 ==================== ===== ====== =================================================
 clk, rst             2     in     core clock and core reset
 in_valid, in_ready   2     in/out read in, refused while rst is high
-in_desc              208   in     descriptor (section 5.2.4)
+in_desc              215   in     descriptor (section 5.2.4)
 in_lines             16    in     lines read so far, seed lane only
 in_seed2             52    in     seed 2 interval, seed lane only
 in_seed2_empty       1     in     seed 2 has no interval, seed lane only
 free_contexts        6     out    contexts not in use, 0 to 32
 ho_valid, ho_ready   2     out/in handoff, whole-read lane only
-ho_desc              208   out    descriptor as admitted
+ho_desc              215   out    descriptor as admitted, bits 214..208 zero
+                                  with RESEED = 0
 ho_lines             16    out    lines read by the whole-read search
 ho_seed2             52    out    seed 2 interval, top in 51..26, bot in 25..0
 ho_seed2_empty       1     out    seed 2 has no interval (empty or not searched)
@@ -809,12 +955,17 @@ res_slot             8     out    result slot
 res_status           16    out    status bits of section 4.3
 res_lines            16    out    lines of the whole read and its seeds
 res_top, res_bot     156   out    three bounds each, slot 0 in 25..0
+res_reseed           120   out    reseeded slots, below, zero except in a
+                                  seed lane with RESEED = 1
 idle                 1     out    no context in use
 ev_step              1     out    one cycle per completed step
+ev_retry             1     out    one cycle per retry that enters the loop
 ==================== ===== ====== =================================================
 
-base_rd_en is a function of req_ready in the same cycle. The tag of a request
-is given in the following table. A response carries the tag back and selects
+base_rd_en is a function of req_ready in the same cycle. res_reseed holds
+the top of seed 1 in bits 25..0, its bot in 51..26, its outcome in 54..52 and
+its e in 59..55, and the same fields of seed 2 from bit 60 upwards. The tag of
+a request is given in the following table. A response carries the tag back and selects
 the context and the bound that its line serves.
 
 ====== ===============================================================
@@ -841,6 +992,8 @@ The seed lane takes a read from the handoff, searches seed 1 from position
 2k - 8 down to k and then seed 0 from k - 8 down to 0, each from its jump
 interval and first symbol. It then reads back the three intervals, forms the
 REP flags with the repetitive limit of the descriptor and releases the result.
+With RESEED = 1 its result stage first decides whether a seed is retried
+(section 5.3.6).
 The status bits that each lane can set are given in the following table.
 
 =============== ============================ =================================
@@ -905,9 +1058,81 @@ have returned. In the whole-read lane the read is finished with WHOLE_ECC and
 no seed is searched. In the seed lane the seed gets ECC and the read goes on
 with the next seed.
 
-The core reset empties every context, the queues and the output stage. A read
-offered during the reset is not accepted, and the lane accepts a read in the
-first cycle after the reset ends.
+The core reset empties every context, the queues and the output stage, and
+with RESEED = 1 also the retry register, the reseed write register and the
+result stage. A read offered during the reset is not accepted, and the lane
+accepts a read in the first cycle after the reset ends, when no retry is
+pending.
+
+5.3.6 Retry path
+~~~~~~~~~~~~~~~~
+
+A seed lane built with RESEED = 1 runs the retries of section 3.5 in the
+read's own context. When seeds 1 and 0 have finished, the result stage reads
+the three original intervals, sizes them and forms the status as in the golden
+image, and then decides. It sends a retry for seed 1 when one is due, else for
+seed 2, and otherwise offers the record. A seed is due when it is a candidate,
+is not BLOCKED, has not ended and has fewer than R completed retries. The
+context stays busy until its record is taken, so free_contexts, idle and the
+handoff keep their meaning.
+
+A retry is loaded into the retry register and enters the step loop through
+adm2 as a start event. A pending retry takes adm2 ahead of the next
+handed-over read, so that a busy context is freed sooner. The input select
+of adm2 depends only on the retry register's valid bit. The start event carries the
+interval, the position a - e, the stop a - e - 5, the first symbol and the
+lines counted so far. Retry 1 starts from the original interval, of seed 1
+from the interval store and of seed 2 from the record store, and takes its
+first symbol, read[k - 1] or read[2k - 1], from the record store. Seed 0's
+search has overwritten the context's next-symbol entry by then, and
+read[2k - 1] is never fetched. A later retry starts from the reseed store and
+finds its first symbol in the next-symbol entry, because the last step of a
+retry also fetches the base below its stop.
+
+A retry ends at its stop, on an empty interval or on an uncorrectable line,
+and always goes to the done queue. It never starts seed 0 and never writes
+the interval store or the record store, so the original intervals are kept.
+A completed retry writes its interval into the reseed store through the
+reseed write register, and a failed one writes nothing, so the last completed
+interval stays. For a retry's done entry the result stage reads the seed codes
+of the first finish and the retry counts and outcomes from the reseed state
+store, reads the original intervals and both reseed entries again, updates
+the retried seed and decides again. An evaluation takes six core cycles from
+the done entry to the decision. A record is then offered on the result port
+from the next cycle, and a decision to retry waits while the retry register
+still holds the lane's previous retry. ev_retry pulses when a retry leaves
+adm2 for the decide stages, and RESEEDS_A and RESEEDS_B count these pulses.
+
+The parts that RESEED = 1 adds to each seed lane are given in the following
+table.
+
+====================== ======================== ================================================
+Part                   Size                     Use
+====================== ======================== ================================================
+reseed store           64 x 52, block RAM       top and bot of the last completed retry of
+                                                seeds 1 and 2, addressed by seed and context
+reseed write register  59 bits                  valid, seed, context and completed interval
+record store           93 bits x 32, was 86     adds descriptor bits 214..208 (R, read[2k - 1],
+                                                read[k - 1])
+k store                7 bits x 32              k of the context, written with the seed 0 start
+reseed state store     19 bits x 32             seed codes of the first finish, and completed
+                                                retries and outcome of seeds 1 and 2
+retry register         101 bits and valid       the start event of the next retry
+step store             102 bits x 32, was 100   retry bit and seed number
+done queue             31 bits x 32, was 30     retry end marker. The seed and the end code
+                                                (completed, empty, uncorrectable) use the
+                                                golden entry's fields
+====================== ======================== ================================================
+
+The result stage must never hold a half below the line rate that the target
+needs. The Field Upgrade, section 6.2, bounds the lines that a read with a
+candidate seed brings to its bank per cycle of the result stage. Counted as
+built, with six cycles for each decision to retry and seven for the
+evaluation that forms the record, including its first cycle on the result
+port, the least value is 34 lines in 31 cycles (1.10 per cycle) with one
+candidate seed and 68 lines in 55 cycles (1.24) with two. The bank reads one
+line per cycle, so it still sets the rate. The bound assumes that the retry
+register is free at each decision.
 
 5.4 Bank controller
 -------------------
@@ -1112,9 +1337,15 @@ store, written by the intake at admission, an entry in the result store,
 written by the lanes and the intake when the read finishes, and a done bit.
 Both stores are block RAM. A head pointer counts released reads, and a scan
 pointer runs ahead of it over finished slots, so the distance between them is
-the ready run. The frame builder turns that run into RESULT_BATCH frames
-(section 4.4) and interleaves the loader's replies on the core to tx stream.
-Every word leaves through one output register.
+the ready run. The frame builder turns that run into result frames (section
+4.4) and interleaves the loader's replies on the core to tx stream. Every
+word leaves through one output register.
+
+With RESEED = 1 a result store entry holds the long record, 308 bits instead
+of 188, which takes nine DP16KD in 512 x 36 mode instead of six. The record
+register and the word select grow to twelve words in the same way. The kind
+of every record and the type of every frame are taken from reseed_level, the
+intake's level, which never changes inside a frame.
 
 5.6.2 Ports
 ~~~~~~~~~~~
@@ -1122,8 +1353,9 @@ Every word leaves through one output register.
 Writer w of the result port uses bit w of res_valid and res_ready and the
 w-th field of each packed bus (res_slot[8w+7:8w] and so on). Writers 0 and 2
 are the whole-read lanes of halves A and B, writers 1 and 3 their seed lanes,
-and writer 4 is the intake with INVALID records. The ports are given in the
-following table.
+and writer 4 is the intake with INVALID records. The whole-read lanes and the
+intake drive zeros on res_reseed, and with RESEED = 0 it is not used. The
+ports are given in the following table.
 
 =================== ======= ====== ==================================================
 Signal              Width   Dir    Meaning
@@ -1137,8 +1369,10 @@ res_slot            5 x 8   in     slot of the result
 res_status          5 x 16  in     status bits of the result record
 res_lines           5 x 16  in     index lines read
 res_top, res_bot    5 x 78  in     three 26-bit bounds per writer, slot 0 in 25..0
+res_reseed          5 x 120 in     reseeded slots per writer, as in section 5.3.2
 release_pulse       1       out    one cycle per released read, in slot order
 empty               1       out    no admitted read held and no frame in progress
+reseed_level        1       in     kind of the records, 1 long, from the intake
 credit_limit        32      in     admission limit from the intake
 probe_req           1       in     one-cycle pulse, a RESULT_BATCH is due
 reply_valid         1       in     a loader reply is offered
@@ -1151,7 +1385,8 @@ reply_body          128     in     body words, the first in bits 127..96
 reply_body_words    3       in     body words to send, values above 4 send 4
 tx_data, tx_last    32, 1   out    core to tx frame stream
 tx_valid, tx_ready  1, 1    out/in
-ev_result_frame     1       out    one cycle per RESULT_BATCH frame completed
+ev_result_frame     1       out    one cycle per result frame of either type
+                                   completed
 ev_reply_frame      1       out    one cycle per reply frame completed
 =================== ======= ====== ==================================================
 
@@ -1173,17 +1408,20 @@ done. It stops when the run reaches 256 slots, because its slot then aliases
 the head slot. The record of the head slot passes through two registers on
 its way to the word select. Both stores are read at the head slot into their
 outputs one word ahead of the fetch, in the cycle that loads header word 0 or
-word 6 of the previous record. A read is released when its record is
-fetched, that is, copied from the store outputs into the record register,
-which then holds it while its eight words are sent. The record register is
-built from fabric flip-flops, because the store outputs have no register of
-their own and the seven blocks of the stores spread too far across the
-device to feed the word select directly. The fetch clears the done bit and advances the head pointer, and
+word 6 of the previous record, or word 10 of a long record. A read is released
+when its record is fetched, that is, copied from the store outputs into the
+record register, which then holds it while its eight or twelve words are
+sent. The record register is built from fabric flip-flops, because the store
+outputs have no register of their own and the seven blocks of the stores (ten
+with RESEED = 1) spread too far across the device to feed the word select
+directly. The fetch clears the done bit and advances the head pointer, and
 release_pulse follows one cycle later. The next record is fetched in the
-cycle that loads header word 1 or the last word of the previous record, so a
-frame streams one word per cycle whenever tx_ready is high. A full frame
-takes 363 cycles (one to decide, two for the header, 360 for the records),
-so the builder is busy 15 % of the time at the peak rate.
+cycle that loads header word 1 or the last word of the previous record (word
+7, or word 11 of a long record), so a frame streams one word per cycle
+whenever tx_ready is high. A full frame of either kind takes 363 cycles (one
+to decide, two for the header, 360 for the records), so the builder is busy
+15 % of the time at the peak rate with short records and 22 % with long
+ones.
 
 The store read and the fetch each need an advancing word, so tx_ready
 stalls them alike and neither is ever skipped. A store read never reloads
@@ -1418,6 +1656,7 @@ index_valid             1     out    INDEX_VALID
 c_table                 104   out    C(T), C(G), C(C), C(A) from bit 103 down
 sentinel, text_length   50    out    SENTINEL, TEXT_LENGTH
 rep_limit               26    out    REP_LIMIT
+reseed_retries          3     out    R from RESEED, 0 with RESEED = 0
 selftest_start          1     out    one cycle per accepted start
 close_done, close_match 2     in     from the loader
 selftest_done           1     in     from the loader
@@ -1425,7 +1664,8 @@ selftest_fail           2     in     from the loader
 selftest_fail_addr_a/b  42    in     from the loader
 selftest_errors_a/b     46    in     from the loader
 checksum_a, checksum_b  128   in     from the loader
-ev_*                    20    in     event strobes, one cycle each
+ev_*                    22    in     event strobes, one cycle each, ev_retry of
+                                     both seed lanes counted with RESEED = 1
 ======================= ===== ====== ===============================================
 
 5.9 Ethernet unit
@@ -1548,7 +1788,15 @@ update logic (fmi_boot) and the clock and link monitor (fmi_monitor). Reset
 generation (fmi_reset) is a separate module at the top level, because it
 drives the reset of the control unit itself. Both FPGA images are built from
 the same source. The parameter IMAGE is 0 in the golden image and 1 in the
-update image, and only the boot logic differs.
+update image. The images differ in the boot logic of this unit (section 11.2)
+and in reseeding. fmi_engine passes RESEED = 1 to fmi_core in the update image
+only, and fmi_core passes it on to the intake, both halves and their lanes, the
+result unit and the core register file. With RESEED = 1 these build the
+admission hold (section 5.2.4), the retry path (section 5.3.6), the long record
+(section 5.6) and the RESEED register with its two counters (section 3.5). In
+the golden image RESEED is 0 and none of that logic is built. The IMAGE
+register reads 0 in the golden image and 3 in the update image, whose bit 1
+says that reseeding is built in.
 
 5.10.2 Ports
 ~~~~~~~~~~~~
@@ -2944,7 +3192,7 @@ drops whole frames while link_up is low or no peer has been learned and
 counts them in TX_DROP_LINK. A tx reset discards the frames not yet sent
 whole and counts them in TX_DISCARD_RESET, so the host can match the count
 against the missing frame numbers. A lost result frame shows as a gap in the
-RESULT_BATCH frame numbers, and the host sends those reads again.
+result frame numbers, and the host sends those reads again.
 
 11 Boot and Field Update
 ========================
@@ -3125,6 +3373,12 @@ second. The design takes seed 2 from the whole-read search (section 3.2), so
 544 lines is never reached, and the requirements' 156,000 reads per second
 stays the committed minimum.
 
+In the update image a read admitted with R of 1 or more can add retries
+(section 3.5). One retry reads at most 10 lines, a seed at most 40 and a read
+at most 80. The worst 150-base read then reads 286 + 172 + 80 = 538 lines,
+which gives 157,993 reads per second at 85 million lines per second, still
+above the requirements' minimum.
+
 The peak read rate comes from the cheapest read, a 75-base exact match of
 72.8 lines on average (section 13.6), which gives 1.17 million reads per
 second at 85 million lines per second. Intake parsing, dispatch, result
@@ -3137,7 +3391,9 @@ requirements give about 7.3 MB/s for the latter.
 Results at 1.2 million records of 32 bytes per second in frames of 45
 records are 26,700 frames of 1,448 payload bytes per second. On the wire each
 takes 1,514 byte times with preamble and gap, so results use 40.4 MB/s, 32 %
-of the 125 MB/s link.
+of the 125 MB/s link. Long records of 48 bytes go 30 to a frame of the same
+length, 40,000 frames per second at the same read rate, which use 60.6 MB/s,
+48 % of the link. The builder is then busy 22 % of the time (section 5.6.3).
 
 12.3 Buffers and contexts
 -------------------------
@@ -3230,6 +3486,32 @@ flip-flops and 121 DP16KD. Packing adds route-through LUTs, so the routed
 seeds report about 32,400 TRELLIS_COMB of the 83,640 in the device
 (runs/pnr-seeds). The design stays below the requirements' total of 45,100,
 while the first row and the loader are above their estimates.
+
+The figures above are those of the golden image. ``make unit-table`` also
+counts the update image, synthesized from the same tree with IMAGE = 1, and
+compares the two netlists unit by unit (scripts/unit_table.py --compare). The
+upgrade may grow the design by a tenth of the design at commit 9d69f24, so the
+comparison fails when the update image exceeds 31,619 LUT4 sites, 23,158
+flip-flops or 133 DP16KD in total. The estimate of what the upgrade adds is
+given in the Field Upgrade, section 7.1. The update image's figures for the
+units that the upgrade changes are given in the following table, from
+[figure: run record of the unit table on both images].
+
+================================= ===================== ===================== =====================
+Unit                              LUT4 sites            Flip-flops            DP16KD
+================================= ===================== ===================== =====================
+Ethernet MAC and register bus     [figure: unit table]  [figure: unit table]  [figure: unit table]
+Read intake and dispatch          [figure: unit table]  [figure: unit table]  [figure: unit table]
+Whole-read lane, A and B          [figure: unit table]  [figure: unit table]  [figure: unit table]
+Seed lane, A and B                [figure: unit table]  [figure: unit table]  [figure: unit table]
+Result assembly                   [figure: unit table]  [figure: unit table]  [figure: unit table]
+Total, update image               [figure: unit table]  [figure: unit table]  [figure: unit table]
+Total, golden image, same commit  [figure: unit table]  [figure: unit table]  [figure: unit table]
+Budget, 9d69f24 and a tenth       31,619                23,158                133
+================================= ===================== ===================== =====================
+
+The first row holds the core register file with RESEED and its two counters,
+and the control unit with IMAGE bit 1.
 
 13 Reference Model and Workloads
 ================================
@@ -3431,10 +3713,21 @@ intake      every length with N at the seed edges, INVALID records with the
             admission at 256 held reads, a host at the limit filling the buffer
             exactly, the full buffer drained at the peak rate, lanes without
             free contexts, core resets in mid-batch and mid-load-frame, and the
-            global reset
+            global reset. With RESEED = 1 also the descriptor bits 214..208 for
+            every length at R = 1 to 4, R latched at parse across RESEED writes,
+            and reads held at each change of kind with the result unit's empty
+            signal falling one and two cycles after the admission decision
 lane        both lanes of a half against the model, mixed and plain workloads with
             stalls, uncorrectable lines, repetitive limits 0, 2 and 64, full
-            lanes, and an exact 150-base run that must request in 95 % of cycles
+            lanes, and an exact 150-base run that must request in 95 % of cycles.
+            With RESEED = 1 the mixed and repeats workloads at R = 0, 1 and 4 and
+            REP_LIMIT 0, 2 and 64 with stalls and full lanes, directed reads with
+            an N in either neighbour and with a first retry step that becomes
+            empty, uncorrectable lines in retry steps, a core reset in mid-traffic
+            and core resets swept over the life of a retried read (reseed_sweep),
+            the repeats workload at REP_LIMIT 0 and R = 4 that must request the
+            bank in 70 % of cycles, and the exact 150-base run at R = 4 that must
+            request in 95 %
 loader      the whole index with stalls against the model images, LOAD_CLOSE
             with wrong and right checksum, 15 malformed frames, single and double
             errors in the scan, self-test behind a scan, stuck bits, clean
@@ -3445,7 +3738,14 @@ loader      the whole index with stalls against the model images, LOAD_CLOSE
 result      frame format, order, credit word, a lone record leaving 255 to 275
             cycles after it is ready, probes, replies of every body size, full
             buffer, 20,000-cycle stall, 90,000 cycles of random traffic with two
-            resets on each of three seeds
+            resets on each of three seeds. With RESEED = 1 also long and short
+            records from all five writers in every word (reseed_records), frames
+            of 30 long records (reseed_frames), tx stalls on every word of a long
+            record, words 10 and 11 included (reseed_stall_words), a change of
+            kind while the last word of a frame is held (reseed_kind_change), an
+            empty RESULT_BATCH on a probe with the level high and frame numbers
+            across both types (reseed_probe), and random traffic with the level
+            changing and resets (reseed_random)
 eth         every receive case with back-pressure, RX_ER, transmit of 1 to 369
             words, full FIFO, rx, tx, core, ctrl and global resets, link down,
             RXC stopped and restarted, with RXC 100 ppm slow and synchronizers
@@ -3456,7 +3756,8 @@ ctrl        register access with stalls, the bridge on unrelated clocks, a core
             every refusal of the golden region, RXC absent, each reset alone,
             and the boot cases (blank flash, update interrupted after each of
             its seven writes, bad well-formed image, confirmed update over five
-            power cycles, RETRY, REBOOT). tb_recovery: refused, bad and good
+            power cycles, RETRY, REBOOT), in which the update image must read
+            IMAGE as 3. tb_recovery: refused, bad and good
             writes and a read meeting a core reset after issue, and the link
             watchdog after a wrong PHY address, polling turned off, a wrong
             speed check and a PHY powered down, a working change kept and a
@@ -3470,6 +3771,14 @@ a fork in another file than the one that uses it. The loader testbench ends
 the run with a failure when no port makes a transfer for 100,000 cycles or
 when the run outlasts its time limit, because several of its waits have no
 bound of their own.
+
+The intake, lane and result testbenches build their unit with RESEED = 0 and
+with RESEED = 1. The intake and result testbenches run their golden cases on
+both builds, and the lane testbench runs its mixed case on the RESEED = 1
+build with R = 0 (reseed_r0). The longer lane runs (``make -C tb/unit/lane
+full``), a core reset at every cycle of a retried read's life among them, run
+outside CI. No core register testbench exists, so RESEED and its two
+counters are checked only by the top-level and rate testbenches.
 
 In the run record SRAM address eye, calibration and route checks after the
 plan review, the bank benches passed 169 checks with none failing, and their
@@ -3681,21 +3990,63 @@ core logic as their core-level runs. The remaining pin-level cases form the
 set full. In simulation fmi_engine's power-up timers are shortened to 2,048
 ctrl cycles (PHY reset, MDIO poll, RXC stable), the link watchdog to 32,768
 ctrl cycles and the self-test to 2^13 words, and the cases of a set run side
-by side. RECALIBRATION_CYCLES is a parameter of fmi_bank that fmi_engine does
-not pass on, so loop_drift moves the period timer of bank B to 200 cycles
-before it falls due, between two core edges, and the bank's own periodic
-calibration then follows. The selftest case runs the full March test of 2^21 words outside CI.
+by side. RECALIBRATION_CYCLES is passed from fmi_top down to fmi_bank, but
+the testbenches keep its default of 2^26, so loop_drift moves the period
+timer of bank B to 200 cycles before it falls due, between two core edges,
+and the bank's own periodic calibration then follows. The selftest case runs the full March test of 2^21 words outside CI.
 No run of it is kept in the run records, so its cycle count is not given.
 
 The update image (IMAGE = 1) is simulated at the pins by a second build of
-the top testbench. Its flash model starts with the boot log of an unconfirmed
+the top testbench, and its core by a build of the core testbench with
+RESEED = 1. Its flash model starts with the boot log of an unconfirmed
 attempt, that is confirm bytes FFh and attempt bit 0 programmed (byte 4 FEh).
-The CI set of the update image holds load_mixed, registers, boot_log and
-image_mismatch, and ``make sim-top`` runs it side by side with the golden
-cases. A case runs on the update image only when its case file names sets
+The CI set of the update image holds load_mixed, registers, boot_log,
+image_mismatch and the reseeding cases below, and ``make sim-top`` runs it
+side by side with the golden cases. A case runs on the update image only when its case file names sets
 for it. Every expectation that depends on the image (IMAGE, BOOT_STATUS and
 the status of each boot key) is given per image in the case file, and a case
 that has none for the image under test stops the run.
+
+fmi_engine builds the update image's core with RESEED = 1, so the update
+image's cases run on the reseeding logic, with R = 0 unless the case file
+sets R. A case file can also set the read kind, REP_LIMIT, the outcomes that
+must occur, and a RESEED write again after a global reset. The checker reads
+RESULT_RESEED frames, compares words 8 to 11 of every long record with the
+model, and fails a RESULT_RESEED frame of more than 30 records or without
+records. The reseeding cases run on the update image only and are given in
+the following table. All of them are in its CI set, and every other case file
+except rate names the update image's set update-all, in which it runs with
+R = 0.
+
+=================== ===== ============================================================
+Case                Level Covers
+=================== ===== ============================================================
+reseed_mixed        both  400 mixed and 400 repeats reads at R = 4 and REP_LIMIT 1,
+                          long records, line, step and retry counters, the outcomes
+                          NONE, NARROWED, REPETITIVE, RETRY_EMPTY and BLOCKED
+reseed_change       core  RESEED 4, 2 and 0 and REP_LIMIT changed with reads
+                          admitted. Reads held at each change of kind and not at a
+                          change between 4 and 2, a probe with the long kind in
+                          force, frame types and numbers
+reseed_ecc          both  double errors in lines that only retry steps read,
+                          RETRY_ECC, the interval kept, UNCORRECTABLE counted
+reseed_core_reset   both  core reset with retries in flight and with admission held
+                          at a change of kind, first-cycle access, RESEED kept
+reseed_global_reset both  global reset with retries in flight, RESEED back to 0,
+                          32-byte records for the reads sent again
+reseed_load_drain   both  load mode requested with retries in flight, every read
+                          released and every retry started before it is in force
+reseed_core_unlock  top   core PLL lock lost with retries in flight, RESEED written
+                          again
+reseed_ctrl_unlock  top   ctrl PLL lock lost with retries in flight, RESEED written
+                          again
+reseed_rx_reset     top   rx reset with retries in flight
+reseed_tx_reset     top   tx reset with retries in flight
+reseed_link_down    top   cable pulled with retries in flight, results sent or
+                          counted, index kept
+reseed_resets_each  top   core, rx and tx resets each alone with retries in flight
+                          and a global reset, RESEED written again
+=================== ===== ============================================================
 
 The checker keeps a copy of the flash content with every write that the host
 makes or that the boot logic must make. For either image it fails a case on
@@ -3782,6 +4133,43 @@ applied. No twoline read reaches the worst case of 544 lines, because seed 2
 is taken from the whole-read search, and the longest read took 360. The
 smoke run on the CI index (``make -C tb/rate smoke``) has no recorded
 figures.
+
+The update image's rate runs (``make -C tb/rate reseed``) build the core, or
+fmi_top at the pins, with RESEED = 1 and write R = 4 before the first read.
+Every long record is compared with the model in all twelve words, and the sum
+of RESEEDS_A and RESEEDS_B must equal the model's retries. ``make -C tb/rate
+all`` runs them beside the golden runs. The runs are given in the following
+table.
+
+========= ===== ==== ======= ========= ====================================================
+Run       Level Seed Reads   REP_LIMIT Workload and added check
+========= ===== ==== ======= ========= ====================================================
+mixed     core  7    20,000  64        the mixed workload
+repeats   core  12   5,000   0         every found seed 1 and 2 retried
+fillstall core  13   9,600   0         groups of one worst read, retried in full, and
+                                       31 exact 75-base reads. It fails without a cycle
+                                       in which all 256 slots are in use
+worst     core  14   2,000   0         150-base tandem-repeat reads with the most lines
+                                       in the model. It fails below 156,000 reads per
+                                       second
+mixed     pins  7    20,000  64        the mixed workload through RGMII, turnaround
+                                       20 us, transmit wire use reported
+========= ===== ==== ======= ========= ====================================================
+
+Each run must reach 85 million lines per second with zero mismatches and
+report the mean and the largest reorder buffer occupancy. Their figures are
+given in the following table, from [figure: run record of the update image's
+rate runs].
+
+========= ===== ===================== ===================== ===================== =====================
+Run       Level M lines per s         Reads per s           Slots, mean and most  Transmit wire busy
+========= ===== ===================== ===================== ===================== =====================
+mixed     core  [figure: rate run]    [figure: rate run]    [figure: rate run]
+repeats   core  [figure: rate run]    [figure: rate run]    [figure: rate run]
+fillstall core  [figure: rate run]    [figure: rate run]    [figure: rate run]
+worst     core  [figure: rate run]    [figure: rate run]    [figure: rate run]
+mixed     pins  [figure: rate run]    [figure: rate run]    [figure: rate run]    [figure: rate run]
+========= ===== ===================== ===================== ===================== =====================
 
 14.4 Planted faults and model checking
 --------------------------------------
