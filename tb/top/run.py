@@ -131,20 +131,45 @@ def rtl_sources(rtl):
     return [f for f in files if os.path.basename(f) != "fmi_top.v"]
 
 
-def binary_folder(level, sim, build, image="golden"):
+# A case that changes an RTL parameter gets a build of its own, so that the
+# other cases keep the parameters of the device. Only the calibration period
+# in search mode is offered.
+CASE_PARAMETERS = {"recalibration_cycles": "RECALIBRATION_CYCLES"}
+
+
+def case_parameters(case):
+    return tuple(sorted((name, int(case[key])) for key, name in CASE_PARAMETERS.items()
+                        if key in case))
+
+
+def binary_folder(level, sim, build, image="golden", parameters=()):
     suffix = "" if image == "golden" else f"-{image}"
+    suffix += "".join(f"-{name.lower()}-{value}" for name, value in parameters)
     return os.path.join(build, f"{level}-{sim}{suffix}")
 
 
-def compile_sim(level, sim, build, rtl, extra_defines=None, image="golden", build_jobs=2):
-    out = binary_folder(level, sim, build, image)
+def offers_parameter(rtl, module, name):
+    text = open(os.path.join(rtl, f"{module}.v")).read()
+    return re.search(rf"parameter\s+{name}\b", text) is not None
+
+
+def compile_sim(level, sim, build, rtl, extra_defines=None, image="golden", build_jobs=2,
+                parameters=()):
+    out = binary_folder(level, sim, build, image, parameters)
     os.makedirs(out, exist_ok=True)
     defines = clock_defines(rtl)
     defines["FMI_CDC_SKEW"] = CDC_SKEW_PS
     defines["ECP5_IO_DELAYS"] = 1
+    # case parameters reach fmi_core at core level and fmi_engine at the pins
+    holder = "fmi_engine" if level == "top" else "fmi_core"
+    for name, value in parameters:
+        if not offers_parameter(rtl, holder, name):
+            raise SystemExit(f"run.py: {holder} has no parameter {name}")
+        defines[name] = value
     if level == "top":
         found, text = engine_parameters(rtl)
         print(f"shortened engine timers: {', '.join(found) if found else 'none offered'}")
+        text += "".join(f",.{name}({value})" for name, value in parameters)
         if text:
             defines["ENGINE_PARAMETERS"] = text
         if engine_has_rx_lock(rtl):
@@ -180,7 +205,8 @@ def compile_sim(level, sim, build, rtl, extra_defines=None, image="golden", buil
     if result.returncode != 0:
         print(open(log).read()[-4000:])
         raise SystemExit(f"run.py: {sim} build of {level} failed, see {log}")
-    print(f"built {level} ({image} image) with {sim} in {time.time() - started:.0f} s")
+    named = "".join(f", {name} {value}" for name, value in parameters)
+    print(f"built {level} ({image} image{named}) with {sim} in {time.time() - started:.0f} s")
     return binary
 
 
@@ -698,6 +724,10 @@ def check_case(ctx, counter_seqs, stdout_text, log_path, mutate=None):
 
     failures += check_flash(ctx, log_changes, flash_counts, handovers, notes)
 
+    # checks of the case's own on the simulator output and the host log
+    for check in ctx.output_checks:
+        failures += check(stdout_text.splitlines(), host, results, notes)
+
     # counters
     counters = {name: values.get(seq) for name, seq in counter_seqs.items()}
     checker.counters = counters
@@ -868,8 +898,13 @@ def record_stream(frame_list):
 
 
 def compare_images(level, build, selected):
+    # only cases run on both images in this invocation are compared
     failed = []
-    names = {case["name"] for image, case in selected if case.get("same_on_images")}
+    images_of = {}
+    for image, case in selected:
+        if case.get("same_on_images"):
+            images_of.setdefault(case["name"], set()).add(image)
+    names = {name for name, images in images_of.items() if images >= {"golden", "update"}}
     for name in sorted(names):
         logs = {image: os.path.join(build, "cases", level if image == "golden"
                                     else f"{level}-{image}", name, "host.log")
@@ -945,21 +980,24 @@ def main():
             if "golden" not in images:
                 images.append("golden")
 
+    # one build for each image and set of case parameters
+    builds = list(dict.fromkeys((image, case_parameters(case)) for image, case in selected))
     binaries = {}
     if args.no_compile or args.check_only:
-        for image in images:
-            folder = binary_folder(args.level, args.sim, args.build, image)
-            binaries[image] = ([os.path.join(folder, "obj", "sim")] if args.sim == "verilator"
-                               else ["vvp", "-n", os.path.join(folder, "sim.vvp")])
+        for image, parameters in builds:
+            folder = binary_folder(args.level, args.sim, args.build, image, parameters)
+            binaries[(image, parameters)] = (
+                [os.path.join(folder, "obj", "sim")] if args.sim == "verilator"
+                else ["vvp", "-n", os.path.join(folder, "sim.vvp")])
     else:
         defines = dict(item.split("=", 1) for item in args.define)
         rtl = os.path.abspath(args.rtl)
-        # two images build side by side, one compiler job each
-        jobs = 2 if len(images) == 1 else 1
-        with concurrent.futures.ThreadPoolExecutor(max_workers=len(images)) as pool:
-            built = pool.map(lambda image: compile_sim(args.level, args.sim, args.build, rtl,
-                                                       defines, image, jobs), images)
-            binaries = dict(zip(images, built))
+        # builds go side by side, one compiler job each when there are several
+        jobs = 2 if len(builds) == 1 else 1
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(builds)) as pool:
+            built = pool.map(lambda key: compile_sim(args.level, args.sim, args.build, rtl,
+                                                     defines, key[0], jobs, key[1]), builds)
+            binaries = dict(zip(builds, built))
 
     lengths = {}
     if args.lengths:
@@ -977,8 +1015,9 @@ def main():
         if os.path.exists(log_path) and not args.check_only:
             os.remove(log_path)
         limit = 3 * lengths.get(case["name"], 0) or case.get("max_cycles", 4_000_000)
-        command = binaries[image] + [f"+script={os.path.join(folder, 'script.txt')}",
-                                     f"+log={log_path}", f"+max_cycles={limit}"]
+        command = binaries[(image, case_parameters(case))] + [
+            f"+script={os.path.join(folder, 'script.txt')}", f"+log={log_path}",
+            f"+max_cycles={limit}"]
         command += ctx.plusargs
         prepared.append((case, folder, ctx, counter_seqs, log_path, command))
 
