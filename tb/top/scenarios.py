@@ -181,6 +181,7 @@ class Context:
         self.pair_checks = []
         self.bound_checks = []
         self.sum_checks = []
+        self.output_checks = []
         self.phases = []
         self.allow_bad_fcs = False
         self.alternatives = {}

@@ -53,8 +53,10 @@ endmodule
 
 // --------------------------------------------------- calibration result ----
 module capture_check #(
-    parameter NAME  = "a",
-    parameter START = 234
+    parameter NAME       = "a",
+    parameter START      = 234,
+    parameter PERIOD     = 0,
+    parameter QUIET_WAIT = 65536
 ) (
     input               clk,
     input               done,
@@ -63,7 +65,14 @@ module capture_check #(
     input        [5:0]  step,
     input               count_restart,
     input signed [31:0] pll_steps,
-    input signed [31:0] loop_shift
+    input signed [31:0] loop_shift,
+    input               idle,
+    input               sweeping,
+    input        [5:0]  position,
+    input               quiet,
+    input               load_mode,
+    input               reset,
+    input        [63:0] stamp
 );
 
     // The read window of the capture edge runs from -1.052 to +3.097 ns
@@ -86,6 +95,23 @@ module capture_check #(
     integer expected;
     integer offset;
     integer counted;
+    integer moved;
+    integer required;
+    integer phase_before    = 0;
+    integer expected_before = 0;
+
+    // loop and phase at each sweep position
+    integer loop_at  [0:63];
+    integer phase_at [0:63];
+    integer position_found;
+    integer slack;
+    integer k;
+
+    initial
+        for (k = 0; k < 64; k = k + 1) begin
+            loop_at[k]  = 0;
+            phase_at[k] = -1;
+        end
 
     function integer wrap64(input integer value);
         wrap64 = ((value % 64) + 64) % 64;
@@ -103,11 +129,26 @@ module capture_check #(
         if (count_restart)
             base = taken;
 
+        if (sweeping) begin
+            loop_at[position]  = loop_shift;
+            phase_at[position] = wrap64(taken);
+        end
+
+        // The loop is taken as it was when the sweep tested the phase that
+        // was kept, because a drift goes on through the sweep.
         done_before <= done;
         if (done && !done_before) begin
             calibrations = calibrations + 1;
-            checked_loop = loop_shift;
             phase    = wrap64(taken);
+            position_found = -1;
+            for (k = 0; k < 64; k = k + 1)
+                if (position_found < 0 && phase_at[k] == phase)
+                    position_found = k;
+            checked_loop = position_found < 0 ? loop_shift : loop_at[position_found];
+
+            // A loop that moved during the sweep moves the far end of the
+            // run, by up to one position for each phase step it moved.
+            slack = $rtoi($ceil((loop_at[63] - loop_at[0]) / STEP));
             expected = wrap64($rtoi($floor((CENTRE + checked_loop - START) / STEP + 0.5)));
             offset   = wrap64(phase - expected);
             if (offset >= 32)
@@ -120,9 +161,9 @@ module capture_check #(
                 report($sformatf("failed, longest run %0d positions, below 7", run));
             else if (run == 7'd64)
                 report("every position passed, so the capture clock never moved");
-            else if (run < RUN_LOW || run > RUN_HIGH)
-                report($sformatf("run of %0d positions, expected %0d to %0d", run, RUN_LOW,
-                                 RUN_HIGH));
+            else if (run < RUN_LOW - slack || run > RUN_HIGH + slack)
+                report($sformatf("run of %0d positions, expected %0d to %0d", run,
+                                 RUN_LOW - slack, RUN_HIGH + slack));
             else if (phase == 0)
                 report("phase left at the start phase");
             else if (offset > 1 || offset < -1)
@@ -131,8 +172,75 @@ module capture_check #(
             if (step != counted[5:0])
                 report($sformatf("step %0d, but the PLL took %0d since the count restarted",
                                  step, counted));
+
+            // movement since the last calibration against the drift
+            moved    = wrap64(phase - phase_before);
+            required = wrap64(expected - expected_before);
+            if (moved >= 32)
+                moved = moved - 64;
+            if (required >= 32)
+                required = required - 64;
+            if (calibrations > 1 && !fail && (moved - required > 1 || required - moved > 1))
+                report($sformatf("phase moved %0d steps, the loop asked for %0d", moved,
+                                 required));
+            phase_before    = phase;
+            expected_before = expected;
         end
     end
+
+    // ------------------------------------------------ periodic calibration ----
+    // With PERIOD set, every calibration start is checked against the rule of
+    // the period timer. The timer restarts at each start, the calibration
+    // falls due PERIOD cycles later and starts after the first cycle of search
+    // mode in which neither lane asks for a line, after QUIET_WAIT more cycles
+    // at the latest, and at once when load mode ends.
+    integer since        = -1;
+    integer periodic     = 0;
+    integer wanted_count = 0;
+    reg     idle_before  = 1'b1;
+    reg     load_before  = 1'b0;
+    reg     due_before   = 1'b0;
+    reg     entry_before = 1'b0;
+    reg     reset_seen   = 1'b1;
+    reg     late_seen    = 1'b0;
+    reg     started;
+    reg     due;
+
+    initial
+        if ($value$plusargs("periodic_calibrations=%d", wanted_count)) ;
+
+    always @(posedge clk)
+        if (PERIOD != 0) begin
+            if (since >= 0)
+                since = since + 1;
+            started = idle_before && !idle;
+
+            if (started) begin
+                if (due_before) begin
+                    periodic = periodic + 1;
+                    $display("NOTE calibration %0s periodic start %0d after %0d cycles", NAME,
+                             stamp, since);
+                end else if (!(entry_before || reset_seen))
+                    report($sformatf("started %0d cycles after the last, before it fell due",
+                                     since));
+                since      = 0;
+                reset_seen = 1'b0;
+                late_seen  = 1'b0;
+            end else if (due_before && !late_seen) begin
+                report($sformatf("due %0d cycles after the last start, but not started",
+                                 since - 1));
+                late_seen = 1'b1;
+            end
+
+            due = since >= PERIOD && idle && !load_mode && !reset &&
+                  (quiet || load_before || since >= PERIOD + QUIET_WAIT);
+            if (reset)
+                reset_seen = 1'b1;
+            due_before   = due;
+            entry_before = load_mode && !load_before;
+            load_before  = load_mode;
+            idle_before  = idle;
+        end
 
     // called at the end of a case
     task finish;
@@ -142,6 +250,9 @@ module capture_check #(
             else if (loop_shift != checked_loop)
                 report($sformatf("none since the loop shift moved from %0d to %0d ps",
                                  checked_loop, loop_shift));
+            if (periodic < wanted_count)
+                report($sformatf("%0d periodic calibrations, the case needs %0d", periodic,
+                                 wanted_count));
         end
     endtask
 

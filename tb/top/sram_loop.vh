@@ -40,45 +40,41 @@
     assign sram_a_far = sram_a_drives ? {72{1'bz}} : sram_a_dq;
     assign sram_b_far = sram_b_drives ? {72{1'bz}} : sram_b_dq;
 
-    // loop drift, 25 ps a microsecond
+    // loop drift in 25 ps steps, one a microsecond unless the event sets
+    // the spacing in ns
     reg     drift_request = 1'b0;
     integer drift_banks   = 0;
     integer drift_ps      = 0;
+    integer drift_step_ns = 0;
     integer drift_moved;
 
     always @(posedge drift_request) begin
         drift_request = 1'b0;
-        $display("NOTE loop drift of %0d ps on banks %0d from %0t", drift_ps, drift_banks, $time);
+        if (drift_step_ns <= 0)
+            drift_step_ns = 1000;
+        $display("NOTE loop drift of %0d ps on banks %0d from %0t, 25 ps every %0d ns", drift_ps,
+                 drift_banks, $time, drift_step_ns);
         for (drift_moved = 0; drift_moved < drift_ps; drift_moved = drift_moved + 25) begin
-            #(1000000);
+            #(drift_step_ns * 1000);
             if (drift_banks & 1) read_delay_a = read_delay_a + 25;
             if (drift_banks & 2) read_delay_b = read_delay_b + 25;
         end
-    end
-
-    // The period timer of a bank is moved to a few cycles before it falls
-    // due, so that a case meets a periodic recalibration in search mode
-    // without running 2^26 cycles. It is written between core edges, and
-    // the bank then counts on from there as usual.
-    reg     period_request = 1'b0;
-    integer period_banks   = 0;
-    integer period_cycles  = 0;
-
-    always @(posedge period_request) begin
-        period_request = 1'b0;
-        @(negedge clk_core);
-        $display("NOTE periodic calibration of banks %0d due in %0d cycles", period_banks,
-                 period_cycles);
-        if (period_banks & 1)
-            `CAPTURE_BANKS.half_a.bank.recalibration_timer =
-                `CAPTURE_BANKS.half_a.bank.TIMER_DUE - period_cycles;
-        if (period_banks & 2)
-            `CAPTURE_BANKS.half_b.bank.recalibration_timer =
-                `CAPTURE_BANKS.half_b.bank.TIMER_DUE - period_cycles;
+        $display("NOTE loop drift ended at %0t", $time);
     end
 
     // ----------------------------------------------- calibration results ----
-    capture_check #(.NAME("a"), .START(`CAPTURE_PHASE_A)) capture_a (
+    // The period check runs only in a build that shortens the period.
+`ifdef RECALIBRATION_CYCLES
+`define CAPTURE_PERIOD `RECALIBRATION_CYCLES
+`else
+`define CAPTURE_PERIOD 0
+`endif
+
+    capture_check #(
+        .NAME   ("a"),
+        .START  (`CAPTURE_PHASE_A),
+        .PERIOD (`CAPTURE_PERIOD)
+    ) capture_a (
         .clk           (clk_core),
         .done          (`CAPTURE_BANKS.half_a.bank.calibration_done),
         .fail          (`CAPTURE_BANKS.half_a.bank.calibration_fail),
@@ -86,10 +82,21 @@
         .step          (`CAPTURE_BANKS.half_a.bank.calibration_step),
         .count_restart (`CAPTURE_BANKS.half_a.bank.count_restart),
         .pll_steps     (clocks.core_pll.steps_taken[2]),
-        .loop_shift    (`SRAM_LOOP_SHIFT_A + read_delay_a)
+        .loop_shift    (`SRAM_LOOP_SHIFT_A + read_delay_a),
+        .idle          (`CAPTURE_BANKS.half_a.bank.calibration_state == 3'd0),
+        .sweeping      (`CAPTURE_BANKS.half_a.bank.sweeping),
+        .position      (`CAPTURE_BANKS.half_a.bank.position),
+        .quiet         (`CAPTURE_BANKS.half_a.bank.req_valid == 2'b00),
+        .load_mode     (`CAPTURE_BANKS.half_a.bank.load_mode),
+        .reset         (`CAPTURE_BANKS.half_a.bank.rst),
+        .stamp         (host.cycle)
     );
 
-    capture_check #(.NAME("b"), .START(`CAPTURE_PHASE_B)) capture_b (
+    capture_check #(
+        .NAME   ("b"),
+        .START  (`CAPTURE_PHASE_B),
+        .PERIOD (`CAPTURE_PERIOD)
+    ) capture_b (
         .clk           (clk_core),
         .done          (`CAPTURE_BANKS.half_b.bank.calibration_done),
         .fail          (`CAPTURE_BANKS.half_b.bank.calibration_fail),
@@ -97,5 +104,12 @@
         .step          (`CAPTURE_BANKS.half_b.bank.calibration_step),
         .count_restart (`CAPTURE_BANKS.half_b.bank.count_restart),
         .pll_steps     (clocks.core_pll.steps_taken[3]),
-        .loop_shift    (`SRAM_LOOP_SHIFT_B + read_delay_b)
+        .loop_shift    (`SRAM_LOOP_SHIFT_B + read_delay_b),
+        .idle          (`CAPTURE_BANKS.half_b.bank.calibration_state == 3'd0),
+        .sweeping      (`CAPTURE_BANKS.half_b.bank.sweeping),
+        .position      (`CAPTURE_BANKS.half_b.bank.position),
+        .quiet         (`CAPTURE_BANKS.half_b.bank.req_valid == 2'b00),
+        .load_mode     (`CAPTURE_BANKS.half_b.bank.load_mode),
+        .reset         (`CAPTURE_BANKS.half_b.bank.rst),
+        .stamp         (host.cycle)
     );

@@ -12,6 +12,9 @@
 `ifndef CAPTURE_PHASE_B
 `define CAPTURE_PHASE_B 234
 `endif
+`ifndef CORE_RESEED
+`define CORE_RESEED 0
+`endif
 
 module tb_core;
 
@@ -111,9 +114,10 @@ module tb_core;
 
     // the update image's core reseeds
     fmi_core #(
-`ifdef CORE_RESEED
-        .RESEED (1)
+`ifdef RECALIBRATION_CYCLES
+        .RECALIBRATION_CYCLES (`RECALIBRATION_CYCLES),
 `endif
+        .RESEED               (`CORE_RESEED)
     ) dut (
         .clk_core        (clk_core),
         .clk_sram        (clk_sram),
@@ -542,12 +546,8 @@ module tb_core;
             8'd22: begin
                 drift_banks   = event_arg0;
                 drift_ps      = event_arg1;
+                drift_step_ns = event_arg2;
                 drift_request = 1'b1;
-            end
-            8'd23: begin
-                period_banks   = event_arg0;
-                period_cycles  = event_arg1;
-                period_request = 1'b1;
             end
             default: begin
                 $display("ERROR unknown event %0d", event_code);

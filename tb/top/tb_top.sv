@@ -924,12 +924,8 @@ module tb_top;
             8'd22: begin
                 drift_banks   = event_arg0;
                 drift_ps      = event_arg1;
+                drift_step_ns = event_arg2;
                 drift_request = 1'b1;
-            end
-            8'd23: begin
-                period_banks   = event_arg0;
-                period_cycles  = event_arg1;
-                period_request = 1'b1;
             end
             default: begin
                 $display("ERROR unknown event %0d", event_code);
