@@ -287,7 +287,7 @@ module fmi_eth #(
         .clk_src (clk_rx), .rst_src (global_rx),
         .src_valid (rx_arp_valid), .src_ready (rx_arp_ready), .src_data (rx_arp_data),
         .clk_dst (clk_tx), .rst_dst (global_tx),
-        .dst_ready (tx_arp_ready), .dst_valid (tx_arp_valid), .dst_data (tx_arp_data)
+        .dst_ready (tx_arp_ready && !rst_tx), .dst_valid (tx_arp_valid), .dst_data (tx_arp_data)
     );
 
     // ======================================================================
@@ -396,15 +396,25 @@ module fmi_eth #(
     // frames discarded by a tx reset, both queues
     localparam DISCARD_W = (TX_CORE_ADDR_W > TX_CTRL_ADDR_W ? TX_CORE_ADDR_W : TX_CTRL_ADDR_W) + 1;
 
-    // Summed in a register of its own to keep the sum out of the event
-    // counter's adder. A queue reports zero frames outside a discard.
-    reg                 discard_any;
-    reg [DISCARD_W-1:0] discard_frames;
+    // Each queue's discard is registered before the two are summed, and the
+    // sum has a register of its own, to keep the queue's compare and the sum
+    // out of the event counter's adder. A queue reports zero frames outside
+    // a discard.
+    reg                      core_discard;
+    reg                      ctrl_discard;
+    reg [TX_CORE_ADDR_W-1:0] core_discard_frames;
+    reg [TX_CTRL_ADDR_W-1:0] ctrl_discard_frames;
+    reg                      discard_any;
+    reg [DISCARD_W-1:0]      discard_frames;
 
     always @(posedge clk_tx) begin
-        discard_any    <= tx_core_discard || tx_ctrl_discard;
-        discard_frames <= {{(DISCARD_W-TX_CORE_ADDR_W){1'b0}}, tx_core_discard_frames}
-                        + {{(DISCARD_W-TX_CTRL_ADDR_W){1'b0}}, tx_ctrl_discard_frames};
+        core_discard        <= tx_core_discard;
+        ctrl_discard        <= tx_ctrl_discard;
+        core_discard_frames <= tx_core_discard_frames;
+        ctrl_discard_frames <= tx_ctrl_discard_frames;
+        discard_any         <= core_discard || ctrl_discard;
+        discard_frames      <= {{(DISCARD_W-TX_CORE_ADDR_W){1'b0}}, core_discard_frames}
+                             + {{(DISCARD_W-TX_CTRL_ADDR_W){1'b0}}, ctrl_discard_frames};
     end
 
     fmi_cdc_event #(.ADD_W(DISCARD_W)) ev_tx_discard_cross (

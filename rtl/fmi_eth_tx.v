@@ -69,6 +69,8 @@ module fmi_eth_tx (
     reg          preamble_last;
     reg          header_last;
     reg          fcs_last;
+    reg          drop_tail;
+    reg          body;
     wire [31:0]  crc_next;
 
     // pending ARP reply
@@ -76,42 +78,73 @@ module fmi_eth_tx (
     reg  [47:0]  arp_mac;
     reg  [31:0]  arp_ip;
 
-    assign arp_ready = !arp_pending && !rst_tx;
+    // fmi_eth gates this with the tx reset. The global reset holds the ARP
+    // crossing itself, so it stays off this path.
+    assign arp_ready = !arp_pending;
 
     always @(posedge clk_tx)
-        if (rst_tx) begin
+        if (rst_tx)
             arp_pending <= 1'b0;
-        end else if (arp_valid) begin
+        else if (arp_valid)
             arp_pending <= 1'b1;
-            arp_mac     <= arp_data[79:32];
-            arp_ip      <= arp_data[31:0];
-        end else if (state[IDLE] && arp_pending) begin
+        else if (state[IDLE] && arp_pending)
             arp_pending <= 1'b0;
+
+    // The address registers have no reset term in their enable. A request
+    // met by a reset is dropped with arp_pending, and the next one reloads
+    // them before they are sent.
+    always @(posedge clk_tx)
+        if (arp_valid) begin
+            arp_mac <= arp_data[79:32];
+            arp_ip  <= arp_data[31:0];
         end
 
     // ------------------------------------------------------------------
     // Source choice
     // ------------------------------------------------------------------
-    // The queue to serve next is picked a cycle ahead from words that are
-    // not being taken, so a picked prefix word is still waiting when IDLE
-    // acts on it.
+    // The source to serve next is picked a cycle ahead from the next ARP
+    // flag and from queue words that are not being taken, so a frame start
+    // decodes IDLE and one register. A picked prefix word is still waiting
+    // when IDLE acts on it. Both prefix words are registered and chosen
+    // after the register, so the queue valid flags reach only the picks.
+    reg        pick_arp;
     reg        pick_ctrl;
     reg        pick_core;
-    reg  [8:0] pick_words;
+    reg        pick_any;
+    reg  [8:0] ctrl_words;
+    reg  [8:0] core_words;
+    reg        ctrl_empty;
+    reg        core_empty;
     wire       waiting_ctrl = ctrl_valid && !ctrl_ready;
     wire       waiting_core = core_valid && !core_ready;
     wire       prefer_next  = waiting_ctrl && (prefer_ctrl || !waiting_core);
+    wire       arp_next     = arp_valid || (arp_pending && !state[IDLE]);
+
+    always @(posedge clk_tx)
+        if (rst_tx) begin
+            pick_arp  <= 1'b0;
+            pick_ctrl <= 1'b0;
+            pick_core <= 1'b0;
+            pick_any  <= 1'b0;
+        end else begin
+            pick_arp  <= arp_next;
+            pick_ctrl <= !arp_next && prefer_next;
+            pick_core <= !arp_next && waiting_core && !(prefer_ctrl && waiting_ctrl);
+            pick_any  <= arp_next || waiting_ctrl || waiting_core;
+        end
 
     always @(posedge clk_tx) begin
-        pick_ctrl  <= prefer_next;
-        pick_core  <= waiting_core && !(prefer_ctrl && waiting_ctrl);
-        pick_words <= prefer_next ? ctrl_data[8:0] : core_data[8:0];
+        ctrl_words <= ctrl_data[8:0];
+        core_words <= core_data[8:0];
+        ctrl_empty <= ctrl_data[8:0] == 9'd0;
+        core_empty <= core_data[8:0] == 9'd0;
     end
 
-    wire choose_arp  = state[IDLE] && arp_pending;
-    wire choose_ctrl = state[IDLE] && !arp_pending && pick_ctrl;
-    wire choose_core = state[IDLE] && !arp_pending && pick_core;
+    wire choose_arp  = state[IDLE] && pick_arp;
+    wire choose_ctrl = state[IDLE] && pick_ctrl;
+    wire choose_core = state[IDLE] && pick_core;
     wire choose_udp  = choose_ctrl || choose_core;
+    wire choose_any  = state[IDLE] && pick_any;
     wire can_send    = link_up && (choose_arp || peer_valid);
     wire [32:0] source_data = from_ctrl ? ctrl_data : core_data;
     wire        source_valid = from_ctrl ? ctrl_valid : core_valid;
@@ -121,7 +154,6 @@ module fmi_eth_tx (
     // outputs. It is left the cycle after the note.
     reg  take_core;
     reg  take_ctrl;
-    reg  drop_tail;
     wire taking = take_core || take_ctrl;
 
     always @(posedge clk_tx)
@@ -130,10 +162,24 @@ module fmi_eth_tx (
     // Queue reads are registered one cycle ahead, the prefix word's too, so
     // the queue read enable depends neither on the queue outputs nor on the
     // byte counters. A take always meets a valid word except in DROP.
+    // The header and payload takes and the payload end are decoded from
+    // index a cycle early. HEADER steps index by one, PAYLOAD starts at zero
+    // and leaves only when index[1:0] is 3, and word_load is low in the
+    // cycle of each decode, so words_done is the same in both cycles.
+    reg header_take;
+    reg payload_take;
+    reg payload_end;
+
+    always @(posedge clk_tx) begin
+        header_take  <= !rst_tx && state[HEADER] && index == 6'd39 && !sending_arp;
+        payload_take <= !rst_tx && state[PAYLOAD] && index[1:0] == 2'd1 && !words_done;
+        payload_end  <= !rst_tx && state[PAYLOAD] && index[1:0] == 2'd2 && words_done;
+    end
+
     wire take_ahead = choose_udp
                    || (state[DROP] && !taking && !drop_tail)
-                   || (state[HEADER] && index == 6'd40 && !sending_arp)
-                   || (state[PAYLOAD] && index[1:0] == 2'd2 && !words_done);
+                   || header_take
+                   || payload_take;
     wire ctrl_ahead = choose_udp ? choose_ctrl : from_ctrl;
 
     always @(posedge clk_tx)
@@ -196,8 +242,8 @@ module fmi_eth_tx (
     // register and not from a multiplexer. A word is loaded only when one
     // byte is left, so the bits below it are already zero.
     wire [7:0] body_byte = header[335:328];
-    wire [7:0] next_byte = ({8{state[PREAMBLE]}} & (index[2:0] == 3'd7 ? 8'hD5 : 8'h55))
-                         | ({8{state[HEADER] || state[PAYLOAD] || state[PAD]}} & body_byte)
+    wire [7:0] next_byte = ({8{state[PREAMBLE]}} & (preamble_last ? 8'hD5 : 8'h55))
+                         | ({8{body}} & body_byte)
                          | ({8{state[FCS]}} & ~crc[8*index[1:0] +: 8]);
 
     fmi_crc32 crc_step (
@@ -210,9 +256,15 @@ module fmi_eth_tx (
     reg header_load;
     reg word_load;
 
+    // HEADER, PAYLOAD or PAD, registered from the state steps below
     always @(posedge clk_tx)
-        word_load <= !rst_tx && ((state[HEADER] && index == 6'd40 && !sending_arp)
-                              || (state[PAYLOAD] && index[1:0] == 2'd2 && !words_done));
+        body <= !rst_tx && ((state[PREAMBLE] && preamble_last)
+                         || state[HEADER]
+                         || (state[PAYLOAD] && !(payload_end && body_ends))
+                         || (state[PAD] && !body_ends));
+
+    always @(posedge clk_tx)
+        word_load <= !rst_tx && (header_take || payload_take);
 
     always @(posedge clk_tx)
         if (header_load) begin
@@ -225,7 +277,7 @@ module fmi_eth_tx (
                            8'h45, 8'h00, ip_length, ident, 16'h4000,
                            8'd64, 8'd17, checksum, cfg_ip, peer_ip,
                            cfg_port, peer_port, udp_length, 16'h0000};
-        end else if (state[HEADER] || state[PAYLOAD] || state[PAD]) begin
+        end else if (body) begin
             header <= {header[327:0], 8'h00};
             if (word_load)
                 header[335:304] <= source_data[31:0];
@@ -233,9 +285,9 @@ module fmi_eth_tx (
 
     // payload words still to load
     always @(posedge clk_tx)
-        if (choose_arp || choose_udp) begin
-            words_left <= pick_words;
-            words_done <= pick_words == 9'd0;
+        if (choose_any) begin
+            words_left <= pick_ctrl ? ctrl_words : core_words;
+            words_done <= pick_ctrl ? ctrl_empty : core_empty;
         end else if (word_load) begin
             words_left <= words_left - 1'b1;
             words_done <= words_left == 9'd1;
@@ -246,7 +298,7 @@ module fmi_eth_tx (
         if (state[PREAMBLE]) begin
             frame_bytes <= 11'd0;
             body_ends   <= 1'b0;
-        end else if (state[HEADER] || state[PAYLOAD] || state[PAD]) begin
+        end else if (body) begin
             frame_bytes <= frame_bytes + 1'b1;
             if (frame_bytes == 11'd58)
                 body_ends <= 1'b1;
@@ -257,7 +309,7 @@ module fmi_eth_tx (
     always @(posedge clk_tx)
         if (state[PREAMBLE])
             crc <= 32'hFFFFFFFF;
-        else if (state[HEADER] || state[PAYLOAD] || state[PAD])
+        else if (body)
             crc <= crc_next;
 
     // Step ends, registered a cycle ahead. PREPARE counts index up to 5 and
@@ -275,12 +327,17 @@ module fmi_eth_tx (
             from_ctrl   <= 1'b0;
             prefer_ctrl <= 1'b0;
             sending_arp <= 1'b0;
-        end else if (choose_arp || choose_udp) begin
+        end else if (choose_any) begin
             sending_arp <= choose_arp;
             from_ctrl   <= choose_ctrl;
             prefer_ctrl <= choose_core;
-            words       <= pick_words;
         end
+
+    // Loaded without a reset term, like arp_mac. Every frame start loads it
+    // again before the header takes it.
+    always @(posedge clk_tx)
+        if (choose_any)
+            words <= pick_ctrl ? ctrl_words : core_words;
 
     // frame end, gap and identification
     always @(posedge clk_tx)
@@ -317,7 +374,7 @@ module fmi_eth_tx (
             case (1'b1)
                 state[IDLE]: begin
                     index <= 6'd0;
-                    if (choose_arp || choose_udp) begin
+                    if (choose_any) begin
                         if (!can_send) begin
                             state        <= choose_arp ? ONE << IDLE : ONE << DROP;
                             ev_drop_link <= choose_arp;
@@ -355,7 +412,7 @@ module fmi_eth_tx (
                     end
 
                 state[PAYLOAD]:
-                    if (index[1:0] == 2'd3 && words_done) begin
+                    if (payload_end) begin
                         state <= body_ends ? ONE << FCS : ONE << PAD;
                         if (body_ends)
                             index <= 6'd0;

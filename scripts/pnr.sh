@@ -29,6 +29,8 @@ else
         --placer static --seed "$seed" \
         --pre-place scripts/floorplan.py \
         --pre-route scripts/sync_placement.py \
+        --pre-route scripts/hold_placement.py \
+        --pre-route scripts/clock_input_route.py \
         --post-route scripts/post_route.py \
         --report "$dir/report.json" --detailed-timing-report \
         --textcfg "$dir/fmi_top.config" \

@@ -68,8 +68,9 @@ def join(first, second):
             if free(bel) and place([(second, bel)]):
                 return True
 
-    # both stages into one free slice close by
-    for tile in nearby(x, y, RADIUS):
+    # both stages into one free slice close by, then further out, since a
+    # pair left apart can route past the quarter-period bound
+    for tile in nearby(x, y, 2 * RADIUS):
         for part in "ABCD":
             pair = ["X%d/Y%d/SLICE%s.FF%s" % (tile[0], tile[1], part, ff) for ff in "01"]
             if all(free(bel) for bel in pair) and place([(first, pair[0]), (second, pair[1])]):
