@@ -427,10 +427,15 @@ module fmi_bank #(
     wire [5:0] target = (short | everywhere) ? 6'd0 : centre;
     wire [5:0] ahead  = target - LAST_POSITION;
 
-    // sequence
-    always @(posedge clk_core) begin
+    // The keep stops synthesis from merging this flip-flop with the one in
+    // the other bank. A merged copy sits beside one bank and puts the far
+    // bank's mnt_ready across the device.
+    (* keep *)
+    always @(posedge clk_core)
         load_mode_seen <= load_mode;
 
+    // sequence
+    always @(posedge clk_core) begin
         if (rst_global) begin
             calibration_pending <= 1'b1;
             calibrated          <= 1'b0;

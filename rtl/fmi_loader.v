@@ -174,8 +174,21 @@ module fmi_loader #(
     assign mnt_wdata_a = cmd_wdata;
     assign mnt_wdata_b = cmd_wdata;
 
-    wire cmd_done = cmd_valid & (taken_a | mnt_ready_a) & (taken_b | mnt_ready_b);
-    wire cmd_free = ~cmd_valid | cmd_done;
+    wire cmd_done  = cmd_valid & (taken_a | mnt_ready_a) & (taken_b | mnt_ready_b);
+    wire cmd_moves = ~cmd_valid | cmd_done;
+
+    // Skid register
+    // The issue logic waits on skid_valid alone, so the far banks' mnt_ready
+    // stops at the command and skid registers. A command issued while the
+    // command register is held waits here and follows on the cycle that
+    // both banks have taken its predecessor, keeping one command per cycle.
+    reg          skid_valid;
+    reg          skid_write;
+    reg  [20:0]  skid_addr;
+    reg  [71:0]  skid_wdata;
+
+    wire cmd_free    = ~skid_valid;
+    wire cmd_pending = cmd_valid | skid_valid;
 
     // --------------------------------------------------------- input stage ----
     // The load stream is registered on entry, with a spare slot for the word
@@ -190,7 +203,7 @@ module fmi_loader #(
 
     wire word_ready = (state == S_IDLE && !selftest_pending) ||
                       state == S_ARG || state == S_DRAIN ||
-                      (state == S_BODY && !(is_lines && word_phase[0] && cmd_valid));
+                      (state == S_BODY && !(is_lines && word_phase[0] && cmd_pending));
 
     wire word_fire = word_valid & word_ready;
 
@@ -309,6 +322,27 @@ module fmi_loader #(
 
     wire line_last_op = march_phase == 2'd2 || (march_phase == 2'd0 && !element_writes);
 
+    // ----------------------------------------------------------------- issue ----
+    wire issue_body  = state == S_BODY && word_fire && word_phase[0] && is_lines;
+    wire issue_scan  = state == S_SCAN && issue_left != 21'd0 && cmd_free;
+    wire issue_march = state == S_MARCH && !march_issued && cmd_free;
+    wire issue       = issue_body | issue_scan | issue_march;
+
+    wire [20:0] body_addr  = {pointer, word_phase[1]};
+    wire [20:0] scan_addr  = {pointer, 1'b0};
+    wire [20:0] march_addr = {pointer, march_phase != 2'd1};
+
+    wire        issue_write = issue_body | (issue_march & (march_phase != 2'd0));
+    wire [20:0] issue_addr  = issue_body ? body_addr : issue_scan ? scan_addr : march_addr;
+    wire [71:0] issue_wdata = issue_body ? {body_check, body_value} : {72{write_ones}};
+
+    always @(posedge clk)
+        if (issue) begin
+            skid_write <= issue_write;
+            skid_addr  <= issue_addr;
+            skid_wdata <= issue_wdata;
+        end
+
     // ---------------------------------------------------------------- replies ----
     reg  [2:0]   reply_words;
 
@@ -342,6 +376,7 @@ module fmi_loader #(
             cmd_wdata             <= 72'd0;
             taken_a               <= 1'b0;
             taken_b               <= 1'b0;
+            skid_valid            <= 1'b0;
             tbl_valid             <= 1'b0;
             tbl_write             <= 1'b0;
             tbl_sel               <= 1'b0;
@@ -383,15 +418,24 @@ module fmi_loader #(
             tbl_valid             <= 1'b0;
 
             // Bank command handshake
-            if (cmd_done) begin
-                cmd_valid <= 1'b0;
-                taken_a   <= 1'b0;
-                taken_b   <= 1'b0;
+            if (cmd_moves) begin
+                cmd_valid  <= skid_valid | issue;
+                taken_a    <= 1'b0;
+                taken_b    <= 1'b0;
+                skid_valid <= 1'b0;
             end else begin
                 if (mnt_valid_a && mnt_ready_a)
                     taken_a <= 1'b1;
                 if (mnt_valid_b && mnt_ready_b)
                     taken_b <= 1'b1;
+                if (issue)
+                    skid_valid <= 1'b1;
+            end
+
+            if (cmd_moves && (skid_valid || issue)) begin
+                cmd_write <= skid_valid ? skid_write : issue_write;
+                cmd_addr  <= skid_valid ? skid_addr  : issue_addr;
+                cmd_wdata <= skid_valid ? skid_wdata : issue_wdata;
             end
 
             if (selftest_start && load_mode)
@@ -485,10 +529,6 @@ module fmi_loader #(
 
                     if (word_phase[0]) begin
                         if (is_lines) begin
-                            cmd_valid <= 1'b1;
-                            cmd_write <= 1'b1;
-                            cmd_addr  <= {pointer, word_phase[1]};
-                            cmd_wdata <= {body_check, body_value};
                             if (word_phase[1])
                                 pointer <= pointer + 20'd1;
                         end else if (is_jump || is_super) begin
@@ -536,7 +576,7 @@ module fmi_loader #(
 
             // Reply after the last write has reached both banks
             S_FLUSH: begin
-                if (!cmd_valid)
+                if (!cmd_pending)
                     state <= S_REPLY;
             end
 
@@ -548,9 +588,6 @@ module fmi_loader #(
             // Close scan, lines of both banks
             S_SCAN: begin
                 if (issue_left != 21'd0 && cmd_free) begin
-                    cmd_valid  <= 1'b1;
-                    cmd_write  <= 1'b0;
-                    cmd_addr   <= {pointer, 1'b0};
                     pointer    <= pointer + 20'd1;
                     issue_left <= issue_left - 21'd1;
                 end
@@ -568,7 +605,7 @@ module fmi_loader #(
                 ev_ecc_corrected_scan <= (mnt_rsp_valid_a & mnt_rsp_corrected_a) |
                                          (mnt_rsp_valid_b & mnt_rsp_corrected_b);
 
-                if (issue_left == 21'd0 && !cmd_valid &&
+                if (issue_left == 21'd0 && !cmd_pending &&
                     responses_left_a == 21'd0 && responses_left_b == 21'd0) begin
                     table_issue    <= 15'd0;
                     table_response <= 15'd0;
@@ -632,10 +669,6 @@ module fmi_loader #(
                 // A read carries address bit 0 set, which keeps it out of the
                 // bank's error events. Its line is checked here, raw.
                 if (!march_issued && cmd_free) begin
-                    cmd_valid <= 1'b1;
-                    cmd_write <= march_phase != 2'd0;
-                    cmd_addr  <= {pointer, march_phase != 2'd1};
-                    cmd_wdata <= {72{write_ones}};
                     if (line_last_op) begin
                         march_phase <= element_reads ? 2'd0 : 2'd1;
                         if (pointer == element_end)
@@ -657,7 +690,7 @@ module fmi_loader #(
                 end
 
                 // Next element once every read of this one has returned
-                if (march_issued && !cmd_valid &&
+                if (march_issued && !cmd_pending &&
                     responses_left_a == 21'd0 && responses_left_b == 21'd0) begin
                     if (element == 3'd5) begin
                         selftest_done <= 1'b1;

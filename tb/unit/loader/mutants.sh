@@ -32,7 +32,7 @@ mutate drain_one_cycle fmi_core_regs.v 's/drained \& (drain_cycles == 2.d3)/drai
 mutate behind_close    fmi_loader.v    's/close_match <= !selftest_pending;/close_match <= 1'"'"'b1;/'
 mutate valid_kept      fmi_core_regs.v 's/(load_mode \&\& loader_busy \&\& !busy_before)/1'"'"'b0/'
 mutate settings_unfolded fmi_loader.v  's/state          <= S_SETTINGS;/state          <= S_COMPARE;/'
-mutate selftest_counted fmi_loader.v   's/cmd_addr  <= {pointer, march_phase != 2.d1};/cmd_addr  <= {pointer, march_phase == 2'"'"'d2};/'
+mutate selftest_counted fmi_loader.v   's/wire \[20:0\] march_addr = {pointer, march_phase != 2.d1};/wire [20:0] march_addr = {pointer, march_phase == 2'"'"'d2};/'
 mutate setting_in_scan fmi_core_regs.v 's/(!settled_load || loader_busy)/!settled_load/'
 mutate setting_keeps_valid fmi_core_regs.v 's/write_start || write_setting ||/write_start ||/'
 mutate read_across_reset fmi_core_regs.v 's/creg_status <= (!held_write \&\& rst) ? ST_REFUSED : held_status;/creg_status <= held_status;/'
@@ -40,6 +40,9 @@ mutate reseed_limit    fmi_core_regs.v 's/creg_wdata\[2:0\] > 3.d4/creg_wdata[2:
 mutate reseed_core_reset fmi_core_regs.v 's/^\( *\)if (rst_global)$/\1if (rst_global || rst)/'
 mutate retry_swapped   fmi_core_regs.v 's/{ev_retry, golden_events}/{ev_retry[0], ev_retry[1], golden_events}/'
 mutate golden_reseed   fmi_core_regs.v 's/assign is_writable    = is_golden;/assign is_writable    = is_golden || creg_addr == 8'"'"'h2C;/'
+mutate skid_lost       fmi_loader.v    's/cmd_valid  <= skid_valid | issue;/cmd_valid  <= issue;/'
+mutate skid_overrun    fmi_loader.v    's/issue_left != 21.d0 \&\& cmd_free;/issue_left != 21'"'"'d0;/'
+mutate skid_half_rate  fmi_loader.v    's/wire cmd_free    = ~skid_valid;/wire cmd_free    = ~cmd_valid;/'
 
 # testbench runs side by side
 xargs -P "$JOBS" -I{} sh -c 'RTL="$1/$3/rtl" OUT="$1/$3" "$2/run.sh" verilator > "$1/$3.log" 2>&1' \

@@ -905,6 +905,17 @@ module tb_loader;
             join
             check(index_valid && c_table[25:0] == params[3][25:0],
                   "setting write refused during the scan, close matches");
+
+            // A scan with both banks always ready reads one line per cycle.
+            $display("%t close without stalls", $time);
+            bank_a.stall_percent = 0;
+            bank_b.stall_percent = 0;
+            wait_cycles(2);
+            longest_read_run = 0;
+            run_case("close_good");
+            check(index_valid && longest_read_run == (text_length >> 5) + 1,
+                  $sformatf("scan without stalls: %0d reads in one run, expected %0d",
+                            longest_read_run, (text_length >> 5) + 1));
         end
 
         wait_cycles(10);
@@ -918,6 +929,19 @@ module tb_loader;
             $fatal(1, "failed");
         end
     end
+
+    // ------------------------------------------------------------ read runs ----
+    integer read_run         = 0;
+    integer longest_read_run = 0;
+
+    always @(posedge clk)
+        if (mnt_valid_a && mnt_ready_a && !mnt_write_a && mnt_valid_b && mnt_ready_b) begin
+            read_run <= read_run + 1;
+            if (read_run + 1 > longest_read_run)
+                longest_read_run <= read_run + 1;
+        end else begin
+            read_run <= 0;
+        end
 
     // ------------------------------------------------------------ watchdog ----
     // Several waits on ld_ready, close_done and loader_busy have no bound of
