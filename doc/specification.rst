@@ -1470,7 +1470,10 @@ unit.
 One command register drives both maintenance ports. Each bank accepts the
 command in its own cycle, and the next command is issued once both have taken
 it, so the banks receive the same words in the same order and a stalled bank
-holds the other. Line data are encoded by fmi_secded_encode. Without stalls
+holds the other. A skid register holds the next command while either bank
+stalls. The issue logic waits only on that register, so mnt_ready ends at the
+command and skid registers, and a new command still reaches the ports in
+every cycle after both banks have taken the last one. Line data are encoded by fmi_secded_encode. Without stalls
 each bank takes one word per core cycle, twice the rate at which a 32-bit
 frame stream delivers them. A frame is checked when its header has arrived
 and is then written as its body streams in. Table writes take effect one
@@ -1598,8 +1601,8 @@ device leaves at 21.
 ~~~~~~~~~~~
 
 The core reset returns the loader to idle from any state. The frame in
-progress gets no reply, a command that a bank has not yet accepted is
-dropped, and lines already written stay in the SRAM. The intake is reset at
+progress gets no reply, the commands held in the command and skid registers
+that the banks have not yet accepted are dropped, and lines already written stay in the SRAM. The intake is reset at
 the same time, so the next word after reset is the header of a new frame. A
 scan or self-test in progress is abandoned without close_done or
 selftest_done. While reset is asserted, ld_ready, mnt_valid, tbl_valid and
