@@ -226,10 +226,13 @@ images: $(BUILD)/synth/$(TOP).json $(UPDATE_JSON)
 	    $(PYTHON) scripts/check_same_pins.py $(BUILD)/pnr/seed$$seed \
 	        $(IMAGES)/update/seed$$seed || status=1; \
 	done; \
+	golden_seed=$$(scripts/passing_seed.sh $(BUILD)/pnr $(SEEDS)) || status=1; \
+	update_seed=$$(scripts/passing_seed.sh $(IMAGES)/update $(SEEDS)) || status=1; \
+	echo "packed from golden seed $$golden_seed and update seed $$update_seed"; \
 	ecppack --compress $$($(PYTHON) scripts/check_image.py --pack-options golden) \
-	    $(BUILD)/pnr/seed1/$(TOP).config $(IMAGES)/golden.bit; \
+	    $(BUILD)/pnr/seed$$golden_seed/$(TOP).config $(IMAGES)/golden.bit; \
 	ecppack --compress $$($(PYTHON) scripts/check_image.py --pack-options update) \
-	    $(IMAGES)/update/seed1/$(TOP).config $(IMAGES)/update.bit; \
+	    $(IMAGES)/update/seed$$update_seed/$(TOP).config $(IMAGES)/update.bit; \
 	$(PYTHON) scripts/check_image.py --write-header $(IMAGES)/update.bit $(IMAGES)/update.header; \
 	$(PYTHON) scripts/check_image.py --write-flash $(IMAGES)/flash.bin \
 	    $(IMAGES)/golden.bit $(IMAGES)/update.bit $(IMAGES)/update.header; \
