@@ -22,10 +22,12 @@ export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 # ------------------------------------------------------------------ CI ----
 # Three groups run side by side, each stage of a group after the one before.
 # The simulations share build/verif, and the unit mutants reuse the unit
-# benches' folders, so neither may overlap its own group.
+# benches' folders, so neither may overlap its own group. The units without
+# a fast mutant set and the build stages go with the planted faults, which
+# keeps the three groups near the same length.
 TEST_SIMS   := sim-core sim-top sim-rx-window
-TEST_BUILD  := lint model-test unit unit-mutants synth pins pack flow-checks
-TEST_FAULTS := mutation sim-upgrade
+TEST_BUILD  := lint model-test unit-intake unit-lane unit-loader unit-eth unit-mutants
+TEST_FAULTS := mutation sim-upgrade unit-bank unit-ctrl unit-result synth pins pack flow-checks
 
 test:
 	@$(MAKE) --no-print-directory -j3 -O test-sims test-build test-faults
