@@ -9,27 +9,36 @@ Three checks are run on the design at a release, beside the rate runs and
 place and route. The testbenches must execute 90 % of the RTL's lines, the
 smoke case must pass on the synthesized netlist of the device top, and a
 four-state run must show no unknown control output once the power-up resets
-have ended, also while one domain is reset alone. ``make release-checks``
-runs the make targets of tb/release, which write only under build/release.
-The checks are given in the following table.
+have ended, also while one domain is reset alone. Each check is run on the
+golden image and on the update image (IMAGE = 1), which reseeds.
+``make release-checks`` runs the make targets of tb/release, which write
+only under build/release, side by side under one make of 12 jobs
+(CHECK_JOBS). The checks are given in the following table.
 
-============== ============================= ================ ==============================
-Check          Testbench                     Simulator        Target
-============== ============================= ================ ==============================
-coverage       tb_core and tb_top, cases of  Verilator 5.046  90 % of the run-time lines of
-               the sets ci and coverage      --coverage-line  rtl/\*.v from tb_core and
-                                                              tb_top alone
-gatelevel      tb_gate on fmi_top as         Verilator 5.046  every result equal to the
-               synthesized for the device,                    model, host logs of netlist
-               and on its RTL                                 and RTL identical
-fourstate      tb_top with the monitor       Icarus 13        no X or Z on a listed signal
-               release_xcheck, resets_each                    after power-up
-============== ============================= ================ ==============================
+================ ============================= ================ ==============================
+Check            Testbench                     Simulator        Target
+================ ============================= ================ ==============================
+coverage         tb_core and tb_top of both    Verilator 5.046  90 % of the run-time lines of
+                 images, golden cases of the   --coverage-line  rtl/\*.v from tb_core and
+                 sets ci and coverage, update                   tb_top alone, for each image
+                 cases of the sets ci and                       and for both together
+                 update-all
+gatelevel        tb_gate on fmi_top as         Verilator 5.046  every result equal to the
+                 synthesized for the device,                    model, host logs of netlist
+                 and on its RTL                                 and RTL identical
+gatelevel-update as gatelevel, with IMAGE = 1  Verilator 5.046  as gatelevel
+                 and reseed_mixed at R = 4
+fourstate        tb_top with the monitor       Icarus 13        no X or Z on a listed signal
+                 release_xcheck, resets_each                    after power-up
+fourstate-update as fourstate, on the update   Icarus 13        as fourstate, and retries in
+                 image, reseed_resets_each                      flight at every reset
+================ ============================= ================ ==============================
 
 A check fails when a tool is missing, a build or a case fails, a run times
 out, or a summary line is missing or cannot be parsed. The targets
-``gatelevel-planted`` and ``fourstate-planted`` run a check once on a bad
-input and pass only when the check rejects it with the expected message.
+``gatelevel-planted``, ``gatelevel-update-planted``, ``fourstate-planted``
+and ``fourstate-update-planted`` run a check once on a bad input and pass
+only when the check rejects it with the expected message.
 
 2 Line Coverage
 ===============
@@ -47,6 +56,17 @@ sources and --coverage-line, and the Ethernet bench through its Verilator
 target with COVERAGE=1. The files are merged twice with verilator_coverage,
 once for the top-level testbenches alone and once with the unit benches.
 The target is judged on the first.
+
+The update image is built as run.py builds it (ENGINE_IMAGE 1 at the pins,
+CORE_RESEED at core level) and runs every case of the sets ci and
+update-all at both levels. The files of each image are also merged alone,
+for that image's own figure. A line belongs to an image unless its points
+occur only in the other image's builds. The generate branches of
+RESEED = 1 in fmi_lane, fmi_intake, fmi_result and fmi_core_regs are built
+into the update image alone, and their lines are also reported on their own
+as the reseeding lines. The golden image's own branches hold only
+continuous assignments, which have no line points. The target must be met
+by each image and by both images together.
 
 A line counts once, and it is hit when any instance of its module reaches
 it. Files without always or initial blocks have no line points (fmi_core,
@@ -179,6 +199,16 @@ frames, LOAD_CLOSE, then the reads, checked by the run.py checker against
 the model. The host logs of the two runs hold every frame from the card
 with its host cycle and must be identical, line for line.
 
+The update image is synthesized with the chparam command of the Makefile's
+rule for the update netlist (``chparam -set IMAGE 1 fmi_top``) ahead of the
+same script, and the run stops when that rule has none. Its RTL run sets
+IMAGE through the define GATE_IMAGE. The flash of both runs starts with the
+boot log of an unconfirmed attempt (GATE_BOOT_LOG), as in tb_top for that
+image, so the card confirms its boot after the first reply. The smoke case
+is reseed_mixed with 200 mixed and 200 repeats reads (seed 51) at R = 4 and
+REP_LIMIT 1, in which the model predicts the outcomes NONE, NARROWED,
+REPETITIVE, RETRY_EMPTY and BLOCKED, and the checker requires each of them.
+
 The model of each cell type of the netlist is the first definition that is
 not a blackbox in this order: tb/release, the yosys ECP5 library
 (cells_sim.v with NO_INCLUDES), the yosys generic cells (simcells.v, for
@@ -224,6 +254,12 @@ record_result[156] of the result unit tied to 0. The flip-flop holds bit 0
 of the lines field of the record being sent. The copy is built and runs the
 smoke case, which must fail on a result.
 
+``gatelevel-update-planted`` ties to 0 the D input of bit 0 of
+write_interval in the reseed write register of seed lane A. The bit is bit 0
+of the bottom bound of a completed retry, so a retry with an odd bottom
+leaves a wrong interval in the reseed store, for the next retry and for
+the record. The planted runs start once their netlist is synthesized.
+
 3.3 Results
 -----------
 
@@ -245,7 +281,28 @@ fc7d12f      RTL         400   1,129,513   129 s     every result as the model, 
 fc7d12f      planted     400   1,129,513   917 s     fails, lines one short in every read
              fault                                   with an odd count (read 1: 124
                                                      against 125)
+d939554      netlist     400   1,132,021   2,069 s   every result as the model
+d939554      RTL         400   1,132,021   620 s     every result as the model, host
+                                                     logs and flash traffic identical
+d939554      planted     400   1,132,021   1,781 s   fails as on fc7d12f
+             fault
+d939554      netlist     400   1,135,903   1,954 s   400 long records as the model, one
+update                                               boot log write as predicted
+d939554      RTL         400   1,135,903   447 s     as the netlist, host logs and flash
+update                                               traffic of the two runs identical
+d939554      planted     400   1,135,572   1,785 s   fails on 18 reads, a reseeded bottom
+update       fault                                   one short or a later retry from the
+                                                     wrong interval (read 87: bot
+                                                     0x5066 against 0x5067)
 ============ =========== ===== =========== ========= ===================================
+
+The runs on d939554 shared the machine with other simulations and routes
+at a load average of 20 to 60 on 15 cores, so their wall times are about
+twice those of an idle machine. Synthesis took 336 s for the golden image
+and 345 s for the update image, and the Verilator builds of their netlists
+1,408 s and 1,618 s. The update netlist has 20,936 LUT4, 3,208 CCU2C,
+812 TRELLIS_DPR16X4, 22,352 TRELLIS_FF and 128 DP16KD, with the other cell
+counts of the golden netlist.
 
 4 Four-State Run
 ================
@@ -261,6 +318,13 @@ register, each after the first result of 50 reads while those are still
 searched and 50 more follow. Then a global reset meets 100 reads in flight,
 and the index is loaded again. The run is checked against the model as
 well.
+
+On the update image the case is reseed_resets_each, the same sequence with
+repeats reads at R = 4 and REP_LIMIT 0, so that every found seed 1 and 2 is
+retried, and RESEED written again after the global reset. The checker fails
+unless every core, rx and tx reset, the core reset within the global reset
+included, meets reads that had their batch in the core before the reset
+rose, were not yet released and had retries in the model.
 
 A domain is checked from the first rising edge of its clock that finds its
 reset low. From then on every listed signal of the domain is sampled on each
@@ -327,6 +391,34 @@ On commit fc7d12f, with the monitor of 4ed9c9d and load_mixed ended
 held no unknown. A copy of that RTL in which one status LED is driven as
 1'bx failed with 15,435 unknown samples, the first at 2.070 us.
 
+On commit d939554 the golden image gave the windows and the sample count of
+4ed9c9d given above, none unknown, in 4,880 s on a shared machine.
+
+On commit d939554 the update image ran reseed_resets_each and passed
+against the model with 400 of 400 results, all in long records, with the
+outcomes NONE (664 seeds), REPETITIVE (71), RETRY_EMPTY (52) and BLOCKED
+(13). Its resets ended at the times of the golden image. The reset windows
+after power-up, with the reads that each reset met between admission and
+release and that had retries in the model, are given in the following
+table.
+
+====== ============ ============ ====================== ========== ======= =======
+Domain Rise         Fall         Other domains in reset Samples    Unknown Retried
+====== ============ ============ ====================== ========== ======= =======
+core   3,831.945 us 3,833.235 us none                   8,049      0       8
+rx     4,080.820 us 4,082.137 us none                   8,162      0       18
+tx     4,258.420 us 4,259.744 us none                   8,231      0       23
+ctrl   4,442.380 us 4,443.740 us core, tx, rx           8,165      0
+tx     4,442.380 us 4,443.784 us ctrl, core, rx         8,419      0       33
+core   4,442.380 us 4,443.795 us ctrl, tx, rx           8,506      0       33
+rx     4,442.380 us 4,756.779 us ctrl, core, tx         1,940,241  0       33
+====== ============ ============ ====================== ========== ======= =======
+
+Up to 8,361.075 us, 52,006,207 samples were taken and none was unknown. The
+run took 4,737 s on a machine shared with other runs. The copy with one
+status LED driven as 1'bx failed on the update image as on the golden
+image, with 15,436 unknown samples from 2.070 us.
+
 5 Limits
 ========
 
@@ -353,8 +445,23 @@ gatelevel            ``gatelevel.py --jobs 3``                   e4246ec,
 gatelevel-planted    ``gatelevel.py --jobs 2 --reuse --planted`` e4246ec,
                                                                  fc7d12f
 fourstate            ``fourstate.py``                            4ed9c9d,
-                                                                 e4246ec
+                                                                 e4246ec,
+                                                                 d939554
 fourstate, short     ``fourstate.py --case load_mixed``          fc7d12f
                      ``--after-ns 100000``
-fourstate-planted    ``fourstate.py --planted``                  fc7d12f
+fourstate-planted    ``fourstate.py --planted``                  fc7d12f,
+                                                                 d939554
+gatelevel            ``gatelevel.py --jobs 3``                   d939554
+gatelevel-planted    ``gatelevel.py --jobs 3 --reuse --planted`` d939554
+gatelevel-update     ``gatelevel.py --image update --reads 200`` d939554
+                     ``--jobs 3``
+gatelevel-update-    ``gatelevel.py --image update --reads 200`` d939554
+planted              ``--jobs 3 --reuse --planted``
+fourstate-update     ``fourstate.py --image update``             d939554
+fourstate-update-    ``fourstate.py --image update --planted``   d939554
+planted
 ==================== =========================================== ===========
+
+The runs on d939554 were given the RTL of that commit with --rtl, and the
+planted netlist runs were started once the netlist was synthesized, as
+the make targets start them.

@@ -19,6 +19,11 @@ import run  # noqa: E402
 
 MONITOR = os.path.join(HERE, "xcheck.sv")
 
+# The case of each image. On the update image every read is retried, so
+# each reset meets retries in flight.
+CASES = {"golden": "resets_each", "update": "reseed_resets_each"}
+IN_FLIGHT = ("core", "rx", "tx")
+
 # The planted unknown: one status LED ball driven as X in a copy of the RTL.
 # That run ends shortly after power-up.
 PLANT_CASE = "load_mixed"
@@ -39,20 +44,20 @@ def with_monitor(command, **kwargs):
     return subprocess.run(command, **kwargs)
 
 
-def compile_engine(build, rtl):
+def compile_engine(build, rtl, image):
     # run.py's own Icarus build of tb_top, with the monitor as a second root
     run.subprocess = types.SimpleNamespace(run=with_monitor, STDOUT=subprocess.STDOUT,
                                            PIPE=subprocess.PIPE)
     try:
-        return run.compile_sim("top", "icarus", build, rtl)
+        return run.compile_sim("top", "icarus", build, rtl, image=image)
     finally:
         run.subprocess = subprocess
 
 
-def planted_copy(build):
+def planted_copy(build, rtl):
     folder = os.path.join(build, "planted-rtl")
     shutil.rmtree(folder, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), folder)
+    shutil.copytree(rtl, folder)
     path = os.path.join(folder, PLANT_FILE)
     text = open(path).read()
     if text.count(PLANT_FROM) != 1:
@@ -66,7 +71,8 @@ def main():
     parser = argparse.ArgumentParser(description="four-state run after reset")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "release", "fourstate"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
-    parser.add_argument("--case", default="resets_each")
+    parser.add_argument("--image", choices=sorted(CASES), default="golden")
+    parser.add_argument("--case", help="case to run, by default that of the image")
     parser.add_argument("--after-ns", type=int, default=0,
                         help="end this long after power-up instead of with the case")
     parser.add_argument("--limit-ns", type=int, default=2000000)
@@ -81,15 +87,25 @@ def main():
     if args.planted:
         build = os.path.join(build, "planted")
     os.makedirs(build, exist_ok=True)
-    rtl = planted_copy(build) if args.planted else os.path.abspath(args.rtl)
-
+    rtl = os.path.abspath(args.rtl)
     if args.planted:
+        rtl = planted_copy(build, rtl)
         args.case, args.after_ns = PLANT_CASE, PLANT_AFTER_NS
-    binary = compile_engine(build, rtl)
-    case = run.load_cases("top", "ci", [args.case])[0]
+    args.case = args.case or CASES[args.image]
+
+    binary = compile_engine(build, rtl, args.image)
+    case = run.load_cases("top", "ci", [args.case], args.image)[0]
     folder = os.path.join(build, "case")
     os.makedirs(folder, exist_ok=True)
-    ctx, counter_seqs = run.build_case("top", case, build, folder)
+    ctx, counter_seqs = run.build_case("top", case, build, folder, args.image)
+
+    # A run of the update image without retries in flight at every reset
+    # would pass on the golden image's paths alone.
+    failures = []
+    if args.image != "golden" and not args.after_ns:
+        if not case.get("reseed") or set(ctx.retries_in_flight) != set(IN_FLIGHT):
+            failures.append(f"case {args.case} does not reseed with retries in flight at "
+                            f"the {', '.join(IN_FLIGHT)} resets")
     log_path = os.path.join(folder, "host.log")
     if os.path.exists(log_path):
         os.remove(log_path)
@@ -110,7 +126,6 @@ def main():
     with open(os.path.join(build, "sim.out"), "w") as handle:
         handle.write(output)
 
-    failures = []
     released = re.search(r"^XCHECK released ctrl (\d+) core (\d+) tx (\d+) rx (\d+) ps$",
                          output, re.M)
     done = re.search(r"^XCHECK DONE at (\d+) ps samples (\d+) unknown (\d+)$", output, re.M)
@@ -149,8 +164,8 @@ def main():
                                    if not line.startswith("XCHECK"))
         case_failures, notes, cycles, count = run.check_case(ctx, counter_seqs, checked_output,
                                                              log_path)
-        print(f"case {args.case}: {len(ctx.script.reads)} reads, {count} results, "
-              f"{cycles} core cycles")
+        print(f"case {args.case} ({args.image} image): {len(ctx.script.reads)} reads, "
+              f"{count} results, {cycles} core cycles")
         for note in notes:
             print(f"    {note}")
         failures += [f"case: {failure}" for failure in case_failures]
@@ -171,7 +186,8 @@ def main():
     print(f"wall time {wall:.0f} s")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"four-state run{' (planted X)' if args.planted else ''}: "
+    print(f"four-state run{' of the update image' if args.image != 'golden' else ''}"
+          f"{' (planted X)' if args.planted else ''}: "
           f"{'FAILED' if failures else 'passed'}")
     return 1 if failures else 0
 

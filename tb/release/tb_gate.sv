@@ -6,6 +6,10 @@
 
 `include "board.vh"
 
+`ifndef GATE_BOOT_LOG
+`define GATE_BOOT_LOG {96{1'b1}}
+`endif
+
 module tb_gate;
 
     localparam OSC_PERIOD  = 40000;
@@ -58,7 +62,14 @@ module tb_gate;
     pullup (flash_dq[2]);
     pullup (flash_dq[3]);
 
-    fmi_top card (
+    // The update image's RTL takes IMAGE here, its netlist has it built in.
+    fmi_top
+`ifdef GATE_IMAGE
+    #(
+        .IMAGE (`GATE_IMAGE)
+    )
+`endif
+    card (
         .clk_25m         (clk_25m),
         .sram_a_addr     (sram_a_addr),
         .sram_a_ce_n     (sram_a_ce_n),
@@ -154,7 +165,9 @@ module tb_gate;
         .reset_n (phy_reset_n)
     );
 
-    qspi_flash flash (
+    qspi_flash #(
+        .BOOT_LOG (`GATE_BOOT_LOG)
+    ) flash (
         .cs_n (flash_cs_n),
         .sck  (flash_clk),
         .dq   (flash_dq)
@@ -459,6 +472,42 @@ module tb_gate;
     always @(negedge programn)
         $display("NOTE %0d PROGRAMN driven low", core_cycle);
 
+    // ----------------------------------------------------------- flash ----
+    // Every change of the boot log is reported in the format of the pin-level
+    // testbench. The netlist has no control unit registers, so the reply flag
+    // is set by the first frame that leaves the card.
+    localparam [23:0] LOG_BASE = 24'h7FE100;
+
+    reg [95:0] log_seen;
+    reg [95:0] log_now;
+    reg        log_ready = 1'b0;
+    integer    log_byte;
+
+    task read_log;
+        begin
+            for (log_byte = 0; log_byte < 12; log_byte = log_byte + 1)
+                log_now[95 - 8 * log_byte -: 8] = flash.mem[LOG_BASE + log_byte];
+        end
+    endtask
+
+    initial begin
+        #2;
+        read_log;
+        log_seen  = log_now;
+        log_ready = 1'b1;
+    end
+
+    // The model executes a command on the rising select.
+    always @(posedge flash_cs_n) begin
+        #1;
+        read_log;
+        if (log_ready && log_now != log_seen) begin
+            $display("NOTE flash log %0d %0d %024x %024x", core_cycle, phy.tx_frames != 0,
+                     log_seen, log_now);
+            log_seen = log_now;
+        end
+    end
+
     // -------------------------------------------------------------- end ----
     reg [63:0] max_cycles;
 
@@ -484,6 +533,8 @@ module tb_gate;
             $display("NOTE phy frames in %0d cut %0d out %0d bad %0d, mdio reads %0d",
                      phy.rx_frames_sent, phy.rx_frames_cut, phy.tx_frames, phy.tx_fcs_errors,
                      management.reads);
+            $display("NOTE flash programs %0d erases %0d refused %0d", flash.programs,
+                     flash.erases, flash.refused);
             $display("DONE cycles %0d errors %0d host_failed %0d", core_cycle, errors,
                      host_failed);
             $finish;
