@@ -262,10 +262,11 @@ full:
 	else echo "make full: a stage failed"; fi; \
 	exit $$status
 
-# every present case on the update image, and every field update case
+# Every field update case. Every present case on the update image (its
+# update-all set) runs in the coverage run of release-checks, which fails on
+# any failing case, so it is not run twice.
 .PHONY: sims-full
 sims-full:
-	$(MAKE) --no-print-directory sim-update-all VERIF_BUILD=$(abspath $(BUILD))/verif-update
 	$(MAKE) --no-print-directory sim-upgrade-full VERIF_BUILD=$(abspath $(BUILD))/verif-update
 
 clean:
