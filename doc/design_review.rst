@@ -506,8 +506,8 @@ the first plan, against the requirements alone, before any of it was built.
 The findings are listed in the following table with the fix and the test or
 run that covers each. The reference model of the upgrade and its two Murphi
 models are built, and the tests and models that already cover a finding are
-named. The RTL is not built, so every other test and run named here is
-planned. The review also noted that the retries of seed 2 repeat steps of the
+named. The upgrade has since been built, and the tests and runs named here
+were run on it (run record Release 1.1). The review also noted that the retries of seed 2 repeat steps of the
 whole-read search, and that choice is weighed in the Field Upgrade, section
 4.5.
 
@@ -539,7 +539,8 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
        origin counts of the stats command (test_origin_counts and the run
        record above). The Murphi models reseed_messages and reseed_pipeline
        check that long records leave only in RESULT_RESEED frames of one
-       kind. Planned: the top-level case reseed_mixed.
+       kind. The top-level case reseed_mixed, at core and pin level in CI,
+       compares every long record with the model.
    * - F2
      - A 75-base read at REP_LIMIT 64 and R = 1 whose seeds 0 and 1 are
        empty at their first step and whose seed 2, of size 300, is empty on
@@ -551,9 +552,11 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
        1.13 lines per result-stage cycle with one candidate seed and 1.26
        with two (Field Upgrade, section 6.2). The 70 % test runs on a half
        fed through its whole-read lane.
-     - Planned. Lane testbench on the repeats workload at REP_LIMIT 0 and
-       R = 4, bank requested in at least 70 % of cycles, and the rate run on
-       5,000 repeats reads.
+     - Lane testbench case reseed_rate, repeats reads at REP_LIMIT 0 and
+       R = 4 fed through the whole-read lane: the bank was requested in
+       95.5 % of cycles, 100 % over the middle 80 % of reads. Rate run on
+       5,000 repeats reads (run record Release 1.1). The bound itself is
+       restated in finding G4.
    * - F3
      - A retry finish can wait behind 31 contexts in the done queue, 186
        cycles, which the delay of 5,216 cycles left out. With it a fully
@@ -563,9 +566,9 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
      - minor
      - The term is included and the figure is stated as an estimate. The
        rate runs report the largest occupancy.
-     - Planned. Rate runs on the mixed and repeats workloads with the
-       occupancy reported, and a fill-and-stall run with all 256 slots in
-       use that must reach 85 M lines/s.
+     - Rate runs on the mixed and repeats workloads report the largest
+       occupancy, and two fill-and-stall runs (run record Release 1.1). The
+       planned one cannot fill the buffer (finding G2).
    * - F4
      - A 100-base read with an N at position 10 and seed 1 of size 3 at
        REP_LIMIT 64. Seed 1 is no candidate and rightly gets NONE, but the
@@ -575,8 +578,9 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
        holds an N.
      - tests/model/test_reseed.py (test_n_in_neighbour_of_plain_seed, and
        the rule on mixed and repeats reads of small indexes) and fmimodel
-       check. Planned: the model check on the full mixed, repeats and
-       lengths workloads.
+       check. The model check was not run on the full workloads. The rate
+       runs compare the RTL with the model on the full mixed and repeats
+       workloads instead.
    * - F5
      - On IMAGE = 1, IMAGE reads 3, BOOT_STATUS bit 31 is set, 0x12C and
        0x1D0 are assigned and the boot logic differs. The registers case
@@ -585,7 +589,9 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
      - Cases that check records, replies and counters keep their expected
        results. The registers and flash_update cases and the boot cases of
        the control unit testbench get expected results for each image.
-     - Planned. Every present case on both images, with R = 0 on IMAGE = 1.
+     - Every present case has expected results on the update image, the
+       registers, flash_update and boot cases per image, and the update
+       image's set of every present case runs in make full.
    * - F6
      - The plan changed facts stated in the Specification and the Interface
        Specification, such as the images differing only in boot logic, the
@@ -595,7 +601,7 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
      - minor
      - The document changes are listed (Field Upgrade, section 9), and the
        outcomes are renamed RETRY_EMPTY and RETRY_ECC.
-     - None. The documents are checked against the list when the upgrade is
+     - None. The documents were brought to the list when the upgrade was
        built.
    * - F7
      - A distributed store 32 deep needs one LUT4 per bit to select between
@@ -605,7 +611,7 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
      - The multiplexers are counted, and the reseed store is moved to two
        DP16KD per seed lane. The estimate is 1,720 LUT4 sites with margin
        against a budget of 2,874.
-     - Planned. Unit table of both images.
+     - Unit table of both images (run record Release 1.1).
    * - F8
      - At R = 4 a host that masks each bound to 26 bits takes the interval
        of read[a - e, b) for that of the seed. Every hit of a NARROWED seed
@@ -616,8 +622,9 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
        the reseeded ones arrive in frames of another type.
      - tests/model/test_reseed.py (test_zero_retries_bit_for_bit), and the
        R = 0 prediction of the mixed workload equal to the recorded one
-       (run record Reseeding predicted on the mixed workload). Planned:
-       every present case on IMAGE = 1 with R = 0.
+       (run record Reseeding predicted on the mixed workload). The case
+       load_mixed on both images is compared word for word at core level
+       and record for record at the pins, in CI.
 
 5.1 Changes made while building the upgrade
 -------------------------------------------

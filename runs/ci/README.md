@@ -46,6 +46,27 @@ figures of the table above.
     real    16m23.718s
     CI EXIT 0
 
-## 3 Not checked
+## 3 Field upgrade
 
-The run was not repeated on an idle machine.
+The reseeding work added the update image to the core-level set, the
+reseeding cases to both levels, the field update bench (sim-upgrade) and
+new unit benches and planted faults. Two runs of `.ci/run` from clean clones
+were made while other simulations and routes loaded the machine, so their
+times are upper figures, not CI's own.
+
+| Commit | Load average | Time | Result |
+|---|---|---|---|
+| d939554 | 33 to 63 | 48 min 1 s | every stage passed except the planted faults: their baseline of the core and pin checks failed, because run.py compared the two images' logs when only the golden image had run |
+| 56b17e3 | 13 to 25 | 25 min 27 s | every stage passed: core set 26, pin set 31, mutation rows 24 of 24 caught, sim-upgrade 6 of 6, unit-lane mutants 22 of 22 |
+
+cf87ac6 fixed the comparison. In the second run the build group (lint, model
+tests, unit benches, unit mutants, synthesis, pack, flow checks) was the
+longest, so 660847f moved the bank, control and result benches and the build
+stages to the group of the planted faults.
+
+    make test: all stages passed
+    real    25m26.977s
+
+## 4 Not checked
+
+The runs after the field upgrade were not made on an idle machine.
