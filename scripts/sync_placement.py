@@ -75,6 +75,19 @@ def join(first, second):
             pair = ["X%d/Y%d/SLICE%s.FF%s" % (tile[0], tile[1], part, ff) for ff in "01"]
             if all(free(bel) for bel in pair) and place([(first, pair[0]), (second, pair[1])]):
                 return True
+
+    # Near the device edge a full region can leave no free slice, so the
+    # second stage goes to the nearest free flip-flop, or the first stage to
+    # one beside the second.
+    for tile in nearby(x, y, 2 * RADIUS):
+        for bel in tile_bels(*tile):
+            if free(bel) and place([(second, bel)]):
+                return True
+    x, y = location(second.bel)
+    for tile in nearby(x, y, 2 * RADIUS):
+        for bel in tile_bels(*tile):
+            if free(bel) and place([(first, bel)]):
+                return True
     return False
 
 
