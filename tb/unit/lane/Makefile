@@ -155,8 +155,11 @@ $(BUILD)/lane1r.json: $(RTL) $(RTL_DIR)/fmi_defs.vh
 	yosys -q -l $(BUILD)/lane1r.yosys.log -p "read_verilog -I$(RTL_DIR) $(RTL); \
 	    chparam -set SEED_LANE 1 -set RESEED 1 fmi_lane; synth_ecp5 -nowidelut -top fmi_lane -json $@"
 
+# The static placer did not converge on the whole-read lane of 3ad49b7 on seed
+# 1 (61,844 iterations in 50 minutes), so a placement that runs past half an
+# hour fails instead of holding the run.
 $(BUILD)/lane%.pnr.log: $(BUILD)/lane%.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --out-of-context \
+	timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --out-of-context \
 	    --freq $(FREQ) --placer static --log $@ > /dev/null 2>&1
 
 clean:
