@@ -18,13 +18,12 @@ which fmi_engine sets from IMAGE, in the intake (rtl/fmi_intake.v), the seed
 lanes (rtl/fmi_lane.v through rtl/fmi_half.v), the result unit
 (rtl/fmi_result.v) and the core register file (rtl/fmi_core_regs.v). The
 Specification describes it as built, in sections 3.5, 4.3, 4.4, 5.2.4, 5.3.6
-and 5.6. No figure in this document comes yet from a run of that RTL. The
-lines, outcomes and mapping figures of the mixed workload (100,000 reads of
-the run record Reference model workloads and mapping rates, at REP_LIMIT 64)
-come from the reference model. The figures marked as estimates are worked out
-from the plan and stay estimates until the unit table and the rate runs of the
-update image are recorded, and each is marked [figure: ...] where its measured
-value will go.
+and 5.6. The lines, outcomes and mapping figures of the mixed workload
+(100,000 reads of the run record Reference model workloads and mapping rates,
+at REP_LIMIT 64) come from the reference model. The figures marked as
+estimates were worked out from the plan, and the measured figures beside them
+come from the run record Release 1.1 (runs/release-1.1), the full-size run of
+commit 3ad49b7.
 
 Reseeding makes a repetitive seed longer. A seed whose interval exceeds
 REP_LIMIT is extended backwards, five bases at a time, into the bases of the
@@ -195,8 +194,8 @@ intake waits for it to be high with no admission in the two cycles before. The
 hold lasts at most the life of the slowest read in flight, 269 steps at one
 step every 128 core cycles, or 34,432 cycles, plus its 9 evaluations of up to
 7 cycles behind 31 other contexts, 2,049 cycles, and the flush time, in all
-about 36,481 cycles (0.55 ms, estimate). [figure: longest hold in a run with reads in flight at each
-change of kind] A change between two non-zero values of R needs no hold.
+about 36,481 cycles (0.55 ms, estimate). No run measures the longest hold. A
+change between two non-zero values of R needs no hold.
 
 3.3 Cost
 --------
@@ -230,8 +229,9 @@ A full frame has the same length in both kinds, so the core to tx FIFO still
 holds two of them. The pin-level rate run (run record Rate run at the pins, mixed
 workload through RGMII on the full index) kept the transmit wire busy 38 % of the time against 34 % computed for its
 read rate in full frames, because the flush timer sends partial frames. At the
-same read rate long records are expected to keep it busy about 57 % of the
-time (estimate). [figure: transmit wire use, pin-level rate run at R = 4]
+same read rate long records were expected to keep it busy about 57 % of the
+time. The pin-level rate run at R = 4 of the run record Release 1.1 kept it
+busy 54.6 %, against 38.3 % for the golden image's run in the same record.
 
 4 Seed Lane
 ===========
@@ -443,8 +443,9 @@ about 12 cycles and can wait in the done queue behind the 31 other contexts
 for 217 cycles. The read is therefore held back by about 6,952 cycles, 132
 reads of the mixed workload at one read every 52.6 cycles. Added to the mean
 of 110.8 slots in use in the rate runs of the Specification, section 12.3,
-this gives about 243 of the 256 slots [figure: largest reorder buffer
-occupancy, rate runs at R = 4]. That sum is an estimate and not a bound,
+this gives about 243 of the 256 slots. The rate runs at R = 4 reached at most
+153 slots on the mixed workload and 152 on the repeats workload (run record
+Release 1.1). That sum is an estimate and not a bound,
 because it adds a worst-case delay to a mean. The reorder buffer stays at
 256 slots, and the rate runs of section 8.4 report the largest occupancy and
 fill every slot once on purpose.
@@ -521,16 +522,17 @@ control unit, IMAGE bit 1                                1          0           
 total                                                    1,323      851         7
 with 30 % for estimating error                           1,720      1,106       7
 budget, a tenth of 9d69f24                               2,874      2,105       12
-measured growth, update image against golden             [figure:   [figure:    [figure:
-                                                         unit       unit        unit
-                                                         table]     table]      table]
+measured growth, update image against golden             2,015      1,299       7
 ======================================================== ========== =========== ======
 
 The reseed store is placed in block RAM. In distributed RAM it would take 312
 LUT4 sites per lane, and the total with margin would be 2,531 sites. Every
 figure in the table is an estimate until the unit table is run on both images
 (``make unit-table``, which compares the two netlists and fails above the
-budget). The last row takes the measured growth.
+budget). The last row is the measured growth of the whole design at commit
+3ad49b7 (run record Release 1.1). Of it the seed lanes took 735 and 738 sites
+and 366 flip-flops each, and the result unit 399 sites and 481 flip-flops,
+above their estimates. The rest moved between other units in mapping.
 
 7.2 Timing
 ----------
@@ -548,8 +550,9 @@ six, and its record register remains the one stage between the stores and the
 word select.
 
 The targets are unchanged. The seed lane and the result unit must reach 89 MHz
-out of context [figure: out-of-context Fmax of the seed lane and the result
-unit with RESEED = 1], and the update image must meet every clock, hold included, on
+out of context. With RESEED = 1 the seed lane reached 96.77 MHz and the
+result unit 94.78 and 110.18 MHz on seeds 1 and 2 (run record Release 1.1),
+and the update image must meet every clock, hold included, on
 the committed seed and on at least one of three others, with every route-flow
 check passing. Clocks, pins, floorplan regions and I/O timing are untouched.
 

@@ -3498,18 +3498,18 @@ comparison fails when the update image exceeds 31,619 LUT4 sites, 23,158
 flip-flops or 133 DP16KD in total. The estimate of what the upgrade adds is
 given in the Field Upgrade, section 7.1. The update image's figures for the
 units that the upgrade changes are given in the following table, from
-[figure: run record of the unit table on both images].
+the run record Release 1.1 (runs/release-1.1), at commit 3ad49b7.
 
 ================================= ===================== ===================== =====================
 Unit                              LUT4 sites            Flip-flops            DP16KD
 ================================= ===================== ===================== =====================
-Ethernet MAC and register bus     [figure: unit table]  [figure: unit table]  [figure: unit table]
-Read intake and dispatch          [figure: unit table]  [figure: unit table]  [figure: unit table]
-Whole-read lane, A and B          [figure: unit table]  [figure: unit table]  [figure: unit table]
-Seed lane, A and B                [figure: unit table]  [figure: unit table]  [figure: unit table]
-Result assembly                   [figure: unit table]  [figure: unit table]  [figure: unit table]
-Total, update image               [figure: unit table]  [figure: unit table]  [figure: unit table]
-Total, golden image, same commit  [figure: unit table]  [figure: unit table]  [figure: unit table]
+Ethernet MAC and register bus     7,751                 6,171                 9
+Read intake and dispatch          1,766                 1,254                 42
+Whole-read lane, A and B          4,857                 3,770                 12
+Seed lane, A and B                8,654                 5,144                 4
+Result assembly                   2,519                 1,727                 10
+Total, update image               30,747                22,486                128
+Total, golden image, same commit  28,732                21,187                121
 Budget, 9d69f24 and a tenth       31,619                23,158                133
 ================================= ===================== ===================== =====================
 
@@ -4150,8 +4150,11 @@ Run       Level Seed Reads   REP_LIMIT Workload and added check
 mixed     core  7    20,000  64        the mixed workload
 repeats   core  12   5,000   0         every found seed 1 and 2 retried
 fillstall core  13   9,600   0         groups of one worst read, retried in full, and
-                                       31 exact 75-base reads. It fails without a cycle
+                                       31 random 75-base reads. It fails without a cycle
                                        in which all 256 slots are in use
+fillstall core  13   9,600   0         as above with 31 exact 75-base reads, the run of
+exact                                  the Field Upgrade, section 8.4, which cannot fill
+                                       the buffer (Design Review of the Engine, G2)
 worst     core  14   2,000   0         150-base tandem-repeat reads with the most lines
                                        in the model. It fails below 156,000 reads per
                                        second
@@ -4161,17 +4164,19 @@ mixed     pins  7    20,000  64        the mixed workload through RGMII, turnaro
 
 Each run must reach 85 million lines per second with zero mismatches and
 report the mean and the largest reorder buffer occupancy. Their figures are
-given in the following table, from [figure: run record of the update image's
-rate runs].
+given in the following table, from the run record Release 1.1
+(runs/release-1.1).
 
 ========= ===== ===================== ===================== ===================== =====================
 Run       Level M lines per s         Reads per s           Slots, mean and most  Transmit wire busy
 ========= ===== ===================== ===================== ===================== =====================
-mixed     core  [figure: rate run]    [figure: rate run]    [figure: rate run]
-repeats   core  [figure: rate run]    [figure: rate run]    [figure: rate run]
-fillstall core  [figure: rate run]    [figure: rate run]    [figure: rate run]
-worst     core  [figure: rate run]    [figure: rate run]    [figure: rate run]
-mixed     pins  [figure: rate run]    [figure: rate run]    [figure: rate run]    [figure: rate run]
+mixed     core  133.15                1,263,346             111.2, 153
+repeats   core  132.53                929,056               106.5, 152
+fillstall core  106.44                2,257,099             252.2, 256
+fillstall core  132.16                1,514,155             183.9, 243
+exact
+worst     core  133.04                250,572               111.1, 129
+mixed     pins  133.15                1,263,350             110.9, 153            54.6 %
 ========= ===== ===================== ===================== ===================== =====================
 
 14.4 Planted faults and model checking

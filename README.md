@@ -28,26 +28,31 @@ The test command, which CI calls through `.ci/run`, is
 
     make test
 
-It lints the RTL, runs the model tests, the unit testbenches, the core-level
-and pin-level testbenches on a small index, the receive window bench at the
-pins, synthesizes the whole design with `synth_ecp5`, checks the pin plan,
-packs the design for the LFE5U-85F with `nextpnr-ecp5 --pack-only`, runs
-every route-flow check on its planted inputs (`make flow-checks`), requires
-every planted fault of `tests/cases/mutations/table.txt` to be caught, and
-runs the fast unit-mutant sets, in three groups side by side. From a clean
-clone it took 16 min 24 s (commit 97a1647, `runs/ci`).
+It lints the RTL, runs the model tests, the unit testbenches of both images,
+the core-level and pin-level testbenches of both images on a small index,
+the receive window bench at the pins and the field update bench, synthesizes
+the whole design with `synth_ecp5`, checks the pin plan, packs the design for
+the LFE5U-85F with `nextpnr-ecp5 --pack-only`, runs every route-flow check on
+its planted inputs (`make flow-checks`), requires every planted fault of
+`tests/cases/mutations/table.txt` to be caught, and runs the fast unit-mutant
+sets, in three groups side by side. From a clean clone it took 25 min 27 s
+at 56b17e3 on a machine loaded by other simulations (`runs/ci`); see known
+issue 15.
 
 The full-size work runs outside CI with `make -j10 full`. It runs the
 Murphi models alone first (`make model`, needs rumur), because their limit
 is wall time, and then side by side: both boot images placed and routed on
-the committed seed 1 and seeds 2 to 4 with every route-flow check, packed
-and checked (`make images`; `make pnr` routes the golden image alone), every
-unit out of context (`make ooc`), the per-unit resources (`make
-unit-table`), the Verilator rate runs on the full index (`make rate`), the
-release checks (`make release-checks`) and the slower unit-mutant sets
-(`make mutants-full`). At release 1.0 it took 1 h 12 min on the 15-core
-machine. `make sim-rx-sweep` sweeps the receive launch offset at the pins.
-`build/` holds every output and can be removed.
+the committed seed 1 and seeds 2 to 4 with every route-flow check, the
+update image's pins and PLLs compared with the golden image's, packed and
+checked (`make images`; `make pnr` routes the golden image alone), every
+unit out of context, the update image's variants included (`make ooc`), the
+per-unit resources of both images against the field upgrade's budget
+(`make unit-table`), the Verilator rate runs of both images on the full
+index (`make rate`), the release checks of both images (`make
+release-checks`), the slower unit-mutant sets (`make mutants-full`) and
+every field update case (`make sims-full`). `make sim-rx-sweep` sweeps the
+receive launch offset at the pins. `build/` holds every output and can be
+removed.
 
 Tools: Yosys with `synth_ecp5`, nextpnr-ecp5, ecppack, Verilator 5, Icarus
 Verilog, Python 3.11 with the packages in `model/requirements.txt`, and
@@ -55,65 +60,68 @@ rumur for `make model`.
 
 ## Status
 
-Release 1.0 is tagged `v1.0` (565a38f). Its full-size run, `make full` from
-a clean clone of commit e3fa715, passed every stage (`runs/release-1.0`);
-the tag adds only records and documents to that commit. Later commits add
-testbench cases only, as named below. Figures below come from the
-runs recorded under `runs/`, each of which names its commit. The table
-lists the requirements' targets and where each stands.
+Release 1.1 adds reseeding to the update image (Field Upgrade document).
+Its full-size run, `make -j10 -k full` from a clean clone of commit 3ad49b7,
+is recorded in `runs/release-1.1`; the figures below come from it unless
+another run is named. Units in the field keep the golden image of release
+1.0 (tag `v1.0`, 565a38f) in flash, and the release 1.1 update image is
+written over the update slot from it (`tb/top/upgrade.py`). The golden image
+of release 1.1 differs from release 1.0 in the loader, the Ethernet
+transmitter and the recalibration parameter, and is shipped only with new
+boards. The table lists the requirements' targets and where each stands.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| 85 M index-line reads/s | met in Verilator | core level on the full index: 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base; at the pins through RGMII at 1 Gb/s with a host turnaround of 20 us and of 1 ms (assumed): 133.17 M; two-line workload, 99.97 % of steps on two lines: 133.04 M. Every result and line count equal to the model (`runs/release-1.0`, e3fa715) |
-| every clock meets timing, hold too, on the committed seed and one of three others | met | golden image: core 83.54, 78.05, 80.39, 80.24 MHz against 66.67; tx 133.58 to 181.65 against 125; rx 162.76 to 184.40; ctrl 91.91 to 93.59; sram 302.85 to 350.02; nextpnr prints no hold violation, and every route-flow check, hold with 0.30 ns assumed skew included, passes on all four seeds. Update image: every check on seeds 1, 3 and 4 (`runs/release-1.0`, e3fa715). See known issue 1 |
-| each unit a third faster than its clock out of context | met | every unit meets its target, the Ethernet unit on three seeds (tx 180.41 to 193.35 MHz against 167) (`runs/release-1.0`; per-unit table in `runs/ooc`) |
+| 85 M index-line reads/s | met in Verilator | golden image on the full index: 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base, at the pins through RGMII at 1 Gb/s with a host turnaround of 20 us and of 1 ms (assumed) 133.17 M (steady window 133.34 M); two-line workload 133.04 M with 99.97 % of steps on two lines. Every result and line count equal to the model |
+| field upgrade: rate with reseeding on (R = 4) | met in Verilator | update image on the full index: mixed 133.15 M lines/s, largest reorder occupancy 153 (mean 111.2); repeats at REP_LIMIT 0 132.53 M, largest 152; at the pins through RGMII at 1 Gb/s with a 20 us assumed host turnaround 133.15 M (steady window 133.34 M), transmit wire busy 54.6 %; worst reads 133.04 M lines/s, 250,572 reads/s against 156,000, 530.96 lines per read against 538 (2.5 % of the reads at 538); fill-and-stall with random fast reads 106.44 M, all 256 slots in use in 171,395 cycles. RESEEDS_A + RESEEDS_B equal to the model's retries. The planned fill-and-stall run misses its check, known issue 5 |
+| field upgrade: growth within a tenth | met | update image 30,747 LUT4 sites, 22,486 flip-flops, 128 DP16KD against the budget of 31,619, 23,158 and 133 (a tenth over 9d69f24); +7.0 %, +6.1 %, +5.8 % over the golden image of the same commit (28,732, 21,187, 121). Packed by nextpnr: 34,548 TRELLIS_COMB, 22,486 FF, 128 DP16KD against 32,401, 21,187, 121 golden. Per unit in `runs/release-1.1`; the seed lane and the result unit exceed their estimates, known issue 9 |
+| every clock meets timing, hold too, on the committed seed and one of three others | met | golden image, every route-flow check on seeds 1 to 4: core 74.64, 80.85, 79.00, 80.26 MHz against 66.67; tx 183.96 to 196.85 against 125; rx 158.86 to 183.05; ctrl 94.11 to 101.92; sram 319.69 to 337.27; least hold slack with the 0.30 ns assumed skew 0.437 ns |
+| field upgrade: closed at the same clocks | met on seeds 1 to 4 | update image: core 82.87, 78.60, 76.21, 77.89 MHz; tx 191.61 to 206.48; rx 157.65 to 190.26; ctrl 86.10 to 97.51; sram 238.66 to 379.36; least hold slack 0.437 ns. In the release run every check passed on seeds 1, 2 and 3 and seed 4 missed one synchronizer route (2.123 ns against 2.000); after 2478ddd, `make images` from a clean clone met every target on seeds 1 to 4 of both images (update seed 4 core 78.77 MHz), known issue 1. Both images packed from seed 1 |
+| field upgrade: same pins | met, checked by the flow | `scripts/check_same_pins.py` on every seed: all 221 pins on the same ball, site and I/O settings, both PLLs' settings equal |
+| each unit a third faster than its clock out of context | met, except one placement | Ethernet unit tx 198.73 to 211.10 MHz on seeds 1 to 3 against 167; seed lane with reseeding 96.77 MHz, result unit with reseeding 94.78 and 110.18 MHz, update intake 96.14 to 97.81 MHz (one thread, after the run), register file 124.89 MHz; every golden unit meets its target. The whole-read lane did not place on seed 1 (placer did not converge) and reached 121.40 MHz on seed 2, known issue 16 |
 | every port has its ball and I/O standard | met | 221 ports, `make pins` |
 | pin rules (halves, 2.5 V SRAM banks, PHY on banks 4 and 8, flash on configuration balls, clock frequencies) | met | `scripts/check_pins.py` with eight planted bad plans rejected, in `make test` |
-| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 of both images | every row of the specification's crossing table checked by `check_crossings.py`; worst 2.974 ns against 8 ns (ARP request), synchronizer stage routes within a quarter period, no unlisted crossing (`runs/pnr-seeds`, 9d69f24, repeated unchanged in `runs/release-1.0`) |
+| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 of the golden image and 1 to 3 of the update image | every row of the specification's crossing table checked by `check_crossings.py`, no unlisted crossing; update seed 4 as above |
 | external interfaces have timing budgets with assumed figures marked | done, checked on every seed | specification section 9; the receive delay is trained at run time and the SRAM capture phase calibrated, and the route flow checks the trainable range, the write slot, the address eye and the capture transfer. Figures assumed, see known issue 2 |
 | index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
-| mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`) |
-| Murphi models, each under five minutes | met | result ordering 137 s and 211 s, field upgrade 115 s and 20 s (`runs/release-1.0`; `runs/murphi`, `runs/murphi-reseed`). See known issue 10 |
-| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | core level 18 cases and pin level 19 cases in CI at e3fa715, every reset alone in mid-traffic with port monitors and a checked first-cycle access, losses reconciled exactly, SRAM capture calibration on a shifted read loop (`runs/ci`). Since 5fa4877 the pin level also runs 4 cases on the update image (23 pin-level cases, CI from a clean clone of 5fa4877 passed) |
-| 90 % line coverage | met by the top-level testbenches alone | 96.3 % of 3,397 run-time lines from the core-level and pin-level cases, 98.6 % with the unit testbenches (`runs/release-1.0`, e3fa715) |
-| smoke test on the synthesized netlist | met | fmi_top as built for the device, load_mixed through RGMII: 400 of 400 results equal to the model, host logs of netlist and RTL identical; a fault planted in the netlist fails the run (`runs/release-1.0`, e3fa715) |
-| four-state run shows no unknown control output after reset | met | resets_each: core, rx and tx reset each alone in mid-traffic and a global reset, 51,146,293 samples, 0 unknown; a planted unknown fails (`runs/release-1.0`, e3fa715) |
-| bitstream packs | met | both images packed and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table (`runs/release-1.0`) |
-| planted faults caught | met | 16 live rows over every unit area, the constraints and the flow checks, all caught; 3 equivalent, 1 dropped (`tests/cases/mutations/table.txt`, in `make test`); every unit-mutant set caught in full (`runs/release-1.0`) |
-| CI within about twenty minutes | met | 16 min 41 s from a clean clone of 6cbc8b6 and 16 min 24 s of 97a1647, all stages passed (`runs/ci`) |
+| mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`); with reseeding at R = 4, 105.66 lines per read (`runs/model-reseed`) |
+| Murphi models, each under five minutes | met | result ordering 126 s and 159 s, field upgrade 100 s and 20 s. See known issue 10 |
+| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | in CI: core level 26 cases and pin level 31 cases over both images, the reseeding cases of the Field Upgrade, section 8.3, every outcome code at the pins, the drift case over full shortened recalibration periods, every reset alone with port monitors and a checked first-cycle access, losses reconciled exactly (`runs/ci`). Every present case on the update image in the coverage run |
+| 90 % line coverage | ⟨COV⟩ | ⟨COV FIGURES⟩ |
+| smoke test on the synthesized netlist | met on both images | fmi_top as built for the device, through RGMII: golden load_mixed 400 of 400 results, update image at R = 4 with 200 mixed and 200 repeats reads 400 of 400 long records; host logs and flash traffic (program and erase counts, boot log changes) of netlist and RTL identical and enforced. Planted netlist faults fail: golden record bit 156 stuck at 0, update image seed lane A's reseed write register bit 0 stuck at 0 (18 reads wrong) |
+| four-state run shows no unknown control output after reset | met on both images | core, rx and tx reset each alone in mid-traffic and a global reset: golden 51,146,293 samples, update image at R = 4 with reads in retry at every reset 52,006,207 samples, 0 unknown; a planted unknown fails on both (15,436 unknown samples) |
+| bitstream packs | met | both images packed and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table |
+| field upgrade: shipped through the update slot | met in simulation | `tb/top/upgrade.py`: the release 1.0 golden RTL writes the new update image over Ethernet, the modelled dual boot loads what the flash selects after PROGRAMN and after a power cycle, and power lost in the erase, program, header and boot log phases boots the release 1.0 golden image, after which a retried update boots; 7 cases and 5 planted faults pass or fail as they must (12 of 12, release run; the plain update and the power loss while programming also in CI). The image written is a stand-in with a valid header, known issue 12 |
+| planted faults caught | met | 24 live rows over every unit area, the reseeding RTL, the constraints and the flow checks, all caught; 4 equivalent, 1 dropped (`tests/cases/mutations/table.txt`, in `make test`); every unit-mutant set caught in full in the release run, the seed lane's 16 retry-path faults included (lane 22, intake 19, loader 17, result 16, bank 13, control 10, Ethernet 3) |
+| CI within about twenty minutes | not shown | 25 min 27 s at 56b17e3 on a loaded machine, known issue 15 |
 | hand-off: pin and bank plan, clock and reset plan, floorplan, interface | done | specification sections 7 and 8, `doc/interface.rst` |
-| field upgrade (reseeding) | not built | plan reviewed, model and Murphi models built; known issue 5 |
 
 ## Known issues
 
-1. The route flow's own hold check adds an assumed 0.30 ns of global clock
-   skew, which nextpnr does not model. A register feeding a block RAM data
-   input over 0.087 ns of routing leaves 0.237 ns of hold slack, below that
-   figure. It happens on seed 2 of the update image at 9d69f24 and in
-   release 1.0, whose netlist is the same, and it happened on seeds 1 and 3
-   of the golden image at e4246ec, whose netlist differed after mapping.
-   nextpnr itself reports no hold violation on any of them, and both
-   released images are packed from seed 1, which passes.
-   No fix is in place for the short block RAM input routes, so any later
-   route can show it again.
+1. The update image missed one synchronizer route on seed 4 of the release
+   run: the stages of cross_arp's request synchronizer were left 25 rows
+   apart, because scripts/sync_placement.py found no free slice near the
+   first stage (2.123 ns against the 2.000 ns quarter period). 2478ddd
+   places the second stage on the nearest free flip-flop in that case; a
+   clean clone of 2478ddd then met every target on seeds 1 to 4 of both
+   images (`runs/release-1.1`, section 3). The short block RAM input hold of release 1.0 (0.237 ns
+   against the 0.30 ns assumed skew) is removed at its cause, the DIB pins'
+   0.228 ns hold reached over one wire from the tile above, by
+   scripts/hold_placement.py (`runs/hold-placement`); the least such slack
+   in the release run is 0.437 ns. That script, clock_input_route.py and
+   passing_seed.sh are not covered by a planted fault.
 2. Every external timing figure of the SRAM, RGMII, QSPI and MDIO budgets is
    assumed, as marked in the specification, and so are the fast-corner
    factor of 0.6, the receive clock-tree delay of 2.285 +- 0.40 ns, the
    25 ps delay tap, the PLL phase-step port behaviour and the dual-boot
    fall-back. Nothing has run on hardware.
-3. The top-level testbenches set the read loop of bank A 2.0 ns late and
-   that of bank B 3.4 ns early, within the budget and with the start phase
-   outside both windows, and check every calibration, a loss of lock of the
-   core PLL and 0.8 ns of loop drift in search mode. The SRAM model and the
-   IDDRX1F model both apply the capture cell's setup and hold, so the window
-   in simulation is 0.568 ns narrower than the budget's. fmi_engine does not
-   pass RECALIBRATION_CYCLES on to the banks, so the drift case moves the
-   period timer of bank B forward instead of shortening the period, and no
-   testbench runs the full period of 2^26 cycles. Passing the parameter on
-   was tried after release 1.0: an equivalence check proved the engine
-   unchanged, but the mapped netlist grew by 9 LUT4 through the order in
-   which yosys numbers the new module copies, so it was left for the next
-   change of the RTL. The
+3. The SRAM model and the IDDRX1F model both apply the capture cell's setup
+   and hold, so the window in simulation is 0.568 ns narrower than the
+   budget's. The drift case now shortens RECALIBRATION_CYCLES to 8,192
+   through fmi_top and fmi_core and drifts the read loop of bank B by 0.5 ns
+   per period over four periods; a planted start condition that ignores the
+   lanes' quiet cycle was not caught, because every start in the case came
+   on a quiet cycle. No testbench runs the full period of 2^26 cycles. The
    drift moves only the read data, not the SRAM clock or address timing,
    and capture clock duty error and jitter are covered by the bank unit
    testbench only.
@@ -121,48 +129,66 @@ lists the requirements' targets and where each stands.
    covered by an assumed 10 % of the sampling offset. Up to 36 frames can be
    lost per training. At the slow corner with the longest tree delay the
    centring margin is 0.227 to 0.278 ns against a 0.2 ns bound.
-5. The field upgrade (reseeding of repetitive seeds) is not built in RTL.
-   Its plan has been reviewed (doc/design_review.rst, section 5, findings
-   F1 to F8) and is written in doc/field_upgrade.rst. The reference model
-   predicts it (`runs/model-reseed`) and two Murphi models check its
-   admission hold and long record (`runs/murphi-reseed`). The seed lane,
-   intake, result unit and register changes, their testbenches, the update
-   image's route and the rate runs with reseeding are still to be done.
+5. The fill-and-stall run planned in the Field Upgrade, section 8.4, one
+   fully retried read ahead of 31 exact 75-base reads, never fills the
+   reorder buffer: 132.16 M lines/s, zero mismatches, mean occupancy 183.9 and at most 243 of 256 slots (247 with one slow read per 64 in an earlier run). A slow read lives about 8,400 cycles and a
+   read is admitted every 44 cycles (design review finding G2). It stays in
+   `make rate`, last, and fails; the run with random fast reads fills the
+   buffer. The worst-read run reaches the 538-line bound in 2.5 % of its
+   reads (mean 530.96), because the index has no 150-base read whose every
+   step reads two lines.
 6. The flash protection bits are not set by the card. The specification
    names no flash part, and on some parts the top or bottom bit is one-time
    programmable, so they are left to board production, like quad enable.
 7. Planted faults are not drawn in fmi_top.v, the engine parameters that the
    benches shorten, the synthesized branch of the two-register synchronizer,
-   scripts/floorplan.py or the options of scripts/pnr.sh, because no CI check
-   reads or simulates them. Six loosened bounds of check_rx_timing.py and
-   many sites of check_crossings.py and check_sram_timing.py were not caught
-   in a sweep of every operator site, so rows drawn there later may survive.
+   scripts/floorplan.py, the options and pre-route scripts of
+   scripts/pnr.sh, or tb/top/upgrade.py's dual-boot model, because no CI
+   check reads or simulates them. Six loosened bounds of check_rx_timing.py
+   and many sites of check_crossings.py and check_sram_timing.py were not
+   caught in a sweep of every operator site, so rows drawn there later may
+   survive.
 8. An address error combined with a single data error is miscorrected in
    1,226 of 2,232 combinations. This is beyond what SECDED guarantees and
    the specification claims nothing more.
 9. The requirements' estimates are exceeded by the Ethernet, control and
-   register units together (7,725 LUT4 sites against 4,000), the intake's
-   block RAM (42 against 8, for the 64 KiB input buffer) and the loader
-   (1,589 sites against 1,000). The total is 28,745 LUT4 sites and 121 block
-   RAMs against 45,100 and 150 (`runs/unit-table`, 9d69f24, and the same in
-   `runs/release-1.0`). Nothing was padded or cut.
+   register units together, the intake's block RAM (42 against 8, for the
+   64 KiB input buffer) and the loader; in the update image the seed lane
+   grew by 735 and 738 LUT4 sites and 366 flip-flops each against the Field
+   Upgrade's 474 and 313, and the result unit by 399 sites and 481
+   flip-flops against 224 and 130. The update image stays within the
+   budget (see Status). Nothing was padded or cut. Per-unit attribution
+   moves between netlists (bank controller B 1,837 sites in the golden
+   image, 1,147 in the update image, with no bank change).
 10. The Murphi models are cut down to finish in five minutes; the messages
     model leaves out multi-read batches, the batch-does-not-fit drop, a
     second frame in flight and the global reset, and the pipeline model has
     no reset and two of the five writers. Those cases are covered only by
-    testbenches. The pipeline model took 186 to 211 s of its 300 s wall
-    limit with other work on the machine, so `make full` runs the models
-    alone first. The two models of the field upgrade leave out what the
-    Field Upgrade, section 8.6, lists.
-11. The Ethernet unit's tx path into take_ctrl has six LUT levels and
-    little slack out of context: 165.43 MHz against 167 on one seed at
-    e4246ec, 180.41 MHz or more on three seeds since 9d69f24.
-12. The update image was not simulated at the pins in release 1.0. Since
-    5fa4877 the pin-level CI set runs load_mixed, registers, boot_log and a
-    case that must fail (image_mismatch) on it, and compares every flash
-    read, program, erase and boot log change with a prediction on both
-    images. Reconfiguration after PROGRAMN is not simulated, so REBOOT is
-    checked only by its pulse and BOOT_STATUS, and the confirm write is
-    predicted only after power-up and a global reset. The update image's
-    cases are not in the coverage figure, and the netlist run does not
-    compare flash program and erase counts.
+    testbenches. `make full` runs the models alone first. The two models of
+    the field upgrade leave out what the Field Upgrade, section 8.6, lists.
+11. The Ethernet transmitter's change (b31139d) was compared with the old
+    one by a bounded formal check to depth 78 and 80,000 frames in lockstep;
+    the unbounded proof was undecided and stopped.
+12. The field update bench writes a 2,000-byte stand-in image with a valid
+    header, not the 1.1 MB update bitstream, whose programming would take
+    about 5.5 h of simulation; a 70,000-byte stand-in passed two cases. It
+    erases only the blocks the image reaches. Its dual-boot model is the
+    specification's reading of the device (known issue 2).
+13. The memory self-test case (80 M cycles) is in neither image's release
+    run; the self-test is checked by the loader unit testbench and the
+    shortened selftest_counters case.
+14. The top-level reseeding cases check that reads were in flight at each
+    reset, not that a retry was running at that moment; the lane
+    testbench's reset sweep reached the result stage once. The netlist smoke
+    case of the update image does not produce RETRY_ECC.
+15. CI was not timed on an idle machine after the field upgrade. Its last
+    clean-clone run took 25 min 27 s beside other simulations (load average
+    13 to 25), against the aim of about twenty minutes; the groups were
+    rebalanced after it (660847f).
+16. The static placer of nextpnr-ecp5 did not converge on the whole-read
+    lane's out-of-context netlist of 3ad49b7 on seed 1, on several threads
+    or on one (61,844 iterations in 50 minutes, block RAM overlap 16.7 %).
+    On seed 2 it placed and routed at 121.40 MHz. The lane's
+    out-of-context runs now stop after 30 minutes and fail, so `make ooc`
+    fails on this netlist until the placement converges; no other placer
+    or seed is configured.
