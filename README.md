@@ -81,7 +81,7 @@ boards. The table lists the requirements' targets and where each stands.
 | each unit a third faster than its clock out of context | met, except one placement | Ethernet unit tx 198.73 to 211.10 MHz on seeds 1 to 3 against 167; seed lane with reseeding 96.77 MHz, result unit with reseeding 94.78 and 110.18 MHz, update intake 96.14 to 97.81 MHz (one thread, after the run), register file 124.89 MHz; every golden unit meets its target. The whole-read lane did not place on seed 1 (placer did not converge) and reached 121.40 MHz on seed 2, known issue 16 |
 | every port has its ball and I/O standard | met | 221 ports, `make pins` |
 | pin rules (halves, 2.5 V SRAM banks, PHY on banks 4 and 8, flash on configuration balls, clock frequencies) | met | `scripts/check_pins.py` with eight planted bad plans rejected, in `make test` |
-| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 of the golden image and 1 to 3 of the update image | every row of the specification's crossing table checked by `check_crossings.py`, no unlisted crossing; update seed 4 as above |
+| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 of both images | every row of the specification's crossing table checked by `check_crossings.py`, no unlisted crossing, synchronizer stage routes within a quarter period; update seed 4 of the release run missed one stage route, met after 2478ddd (known issue 1) |
 | external interfaces have timing budgets with assumed figures marked | done, checked on every seed | specification section 9; the receive delay is trained at run time and the SRAM capture phase calibrated, and the route flow checks the trainable range, the write slot, the address eye and the capture transfer. Figures assumed, see known issue 2 |
 | index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
 | mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`); with reseeding at R = 4, 105.66 lines per read (`runs/model-reseed`) |
@@ -192,3 +192,9 @@ boards. The table lists the requirements' targets and where each stands.
     out-of-context runs now stop after 30 minutes and fail, so `make ooc`
     fails on this netlist until the placement converges; no other placer
     or seed is configured.
+17. With R = 0 the update image's records, line counts and frame types equal
+    the golden image's at the pins (load_mixed, compared record for record
+    in CI), but its frame boundaries and limit words there differ, because
+    the update image's boot log confirmation at power-up shifts the host's
+    timing. At core level, where no boot logic runs, every frame is
+    identical word for word.
