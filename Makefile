@@ -17,30 +17,42 @@ RTL          := $(sort $(wildcard rtl/*.v))
 
 export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 
-.PHONY: test test-sims test-build test-faults lint model-test unit synth pins pack mutation model full pnr ooc images flow-checks rate release-checks clean
+.PHONY: test test-sims test-units test-build test-faults lint model-test unit synth pins pack mutation model full pnr ooc images flow-checks rate release-checks clean
 
 # ------------------------------------------------------------------ CI ----
-# Three groups run side by side, each stage of a group after the one before.
-# The simulations share build/verif, and the unit mutants reuse the unit
-# benches' folders, so neither may overlap its own group. The units without
-# a fast mutant set and the build stages go with the planted faults, which
-# keeps the three groups near the same length.
-TEST_SIMS   := sim-core sim-top sim-rx-window
-TEST_BUILD  := lint model-test unit-intake unit-lane unit-loader unit-eth unit-mutants
-TEST_FAULTS := mutation sim-upgrade unit-bank unit-ctrl unit-result synth pins pack flow-checks
+# Four groups run side by side, each stage of a group after the one before,
+# and each stage prints its wall and processor time. The simulations share
+# build/verif, and the unit mutants reuse the unit benches' folders, so
+# neither may overlap its own group.
+TEST_SIMS   := sim-core sim-top sim-upgrade
+TEST_UNITS  := lint model-test unit-intake unit-lane unit-loader unit-eth unit-mutants
+TEST_FAULTS := mutation unit-result
+TEST_BUILD  := unit-bank unit-ctrl sim-rx-window synth pins pack flow-checks
+TEST_GROUPS := test-sims test-units test-faults test-build
 
 test:
-	@$(MAKE) --no-print-directory -j3 -O test-sims test-build test-faults
+	@$(MAKE) --no-print-directory -j4 -O $(TEST_GROUPS)
 	@echo "make test: all stages passed"
 
-test-sims:
-	$(MAKE) --no-print-directory -j1 $(TEST_SIMS)
+# one group's stages in order, each timed, stopping at the first failure
+define test_group
+	@for stage in $(1); do \
+	    TIMEFORMAT="stage $$stage: %R s wall, %U s user, %S s system"; \
+	    time $(MAKE) --no-print-directory $$stage || exit 1; \
+	done
+endef
 
-test-build:
-	$(MAKE) --no-print-directory -j1 $(TEST_BUILD)
+test-sims:
+	$(call test_group,$(TEST_SIMS))
+
+test-units:
+	$(call test_group,$(TEST_UNITS))
 
 test-faults:
-	$(MAKE) --no-print-directory -j1 $(TEST_FAULTS)
+	$(call test_group,$(TEST_FAULTS))
+
+test-build:
+	$(call test_group,$(TEST_BUILD))
 
 # ---------------------------------------------------------------- lint ----
 lint:

@@ -3803,7 +3803,14 @@ Both share one scripted host and one driver,
 tb/top/run.py, which builds the index, writes the host script and the
 expected results, runs the simulator and checks its output. The host obeys
 the admission limit, repeats register and load frames until answered, probes
-when it has no limit and resends reads whose results are lost. The checker
+when it has no limit and resends reads whose results are lost. At core level
+every case loads its index through load frames. At the pins, a case that does
+not test the load path (``"backdoor_index": true`` in its case file) takes its
+first load of the index from backdoor images of the SRAM lines and tables put
+in place at power-up, with its settings, LOAD_CLOSE scan and mode changes
+real; a reload after a reset still goes through load frames. Of the pin-level
+CI cases, load_mixed on both images, settings_close, power_up,
+selftest_counters and reseed_load_drain load through frames. The checker
 fails a case on a result that differs from the model, a missing, extra or
 out-of-order result, a result for a dropped batch, a wrong reply status or
 value, a counter that differs from the model's line trace, a final limit

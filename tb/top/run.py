@@ -251,6 +251,7 @@ def build_case(level, case, build, folder, image="golden"):
     ctx = scenarios.Context(level, index, genome, repeats, script, image=image)
     ctx.index_folder = index_folder
     ctx.case_name = case["name"]
+    ctx.backdoor_index = level == "top" and case.get("backdoor_index", False)
     if case.get("second_index"):
         _, ctx.extra_index, ctx.extra_genome, _ = model_index(build, 2)
     builder = scenarios.BUILDERS[case["scenario"]]
@@ -307,7 +308,7 @@ KNOWN_OUTPUT = (
 
 # The PHY model reports a frame that a tx reset cut in its preamble as an
 # error. The top testbench counts such cuts itself, and only those pass.
-PREAMBLE_ERROR = re.compile(r"^ERROR phy: transmit preamble of [0-6] bytes$")
+PREAMBLE_ERROR = re.compile(r"^ERROR phy: transmit preamble of [0-7] bytes$")
 PREAMBLE_CUT = re.compile(r"^NOTE tx frame cut in the preamble at \d+$")
 
 FLASH_LOG = re.compile(r"^NOTE flash log (\d+) ([01]) ([0-9a-f]{24}) ([0-9a-f]{24})$")
@@ -872,11 +873,9 @@ def expected_failure(wanted, failures, notes):
     return others
 
 
-# With R = 0 the update image must send the golden image's result frames.
-# At core level they must be equal word for word. At the pins the update
-# image confirms its boot log after its first reply, which shifts the host's
-# timing, so there the records must be equal in order, each in a frame of
-# the same type, while admission limits and the split into frames may differ.
+# With R = 0 the update image must send the golden image's result frames
+# word for word, limit words and the split into frames included, at core
+# level and at the pins.
 def result_frames(log_path):
     found = []
     with open(log_path) as handle:
@@ -886,15 +885,6 @@ def result_frames(log_path):
                     int(fields[3], 16) >> 24 in RESULT_TYPES:
                 found.append([int(word, 16) for word in fields[3:]])
     return found
-
-
-def record_stream(frame_list):
-    stream = []
-    for words in frame_list:
-        size = RECORD_BYTES[words[0] >> 24] // 4
-        for first in range(2, len(words), size):
-            stream.append((words[0] >> 24, tuple(words[first:first + size])))
-    return stream
 
 
 def compare_images(level, build, selected):
@@ -915,11 +905,7 @@ def compare_images(level, build, selected):
             failed.append(f"{level} {name} images")
             continue
         golden, update = result_frames(logs["golden"]), result_frames(logs["update"])
-        if level == "top":
-            golden, update = record_stream(golden), record_stream(update)
-            unit = "records"
-        else:
-            unit = "result frames"
+        unit = "result frames"
         differ = next((n for n, (a, b) in enumerate(zip(golden, update)) if a != b), None)
         if differ is None and len(golden) == len(update) and golden:
             print(f"PASS {level} {name} images: {len(golden)} {unit} identical on the "

@@ -161,6 +161,9 @@ class Context:
         self.repeats = repeats
         self.script = script
         self.extra_index = extra_index
+        # first load of the index by backdoor images (top-level cases that
+        # do not test the load path)
+        self.backdoor_index = False
         self.reads = Reads(script)
         self.rep_limit = index.rep_limit
         self.retries = 0
@@ -250,10 +253,23 @@ def load_close(ctx, index, checksum=None, expect_status=0):
                     timeout=max(400_000, 4 * retry), retry=retry)
 
 
+def load_body(ctx, index):
+    """The index lines and tables, by load frames, or for a case that does
+    not test the load path, its first load by backdoor images put in place
+    at power-up; settings and the LOAD_CLOSE scan stay real either way."""
+    if ctx.backdoor_index and index is ctx.index:
+        folder = ctx.index_folder
+        ctx.plusargs += [f"+sram_image={folder}/sram.hex", f"+jump_image={folder}/jump.hex",
+                         f"+super_image={folder}/super.hex"]
+        ctx.backdoor_index = False
+    else:
+        load_frames(ctx, index)
+
+
 def load_index(ctx, index, rep_limit=None):
     enter_load_mode(ctx)
     write_settings(ctx, index, rep_limit)
-    load_frames(ctx, index)
+    load_body(ctx, index)
     load_close(ctx, index)
     leave_load_mode(ctx)
 
@@ -900,7 +916,7 @@ def sc_registers(ctx, p):
     for register, value in zip(C_REGISTERS, ctx.index.C):
         script.reg_read(register, value=value, label=f"C {register:#x} written in load mode")
     script.reg_write(CORE + 0x26, 1, expect_status=2, label="unaligned write")
-    load_frames(ctx, ctx.index)
+    load_body(ctx, ctx.index)
     load_close(ctx, ctx.index)
     for offset, part in ((0x30, 0), (0x34, 1), (0x38, 0), (0x3C, 1)):
         script.reg_read(CORE + offset, value=(ctx.index.checksum() >> (32 * part)) & 0xFFFFFFFF,

@@ -1183,12 +1183,18 @@ module tb_top;
             max_cycles = 64'd4000000;
     end
 
+    // Backdoor images of the index for the cases that do not test its load;
+    // the scan of a real LOAD_CLOSE still sets INDEX_VALID.
     initial begin
         #1;
         if ($value$plusargs("sram_image=%s", image)) begin
             bank_a.preload(image);
             bank_b.preload(image);
         end
+        if ($value$plusargs("jump_image=%s", image))
+            $readmemh(image, engine.core.tables.jump_table);
+        if ($value$plusargs("super_image=%s", image))
+            $readmemh(image, engine.core.tables.super_table);
         if ($value$plusargs("flash_image=%s", image))
             flash.preload(image);
     end
