@@ -17,42 +17,40 @@ RTL          := $(sort $(wildcard rtl/*.v))
 
 export PYTHONPATH := $(CURDIR)/model:$(PYTHONPATH)
 
-.PHONY: test test-sims test-units test-build test-faults lint model-test unit synth pins pack mutation model full pnr ooc images flow-checks rate release-checks clean
+.PHONY: test build-check mutation-in-test lint model-test unit synth pins pack mutation model full pnr ooc images flow-checks rate release-checks clean
 
 # ------------------------------------------------------------------ CI ----
-# Four groups run side by side, each stage of a group after the one before,
-# and each stage prints its wall and processor time. The simulations share
-# build/verif, and the unit mutants reuse the unit benches' folders, so
-# neither may overlap its own group.
-TEST_SIMS   := sim-core sim-top sim-upgrade
-TEST_UNITS  := lint model-test unit-intake unit-lane unit-loader unit-eth unit-mutants
-TEST_FAULTS := mutation unit-result
-TEST_BUILD  := unit-bank unit-ctrl sim-rx-window synth pins pack flow-checks
-TEST_GROUPS := test-sims test-units test-faults test-build
+# The CI stages run side by side, CI_JOBS at a time, the longest first, and
+# each prints its wall and processor time. A unit's mutants reuse its
+# testbench folder, so they start after its bench; synthesis, the pin check
+# and the pack share one netlist, so they run in one stage. Within make test
+# the planted-fault rows take the clean runs of their checks from the other
+# stages (scripts/mutate.py --baseline-in-stages).
+CI_STAGES := mutation-in-test sim-top mutants-lane mutants-loader sim-core sim-upgrade \
+             unit-bank mutants-intake unit-ctrl sim-rx-window unit-result unit-lane \
+             unit-loader unit-intake unit-eth mutants-eth build-check flow-checks \
+             model-test lint
+CI_JOBS   ?= 8
 
 test:
-	@$(MAKE) --no-print-directory -j4 -O $(TEST_GROUPS)
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) -O $(addprefix ci-,$(CI_STAGES))
 	@echo "make test: all stages passed"
 
-# one group's stages in order, each timed, stopping at the first failure
-define test_group
-	@for stage in $(1); do \
-	    TIMEFORMAT="stage $$stage: %R s wall, %U s user, %S s system"; \
-	    time $(MAKE) --no-print-directory $$stage || exit 1; \
-	done
-endef
+ci-mutants-lane:   | ci-unit-lane
+ci-mutants-loader: | ci-unit-loader
+ci-mutants-intake: | ci-unit-intake
+ci-mutants-eth:    | ci-unit-eth
 
-test-sims:
-	$(call test_group,$(TEST_SIMS))
+ci-%:
+	@TIMEFORMAT="stage $*: %R s wall, %U s user, %S s system"; \
+	time $(MAKE) --no-print-directory $*
 
-test-units:
-	$(call test_group,$(TEST_UNITS))
+build-check:
+	$(MAKE) --no-print-directory synth pins pack
 
-test-faults:
-	$(call test_group,$(TEST_FAULTS))
-
-test-build:
-	$(call test_group,$(TEST_BUILD))
+mutation-in-test:
+	$(PYTHON) scripts/mutate.py self-test
+	$(PYTHON) scripts/mutate.py run --jobs $(MUTATION_JOBS) --baseline-in-stages
 
 # ---------------------------------------------------------------- lint ----
 lint:
@@ -182,7 +180,7 @@ unit-table: $(BUILD)/synth/$(TOP).json $(UPDATE_JSON)
 # Every live row of the table must be caught by its check, and the
 # checker of the top-level testbenches by its own planted fault. Each job
 # takes about two cores.
-MUTATION_JOBS ?= 6
+MUTATION_JOBS ?= 8
 
 mutation:
 	$(PYTHON) scripts/mutate.py self-test

@@ -70,9 +70,9 @@ by each image and by both images together.
 
 A line counts once, and it is hit when any instance of its module reaches
 it. Files without always or initial blocks have no line points (fmi_core,
-fmi_engine, fmi_rgmii_tx, fmi_top). fmi_clocks holds only the PLL and clock
-buffer cells and is simulated in no testbench except tb_gate, because the
-other testbenches drive the clocks of fmi_engine directly. The functions of
+fmi_engine, fmi_rgmii_tx, fmi_top). fmi_clocks, with the PLL model of tb/prims,
+gives clk_core, clk_sram and the capture clocks in both testbenches, so its
+lines are counted. The functions of
 fmi_secded that build its check-bit tables are called only from localparam
 values, which Verilator evaluates while it elaborates, so their 48 lines
 can never be reached in a run. The total is given with and without them.
@@ -108,65 +108,70 @@ resets_each   a core, an rx and a tx reset alone, each meeting reads in flight,
 2.3 Results
 -----------
 
-The figures per file are given in the following table, in run-time lines.
-They come from the run of section 6.
+The figures per file are given in the following table, in run-time lines,
+for each image's cases alone and for both images together. They come from
+the coverage run of section 6 on a3bd82e, whose RTL and testbenches are
+those of release 1.1 (3ad49b7): 105 cases, all passed. The golden image
+holds 3,472 of the 3,588 run-time lines; the others are the reseeding
+branches, which the update image alone holds, and all 116 of them are hit.
 
-==================== ======= ============= ============= ==============================
-File                 Lines   Top-level     With unit     Lines missed at top level
-                             testbenches   benches
-==================== ======= ============= ============= ==============================
-fmi_bank.v           234     97.0 %        97.0 %        capture calibration runs that
-                                                         wrap, state default
-fmi_boot.v           236     81.8 %        96.2 %        update image (IMAGE 1) paths,
-                                                         failed log writes
-fmi_cdc_event.v      20      100.0 %       100.0 %
-fmi_cdc_gray.v       10      80.0 %        80.0 %        simulation-only step report
-fmi_cdc_handshake.v  22      100.0 %       100.0 %
-fmi_cdc_sync.v       16      100.0 %       100.0 %
-fmi_core_regs.v      123     98.4 %        99.2 %        reads of SELFTEST_FAIL_ADDR_B
-                                                         and of the calibration
-fmi_crc32.v          8       100.0 %       100.0 %
-fmi_ctrl.v           317     96.5 %        99.7 %        frames the MAC never passes,
-                                                         REBOOT, RX_TRAINING read, a
-                                                         flash frame behind a read
-fmi_eth.v            23      82.6 %        82.6 %        global request during its
-                                                         release, state default
-fmi_eth_rx.v         179     98.9 %        100.0 %       RX_ER inside a frame, full FIFO
-fmi_eth_tx.v         156     100.0 %       100.0 %
-fmi_eth_txq.v        18      77.8 %        88.9 %        oversize transmit frame
-fmi_frame_fifo.v     74      100.0 %       100.0 %
-fmi_half.v           2       100.0 %       100.0 %
-fmi_intake.v         295     99.3 %        99.3 %        extra and lost word in a batch
-fmi_intake_bases.v   20      100.0 %       100.0 %
-fmi_lane.v           332     98.8 %        98.8 %        state defaults
-fmi_lane_fifo.v      22      100.0 %       100.0 %
-fmi_lane_ram.v       10      100.0 %       100.0 %
-fmi_lane_rank.v      62      100.0 %       100.0 %
-fmi_loader.v         312     92.9 %        99.7 %        self-test faults in bank B,
-                                                         malformed load frames
-fmi_mdio.v           130     100.0 %       100.0 %
-fmi_monitor.v        38      100.0 %       100.0 %
-fmi_qspi.v           196     98.0 %        98.0 %        flash busy time-out
-fmi_reg_bridge.v     106     83.0 %        87.7 %        bridge time-outs, core reset
-                                                         in the issue cycle
-fmi_reset.v          55      100.0 %       100.0 %
-fmi_result.v         176     98.9 %        98.9 %        state default
-fmi_rgmii_rx.v       13      100.0 %       100.0 %
-fmi_rx_train.v       127     94.5 %        98.4 %        training on failing frames
-fmi_secded.v         3       100.0 %       100.0 %       48 elaboration-time lines
-fmi_sram_io.v        9       100.0 %       100.0 %
-fmi_tables.v         27      100.0 %       100.0 %
-rtl/\*.v, run-time   3,371   96.0 %        98.4 %
-rtl/\*.v, all lines  3,419   94.7 %        97.0 %
-==================== ======= ============= ============= ==============================
+==================== ======= ============= ============= ============= ============= ==============================
+File                 Lines   Golden        Update        Top-level     With unit     Lines missed at top level
+                             image         image         testbenches   benches
+==================== ======= ============= ============= ============= ============= ==============================
+fmi_bank.v           235     99.1 %        99.1 %        99.1 %        99.1 %        state default
+fmi_boot.v           236     81.8 %        58.1 %        96.2 %        96.2 %        flash errors in the boot
+                                                                                     sequence
+fmi_cdc_event.v      20      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_cdc_gray.v       10      80.0 %        80.0 %        80.0 %        80.0 %        simulation-only step report
+fmi_cdc_handshake.v  22      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_cdc_sync.v       16      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_clocks.v         26      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_core_regs.v      124     99.1 %        99.2 %        99.2 %        100.0 %       read of SELFTEST_FAIL_ADDR_B
+fmi_crc32.v          8       100.0 %       100.0 %       100.0 %       100.0 %
+fmi_ctrl.v           317     96.5 %        96.2 %        97.5 %        99.7 %        frames the MAC never passes,
+                                                                                     a flash frame behind a read
+fmi_eth.v            27      85.2 %        85.2 %        85.2 %        85.2 %        global request during its
+                                                                                     release, state default
+fmi_eth_rx.v         179     98.9 %        98.9 %        98.9 %        100.0 %       RX_ER inside a frame, full FIFO
+fmi_eth_tx.v         178     100.0 %       100.0 %       100.0 %       100.0 %
+fmi_eth_txq.v        18      77.8 %        77.8 %        77.8 %        88.9 %        oversize transmit frame
+fmi_frame_fifo.v     74      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_half.v           2       100.0 %       100.0 %       100.0 %       100.0 %
+fmi_intake.v         309     99.3 %        99.4 %        99.4 %        99.4 %        extra and lost word in a batch
+fmi_intake_bases.v   20      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_lane.v           469     92.5 %        98.7 %        98.7 %        98.7 %        state defaults
+fmi_lane_fifo.v      22      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_lane_ram.v       10      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_lane_rank.v      62      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_loader.v         316     93.4 %        93.4 %        93.4 %        99.7 %        self-test faults in bank B,
+                                                                                     malformed load frames
+fmi_mdio.v           130     100.0 %       100.0 %       100.0 %       100.0 %
+fmi_monitor.v        38      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_qspi.v           196     98.0 %        98.0 %        98.0 %        98.0 %        flash busy time-out
+fmi_reg_bridge.v     106     83.0 %        83.0 %        83.0 %        87.7 %        bridge time-outs, core reset
+                                                                                     in the issue cycle
+fmi_reset.v          55      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_result.v         184     98.9 %        98.9 %        98.9 %        98.9 %        state default
+fmi_rgmii_rx.v       13      100.0 %       100.0 %       100.0 %       100.0 %
+fmi_rx_train.v       127     94.5 %        94.5 %        94.5 %        98.4 %        training on failing frames
+fmi_secded.v         3       100.0 %       100.0 %       100.0 %       100.0 %       48 elaboration-time lines
+fmi_sram_io.v        9       100.0 %       100.0 %       100.0 %       100.0 %
+fmi_tables.v         27      100.0 %       100.0 %       100.0 %       100.0 %
+rtl/\*.v, run-time   3,588   95.6 %        94.8 %        97.4 %        98.6 %
+rtl/\*.v, all lines  3,636   94.3 %        93.6 %        96.1 %        97.3 %
+==================== ======= ============= ============= ============= ============= ==============================
 
-Without flash_update and mdio_bridge the top-level testbenches reach 89.1 %
+In the run on e4246ec, with the golden image alone, the top-level
+testbenches reached 96.0 % (98.4 % with the unit benches), and without
+flash_update and mdio_bridge 89.1 %
 of the run-time lines. The two cases add 232 lines, in fmi_ctrl (99),
 fmi_boot (63), fmi_qspi (47), fmi_mdio (14), fmi_eth_tx (6) and
 fmi_reg_bridge (3). resets_each adds none.
 
-The update image paths of fmi_boot (confirmation, REBOOT) are reached only
-by the control unit bench, because tb_top builds the golden image. Frames
+The update image's paths of fmi_boot (confirmation, REBOOT) are reached at
+the pins by the update image's cases; the flash errors inside the boot
+sequence are reached by neither image nor by the control unit bench. Frames
 that end after their first word or carry an unknown type are dropped by the
 MAC before they reach the control unit. A core access during a core PLL
 unlock is refused at once, so the bridge time-out is not reached from the
@@ -440,6 +445,9 @@ targets of section 1 run the same scripts.
 Check                Command                                     RTL
 ==================== =========================================== ===========
 coverage             ``coverage.py --jobs 2``                    e4246ec
+coverage             ``coverage.py --jobs 8``, both images       a3bd82e
+                     (make coverage JOBS=8)                      (RTL of
+                                                                 3ad49b7)
 gatelevel            ``gatelevel.py --jobs 3``                   e4246ec,
                                                                  fc7d12f
 gatelevel-planted    ``gatelevel.py --jobs 2 --reuse --planted`` e4246ec,

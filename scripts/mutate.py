@@ -1186,6 +1186,19 @@ def run(args):
     checks = baseline_checks(live)
     checks.update({"build:" + row["file"]: None for row in live + dropped})
     checks["lint"] = None
+    # Within make test every check that a row names is also a stage of the
+    # same run on the same tree (unit benches, core and pin cases, pins,
+    # flow checks), and make test fails when one of them does. There the
+    # clean runs of those stages stand as the baseline, and only the builds,
+    # lint and one case at each level for the checker's own planted fault
+    # run here.
+    in_stages = {}
+    if args.baseline_in_stages:
+        for key in list(checks):
+            if key in ("sim-core", "sim-top"):
+                checks[key] = "%s:%s" % (key, sorted(check_parts(checks[key])[1] or ["load_mixed"])[0])
+            elif key != "lint" and not key.startswith("build:"):
+                in_stages[key] = checks.pop(key)
     cost = lambda check: max(COST.get(check_parts(stage)[0], 1) for stage in stages(check))
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         clean = {key: pool.submit(baseline, out, key, check)
@@ -1200,6 +1213,8 @@ def run(args):
         print("baseline %-60s %s %4.0f s" % (checks[key] or key, "PASS" if passed else "FAIL", seconds))
         if not passed:
             problems.append("baseline %s fails on the unmutated copy, see %s" % (checks[key] or key, log))
+    for key, check in sorted(in_stages.items()):
+        print("baseline %-60s run as a stage of make test" % (check or key))
 
     # the checker's own planted fault
     for level in ("core", "top"):
@@ -1346,6 +1361,9 @@ def main():
     running.add_argument("--jobs", type=int, default=3)
     running.add_argument("--only", nargs="+", help="run only these rows")
     running.add_argument("--keep", action="store_true", help="keep the build folders of caught rows")
+    running.add_argument("--baseline-in-stages", action="store_true",
+                         help="within make test: leave the clean runs of the checks to make "
+                         "test's own stages, which run them on the same tree")
 
     commands.add_parser("self-test")
     measuring = commands.add_parser("lengths")

@@ -64,16 +64,27 @@ def model_index(build, seed, bases=CI_GENOME_BASES):
 
 
 def built_index(build, seed, bases):
+    # Core-level and pin-level runs may share one build folder side by side,
+    # so the index is written beside its folder and moved into place whole.
     folder = os.path.join(build, f"index-{bases}-{seed}")
     if not os.path.exists(os.path.join(folder, "settings.json")):
         print(f"building the model index of {bases} genome bases, seed {seed}")
+        partial = f"{folder}.partial-{os.getpid()}"
+        shutil.rmtree(partial, ignore_errors=True)
         genome, repeats = make_genome(bases, seed)
         index = build_index(text_of(genome))
-        save_index(index, folder)
-        np.save(os.path.join(folder, "genome.npy"), genome)
-        with open(os.path.join(folder, "repeats.json"), "w") as handle:
+        save_index(index, partial)
+        np.save(os.path.join(partial, "genome.npy"), genome)
+        with open(os.path.join(partial, "repeats.json"), "w") as handle:
             json.dump(repeats, handle)
-        images.write_images(index, folder, {"genome_bases": bases, "seed": seed})
+        images.write_images(index, partial, {"genome_bases": bases, "seed": seed})
+        try:
+            os.rename(partial, folder)
+        except OSError:
+            # another run moved the same index into place first
+            if not os.path.exists(os.path.join(folder, "settings.json")):
+                raise
+            shutil.rmtree(partial, ignore_errors=True)
     index = load_index(folder)
     genome = np.load(os.path.join(folder, "genome.npy"))
     with open(os.path.join(folder, "repeats.json")) as handle:
@@ -1025,9 +1036,15 @@ def main():
             code = -1
         return output, code, time.time() - started
 
-    # cases are independent runs of one binary, so they go side by side
+    # Cases are independent runs of one binary, so they go side by side, the
+    # longest scripts first (load frames make most of a long script), so that
+    # no long case starts last. Results are reported in case order.
+    def script_size(n):
+        return os.path.getsize(os.path.join(prepared[n][1], "script.txt"))
+    order = sorted(range(len(prepared)), key=lambda n: -script_size(n))
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(simulate, prepared))
+        futures = {n: pool.submit(simulate, prepared[n]) for n in order}
+        outcomes = [futures[n].result() for n in range(len(prepared))]
 
     failed = []
     total_wall = 0.0

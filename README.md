@@ -78,6 +78,7 @@ boards. The table lists the requirements' targets and where each stands.
 | every clock meets timing, hold too, on the committed seed and one of three others | met | golden image, every route-flow check on seeds 1 to 4: core 74.64, 80.85, 79.00, 80.26 MHz against 66.67; tx 183.96 to 196.85 against 125; rx 158.86 to 183.05; ctrl 94.11 to 101.92; sram 319.69 to 337.27; least hold slack with the 0.30 ns assumed skew 0.437 ns |
 | field upgrade: closed at the same clocks | met on seeds 1 to 4 | update image: core 82.87, 78.60, 76.21, 77.89 MHz; tx 191.61 to 206.48; rx 157.65 to 190.26; ctrl 86.10 to 97.51; sram 238.66 to 379.36; least hold slack 0.437 ns. In the release run every check passed on seeds 1, 2 and 3 and seed 4 missed one synchronizer route (2.123 ns against 2.000); after 2478ddd, `make images` from a clean clone met every target on seeds 1 to 4 of both images (update seed 4 core 78.77 MHz), known issue 1. Both images packed from seed 1 |
 | field upgrade: same pins | met, checked by the flow | `scripts/check_same_pins.py` on every seed: all 221 pins on the same ball, site and I/O settings, both PLLs' settings equal |
+| field upgrade: with R = 0 the update image answers as the golden image | met at core level and at the pins | load_mixed on both images in CI: every result frame identical word for word, limit words and the split into frames included (34 frames at core level, 37 at the pins, a0d9f5e); the comparison fails when one limit word differs |
 | each unit a third faster than its clock out of context | met, except one placement | Ethernet unit tx 198.73 to 211.10 MHz on seeds 1 to 3 against 167; seed lane with reseeding 96.77 MHz, result unit with reseeding 94.78 and 110.18 MHz, update intake 96.14 to 97.81 MHz (one thread, after the run), register file 124.89 MHz; every golden unit meets its target. The whole-read lane did not place on seed 1 (placer did not converge) and reached 121.40 MHz on seed 2, known issue 16 |
 | every port has its ball and I/O standard | met | 221 ports, `make pins` |
 | pin rules (halves, 2.5 V SRAM banks, PHY on banks 4 and 8, flash on configuration balls, clock frequencies) | met | `scripts/check_pins.py` with eight planted bad plans rejected, in `make test` |
@@ -87,7 +88,7 @@ boards. The table lists the requirements' targets and where each stands.
 | mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`); with reseeding at R = 4, 105.66 lines per read (`runs/model-reseed`) |
 | Murphi models, each under five minutes | met | result ordering 126 s and 159 s, field upgrade 100 s and 20 s. See known issue 10 |
 | self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | in CI: core level 26 cases and pin level 31 cases over both images, the reseeding cases of the Field Upgrade, section 8.3, every outcome code at the pins, the drift case over full shortened recalibration periods, every reset alone with port monitors and a checked first-cycle access, losses reconciled exactly (`runs/ci`). Every present case on the update image in the coverage run |
-| 90 % line coverage | ⟨COV⟩ | ⟨COV FIGURES⟩ |
+| 90 % line coverage | met on both images | core-level and pin-level testbenches alone: golden image 95.6 %, update image 94.8 %, both 97.4 % of the run-time lines; the reseeding lines 116 of 116; 98.6 % with the unit benches. 105 cases, all passed, with `make -C tb/release coverage` on a clean clone of a3bd82e, whose RTL, testbenches and cases are those of 3ad49b7 (`runs/release-1.1`, section 2) |
 | smoke test on the synthesized netlist | met on both images | fmi_top as built for the device, through RGMII: golden load_mixed 400 of 400 results, update image at R = 4 with 200 mixed and 200 repeats reads 400 of 400 long records; host logs and flash traffic (program and erase counts, boot log changes) of netlist and RTL identical and enforced. Planted netlist faults fail: golden record bit 156 stuck at 0, update image seed lane A's reseed write register bit 0 stuck at 0 (18 reads wrong) |
 | four-state run shows no unknown control output after reset | met on both images | core, rx and tx reset each alone in mid-traffic and a global reset: golden 51,146,293 samples, update image at R = 4 with reads in retry at every reset 52,006,207 samples, 0 unknown; a planted unknown fails on both (15,436 unknown samples) |
 | bitstream packs | met | both images packed and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table |
@@ -192,9 +193,3 @@ boards. The table lists the requirements' targets and where each stands.
     out-of-context runs now stop after 30 minutes and fail, so `make ooc`
     fails on this netlist until the placement converges; no other placer
     or seed is configured.
-17. With R = 0 the update image's records, line counts and frame types equal
-    the golden image's at the pins (load_mixed, compared record for record
-    in CI), but its frame boundaries and limit words there differ, because
-    the update image's boot log confirmation at power-up shifts the host's
-    timing. At core level, where no boot logic runs, every frame is
-    identical word for word.

@@ -71,7 +71,23 @@ The coverage stage of the release checks ran the golden image's CI and
 coverage cases and the update image's CI cases and every present case on the
 update image with line coverage. It was stopped after its builds because it
 ran 4 cases at a time, and was run again from the same clone with `make -C
-tb/release coverage JOBS=12`. COVERAGE
+tb/release coverage JOBS=12`; that run was cut off at 86 of its cases when
+the machine was shut down. It was run a third time, with `make -C tb/release
+coverage JOBS=8` on a clean clone of a3bd82e, whose RTL, testbenches and
+case files are those of 3ad49b7, in 51 minutes. Every case passed: 18 golden
+and 24 update cases at core level, 22 golden and 41 update cases at the
+pins.
+
+| Run-time lines | Lines | Golden image | Update image | Top-level benches | With unit benches |
+|---|---|---|---|---|---|
+| rtl/*.v | 3,588 | 3,320, 95.6 % | 3,402, 94.8 % | 3,496, 97.4 % | 3,538, 98.6 % |
+| reseeding lines (RESEED branches) | 116 | - | 116, 100.0 % | 116, 100.0 % | - |
+
+The golden image holds 3,472 of the 3,588 run-time lines and the update
+image all of them. The lowest files of the two images together are
+fmi_eth_txq.v (77.8 %), fmi_cdc_gray.v (80.0 %), fmi_reg_bridge.v (83.0 %)
+and fmi_eth.v (85.2 %). Run-time lines leave out functions called only from
+localparam values; over all lines the top-level benches reach 96.1 %.
 
 ## 3 After the run
 
