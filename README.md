@@ -35,9 +35,10 @@ the whole design with `synth_ecp5`, checks the pin plan, packs the design for
 the LFE5U-85F with `nextpnr-ecp5 --pack-only`, runs every route-flow check on
 its planted inputs (`make flow-checks`), requires every planted fault of
 `tests/cases/mutations/table.txt` to be caught, and runs the fast unit-mutant
-sets, in three groups side by side. From a clean clone it took 25 min 27 s
-at 56b17e3 on a machine loaded by other simulations (`runs/ci`); see known
-issue 15.
+sets. Its stages run side by side, eight at a time, longest first, and each
+prints its wall and processor time. From a clean clone on the otherwise
+idle 15-core machine `.ci/run` took 19 min 25 s at e1a1f43 (`runs/ci`,
+section 4).
 
 The full-size work runs outside CI with `make -j10 full`. It runs the
 Murphi models alone first (`make model`, needs rumur), because their limit
@@ -87,14 +88,14 @@ boards. The table lists the requirements' targets and where each stands.
 | index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
 | mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`); with reseeding at R = 4, 105.66 lines per read (`runs/model-reseed`) |
 | Murphi models, each under five minutes | met | result ordering 126 s and 159 s, field upgrade 100 s and 20 s. See known issue 10 |
-| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | in CI: core level 26 cases and pin level 31 cases over both images, the reseeding cases of the Field Upgrade, section 8.3, every outcome code at the pins, the drift case over full shortened recalibration periods, every reset alone with port monitors and a checked first-cycle access, losses reconciled exactly (`runs/ci`). Every present case on the update image in the coverage run |
+| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | in CI: core level 26 cases and pin level 31 cases over both images (at the pins the cases that do not test the load path take their first index load from backdoor images with a real LOAD_CLOSE scan), the reseeding cases of the Field Upgrade, section 8.3, every outcome code at the pins, the drift case over full shortened recalibration periods, every reset alone with port monitors and a checked first-cycle access, losses reconciled exactly (`runs/ci`). Every present case on the update image in the coverage run |
 | 90 % line coverage | met on both images | core-level and pin-level testbenches alone: golden image 95.6 %, update image 94.8 %, both 97.4 % of the run-time lines; the reseeding lines 116 of 116; 98.6 % with the unit benches. 105 cases, all passed, with `make -C tb/release coverage` on a clean clone of a3bd82e, whose RTL, testbenches and cases are those of 3ad49b7 (`runs/release-1.1`, section 2) |
 | smoke test on the synthesized netlist | met on both images | fmi_top as built for the device, through RGMII: golden load_mixed 400 of 400 results, update image at R = 4 with 200 mixed and 200 repeats reads 400 of 400 long records; host logs and flash traffic (program and erase counts, boot log changes) of netlist and RTL identical and enforced. Planted netlist faults fail: golden record bit 156 stuck at 0, update image seed lane A's reseed write register bit 0 stuck at 0 (18 reads wrong) |
 | four-state run shows no unknown control output after reset | met on both images | core, rx and tx reset each alone in mid-traffic and a global reset: golden 51,146,293 samples, update image at R = 4 with reads in retry at every reset 52,006,207 samples, 0 unknown; a planted unknown fails on both (15,436 unknown samples) |
 | bitstream packs | met | both images packed and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table |
 | field upgrade: shipped through the update slot | met in simulation | `tb/top/upgrade.py`: the release 1.0 golden RTL writes the new update image over Ethernet, the modelled dual boot loads what the flash selects after PROGRAMN and after a power cycle, and power lost in the erase, program, header and boot log phases boots the release 1.0 golden image, after which a retried update boots; 7 cases and 5 planted faults pass or fail as they must (12 of 12, release run; the plain update and the power loss while programming also in CI). The image written is a stand-in with a valid header, known issue 12 |
 | planted faults caught | met | 24 live rows over every unit area, the reseeding RTL, the constraints and the flow checks, all caught; 4 equivalent, 1 dropped (`tests/cases/mutations/table.txt`, in `make test`); every unit-mutant set caught in full in the release run, the seed lane's 16 retry-path faults included (lane 22, intake 19, loader 17, result 16, bank 13, control 10, Ethernet 3) |
-| CI within about twenty minutes | not shown | 25 min 27 s at 56b17e3 on a loaded machine, known issue 15 |
+| CI within about twenty minutes | met | `.ci/run` from a clean clone of e1a1f43 on the idle machine: 19 min 25 s, every stage passed; its stages used 14,652 s of processor time, 977 s of the 15 cores, so there is little room left (`runs/ci`, section 4) |
 | hand-off: pin and bank plan, clock and reset plan, floorplan, interface | done | specification sections 7 and 8, `doc/interface.rst` |
 
 ## Known issues
@@ -182,10 +183,10 @@ boards. The table lists the requirements' targets and where each stands.
     reset, not that a retry was running at that moment; the lane
     testbench's reset sweep reached the result stage once. The netlist smoke
     case of the update image does not produce RETRY_ECC.
-15. CI was not timed on an idle machine after the field upgrade. Its last
-    clean-clone run took 25 min 27 s beside other simulations (load average
-    13 to 25), against the aim of about twenty minutes; the groups were
-    rebalanced after it (660847f).
+15. CI takes 19 min 25 s on the idle machine and 14,652 s of processor
+    time, so it is near the floor of 16 minutes that the 15 cores allow, and
+    any new CI stage lengthens it. Within make test the planted-fault rows
+    rely on make test's own stages for the clean runs of their checks.
 16. The static placer of nextpnr-ecp5 did not converge on the whole-read
     lane's out-of-context netlist of 3ad49b7 on seed 1, on several threads
     or on one (61,844 iterations in 50 minutes, block RAM overlap 16.7 %).

@@ -12,10 +12,11 @@ Python venv with the model's requirements and pytest, then `make test`).
 
 The run took 16 min 41 s on the 15-core machine, which a Murphi planted-fault
 run (two threads) and testbench runs of up to three cores shared with it.
-`make test` runs three groups side by side: the core-level, pin-level and
-receive-window simulations; lint, model tests, unit benches, the fast
-unit-mutant sets, synthesis, the pin check, the pack and the route-flow
-checks; and the planted faults.
+At that commit `make test` ran three groups side by side: the core-level,
+pin-level and receive-window simulations; lint, model tests, unit benches,
+the fast unit-mutant sets, synthesis, the pin check, the pack and the
+route-flow checks; and the planted faults. Section 4 gives the present
+arrangement.
 
 | Stage | Figure from the log |
 |---|---|
@@ -67,6 +68,66 @@ stages to the group of the planted faults.
     make test: all stages passed
     real    25m26.977s
 
-## 4 Not checked
+## 4 On an idle machine
 
-The runs after the field upgrade were not made on an idle machine.
+Three runs of `.ci/run` were made from clean clones on the otherwise idle
+15-core machine, as CI runs it (empty HOME, bare PATH, CI=true, no standard
+input).
+
+| Commit | Time | Change before it |
+|---|---|---|
+| a3bd82e | 34 min 19 s | none; three fixed groups, every pin-level case loading its index through load frames |
+| a0d9f5e | 29 min 59 s | pin-level cases that do not test the load path take their first load from backdoor images with a real LOAD_CLOSE scan; four fixed groups, each stage timed |
+| e1a1f43 | 19 min 25 s | stages side by side, eight at a time, longest first; the planted-fault rows take their clean runs from make test's own stages; pin-level cases start longest script first |
+
+Every stage passed in all three. At a0d9f5e the planted faults took 1,026 s
+of wall time and 6,742 s of processor time, about half of it in the baseline
+that repeated make test's own checks on the unmutated copy, and the four
+groups left stages waiting on their group: the control unit bench took
+467 s of wall time for 268 s of processor time. At e1a1f43 the stages took
+14,652 s of processor time in all, 977 s of the 15 cores, so the run is near
+what the machine allows; its last stages were the pin-level set and the
+loader's planted faults, which start after the loader bench. The stages'
+own lines from the e1a1f43 log:
+
+    stage lint: 4.077 s wall, 3.841 s user, 0.155 s system
+    stage model-test: 86.907 s wall, 71.154 s user, 0.939 s system
+    stage unit-intake: 214.802 s wall, 75.831 s user, 2.680 s system
+    stage unit-loader: 224.956 s wall, 81.899 s user, 3.737 s system
+    stage unit-lane: 356.728 s wall, 144.277 s user, 6.657 s system
+    stage unit-eth: 72.449 s wall, 96.871 s user, 2.043 s system
+    stage unit-result: 259.141 s wall, 196.980 s user, 0.416 s system
+    stage unit-ctrl: 396.630 s wall, 239.673 s user, 12.889 s system
+    stage unit-bank: 636.414 s wall, 474.163 s user, 1.704 s system
+    stage sim-core: 442.855 s wall, 762.183 s user, 11.740 s system
+    stage sim-top: 978.143 s wall, 4021.320 s user, 13.517 s system
+    stage sim-upgrade: 608.379 s wall, 907.996 s user, 8.886 s system
+    stage sim-rx-window: 492.609 s wall, 339.403 s user, 10.796 s system
+    stage mutation-in-test: 455.419 s wall, 3595.848 s user, 74.455 s system
+    stage mutants-intake: 122.825 s wall, 229.863 s user, 0.805 s system
+    stage mutants-lane: 282.187 s wall, 825.227 s user, 67.083 s system
+    stage mutants-eth: 350.708 s wall, 305.966 s user, 5.693 s system
+    stage mutants-loader: 514.982 s wall, 1651.429 s user, 73.019 s system
+    stage build-check: 261.312 s wall, 229.210 s user, 7.224 s system
+    stage flow-checks: 103.960 s wall, 89.187 s user, 4.902 s system
+    make test: all stages passed
+
+| Stage | Figure from the e1a1f43 log |
+|---|---|
+| core-level set | 26 passed, 0 failed; load_mixed's 34 result frames identical on both images |
+| pin-level set | 31 passed, 0 failed; load_mixed's 37 result frames identical on both images, word for word |
+| field update bench | 6 passed, 0 failed (two cases, four planted faults) |
+| planted-fault rows | 24 passed, 0 failed (every live row caught) |
+| bank unit benches | 169 passed, 0 failed |
+| result unit bench | 32 passed, 0 failed |
+
+Within make test the planted-fault rows no longer run their checks on the
+unmutated copy themselves: the unit benches, the core-level and pin-level
+cases, the pin check and the flow checks are stages of the same run on the
+same tree, and make test fails when one of them does. The builds, lint and
+one case at each level, for the checker's own planted fault, still run on
+the copy. `make mutation` alone runs the whole baseline, as before.
+
+## 5 Not checked
+
+The figures of CI's own runs after a submission are not recorded here.
