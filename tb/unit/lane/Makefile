@@ -155,12 +155,17 @@ $(BUILD)/lane1r.json: $(RTL) $(RTL_DIR)/fmi_defs.vh
 	yosys -q -l $(BUILD)/lane1r.yosys.log -p "read_verilog -I$(RTL_DIR) $(RTL); \
 	    chparam -set SEED_LANE 1 -set RESEED 1 fmi_lane; synth_ecp5 -nowidelut -top fmi_lane -json $@"
 
-# The static placer did not converge on the whole-read lane of 3ad49b7 on seed
-# 1 (61,844 iterations in 50 minutes), so a placement that runs past half an
+# The static placer does not converge on the whole-read lane (lane0) since
+# 3ad49b7: on seed 1 one of its six DP16KD stays on an occupied site (RAM
+# overlap 16.7 % through 61,844 iterations in 50 minutes, and again for 8,366
+# reports in a later run). That lane is placed by the heap placer, which
+# placed and routed it in under a minute. A placement that runs past half an
 # hour fails instead of holding the run.
+LANE_PLACER = $(if $(filter 0,$*),heap,static)
+
 $(BUILD)/lane%.pnr.log: $(BUILD)/lane%.json
 	timeout 1800 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --out-of-context \
-	    --freq $(FREQ) --placer static --log $@ > /dev/null 2>&1
+	    --freq $(FREQ) --placer $(LANE_PLACER) --log $@ > /dev/null 2>&1
 
 clean:
 	rm -rf $(BUILD)
