@@ -64,7 +64,10 @@ rumur for `make model`.
 Release 1.1 adds reseeding to the update image (Field Upgrade document).
 Its full-size run, `make -j10 -k full` from a clean clone of commit 3ad49b7,
 is recorded in `runs/release-1.1`; the figures below come from it unless
-another run is named. Units in the field keep the golden image of release
+another run is named. Release 1.1 is tagged `v1.1`; the commits from 3ad49b7
+up to the tag change no RTL, only flow scripts, the testbenches' index load
+for pin-level cases that do not test it, the CI arrangement and documents,
+and each later figure names its commit. Units in the field keep the golden image of release
 1.0 (tag `v1.0`, 565a38f) in flash, and the release 1.1 update image is
 written over the update slot from it (`tb/top/upgrade.py`). The golden image
 of release 1.1 differs from release 1.0 in the loader, the Ethernet
@@ -178,7 +181,9 @@ boards. The table lists the requirements' targets and where each stands.
     specification's reading of the device (known issue 2).
 13. The memory self-test case (80 M cycles) is in neither image's release
     run; the self-test is checked by the loader unit testbench and the
-    shortened selftest_counters case.
+    shortened selftest_counters case. A core-level run of it on both images
+    side by side reached 1.8 M of its up to 70 M polling cycles in about five
+    minutes, about three hours for the whole case, and was stopped.
 14. The top-level reseeding cases check that reads were in flight at each
     reset, not that a retry was running at that moment; the lane
     testbench's reset sweep reached the result stage once. The netlist smoke
