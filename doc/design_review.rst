@@ -623,8 +623,9 @@ whole-read search, and that choice is weighed in the Field Upgrade, section
      - tests/model/test_reseed.py (test_zero_retries_bit_for_bit), and the
        R = 0 prediction of the mixed workload equal to the recorded one
        (run record Reseeding predicted on the mixed workload). The case
-       load_mixed on both images is compared word for word at core level
-       and record for record at the pins, in CI.
+       load_mixed on both images is compared word for word, limit words
+       and the split into frames included, at core level and at the pins,
+       in CI.
 
 5.1 Changes made while building the upgrade
 -------------------------------------------
