@@ -37,8 +37,8 @@ its planted inputs (`make flow-checks`), requires every planted fault of
 `tests/cases/mutations/table.txt` to be caught, and runs the fast unit-mutant
 sets. Its stages run side by side, eight at a time, longest first, and each
 prints its wall and processor time. From a clean clone on the otherwise
-idle 15-core machine `.ci/run` took 19 min 25 s at e1a1f43 (`runs/ci`,
-section 4).
+idle 15-core machine `.ci/run` took 19 min 25 s at e1a1f43 and 19 min 49 s
+at 8d869ee, the commit of release 1.1 (`runs/ci`, section 4).
 
 The full-size work runs outside CI with `make -j10 full`. It runs the
 Murphi models alone first (`make model`, needs rumur), because their limit

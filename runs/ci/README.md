@@ -70,7 +70,7 @@ stages to the group of the planted faults.
 
 ## 4 On an idle machine
 
-Three runs of `.ci/run` were made from clean clones on the otherwise idle
+Four runs of `.ci/run` were made from clean clones on the otherwise idle
 15-core machine, as CI runs it (empty HOME, bare PATH, CI=true, no standard
 input).
 
@@ -79,8 +79,9 @@ input).
 | a3bd82e | 34 min 19 s | none; three fixed groups, every pin-level case loading its index through load frames |
 | a0d9f5e | 29 min 59 s | pin-level cases that do not test the load path take their first load from backdoor images with a real LOAD_CLOSE scan; four fixed groups, each stage timed |
 | e1a1f43 | 19 min 25 s | stages side by side, eight at a time, longest first; the planted-fault rows take their clean runs from make test's own stages; pin-level cases start longest script first |
+| 8d869ee | 19 min 49 s | documents and the out-of-context placer of the whole-read lane only (release 1.1, tag v1.1) |
 
-Every stage passed in all three. At a0d9f5e the planted faults took 1,026 s
+Every stage passed in all four; at 8d869ee the core-level set passed 26 cases, the pin-level set 31 and the planted-fault rows 24, as at e1a1f43. At a0d9f5e the planted faults took 1,026 s
 of wall time and 6,742 s of processor time, about half of it in the baseline
 that repeated make test's own checks on the unmutated copy, and the four
 groups left stages waiting on their group: the control unit bench took
