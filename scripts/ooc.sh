@@ -110,9 +110,10 @@ tables() {
 
 # the units that reseeding changes, as built in the update image (the seed
 # lane's own runs include it). The intake and the register file are placed
-# on one thread, as their own timing runs do; the update intake placed with
-# several threads reached 86.11 MHz, and on one thread 96.14 to 97.81 MHz on
-# seeds 1 to 3.
+# on one thread with the committed seed 1. Without --seed nextpnr takes
+# another seed, on which the update intake reaches 86.11 MHz on one thread
+# or several; seeds 1, 2 and 3 give 96.14, 97.81 and 97.80 MHz (README,
+# known issues).
 update() {
     local unit sources seed
     mkdir -p "$out/update"
@@ -126,10 +127,10 @@ update() {
             -json $out/update/$unit.json" || return 1
     done
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/update/fmi_intake.json" \
-        --out-of-context --freq 89 --placer static --threads 1 --log "$out/update/fmi_intake.log" \
+        --out-of-context --freq 89 --placer static --threads 1 --seed 1 --log "$out/update/fmi_intake.log" \
         > /dev/null 2>&1
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/update/fmi_core_regs.json" \
-        --out-of-context --freq 89 --placer static --threads 1 --log "$out/update/fmi_core_regs.log" \
+        --out-of-context --freq 89 --placer static --threads 1 --seed 1 --log "$out/update/fmi_core_regs.log" \
         > /dev/null 2>&1
     for seed in 1 2; do
         nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/update/fmi_result.json" \

@@ -96,7 +96,7 @@ The failures were handled as given in the following table. No RTL changed.
 | Stage | Cause | Change and figure |
 |---|---|---|
 | update image, seed 4 | scripts/sync_placement.py found no free slice near cross_arp's first synchronizer stage at the device edge and left the pair 25 rows apart | 2478ddd places the second stage on the nearest free flip-flop; `make images` from a clean clone of 2478ddd: every target met on seeds 1 to 4 of both images, update seed 4 core 78.77 MHz, sync_stage_route_tx 0.812 ns, both packed from seed 1, same pins on every seed |
-| out of context, update intake | scripts/ooc.sh placed it on several threads, unlike the intake's own timing run, and that placement reached 86.11 MHz | 65b09ba places it on one thread; the same netlist on one thread: 96.14, 97.81 and 97.80 MHz on seeds 1 to 3 |
+| out of context, update intake | scripts/ooc.sh placed it without a seed, which nextpnr takes as a seed other than 1; that placement reached 86.11 MHz on several threads and, in the confirmation run, on one | 65b09ba placed it on one thread, which was not the cause; the confirmation run failed `make ooc` on it again, and scripts/ooc.sh now passes the committed seed 1: 96.14 MHz, 97.81 and 97.80 MHz on seeds 2 and 3. Listed in the README |
 | out of context, whole-read lane | the static placer ran 50 minutes (61,844 iterations, block RAM overlap 16.7 %) without converging on seed 1, on several threads and on one | b59e715 stops such a run after 30 minutes so that it fails; on seed 2 the same netlist placed and routed at 121.40 MHz. One of the lane's six DP16KD stays on an occupied site (RAM overlap 16.7 %); the lane is now placed by the heap placer, 114.76 MHz by `make -C tb/unit/lane ooc` (`runs/ooc-lane`) |
 | fill-and-stall, planned | one slow read lives about 8,400 cycles, fewer than 256 exact reads take to be admitted | none; listed (design review G2) |
 
