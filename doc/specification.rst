@@ -3810,7 +3810,9 @@ first load of the index from backdoor images of the SRAM lines and tables put
 in place at power-up, with its settings, LOAD_CLOSE scan and mode changes
 real; a reload after a reset still goes through load frames. Of the pin-level
 CI cases, load_mixed on both images, settings_close, power_up,
-selftest_counters and reseed_load_drain load through frames. The checker
+selftest_counters and reseed_load_drain load through frames, and so do
+resets_each and reseed_resets_each, the cases of the four-state runs, since
+Icarus reports a backdoor image shorter than the SRAM as a warning. The checker
 fails a case on a result that differs from the model, a missing, extra or
 out-of-order result, a result for a dropped batch, a wrong reply status or
 value, a counter that differs from the model's line trace, a final limit
