@@ -94,7 +94,9 @@ def main():
     args.case = args.case or CASES[args.image]
 
     binary = compile_engine(build, rtl, args.image)
-    case = run.load_cases("top", "ci", [args.case], args.image)[0]
+    # Icarus warns of a backdoor image shorter than the SRAM, so the index
+    # is loaded through load frames whatever the case file says.
+    case = dict(run.load_cases("top", "ci", [args.case], args.image)[0], backdoor_index=False)
     folder = os.path.join(build, "case")
     os.makedirs(folder, exist_ok=True)
     ctx, counter_seqs = run.build_case("top", case, build, folder, args.image)

@@ -449,9 +449,11 @@ def main():
             "seed": 11 if args.seed is None else args.seed,
             "name": "gate_smoke", "max_cycles": 4_000_000}
     if args.image != "golden":
+        # tb_gate has no backdoor into the netlist's tables, so the index is
+        # loaded through load frames whatever the case file says.
         case = dict(run.load_cases("top", "ci", [UPDATE_CASE], args.image)[0],
                     mixed=args.reads, repeats=args.reads, name="gate_smoke_update",
-                    max_cycles=8_000_000)
+                    max_cycles=8_000_000, backdoor_index=False)
         if args.seed is not None:
             case["seed"] = args.seed
     prepared = {label: prepare(build, label.replace(" ", "_"), case, args.image)

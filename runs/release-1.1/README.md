@@ -100,7 +100,34 @@ The failures were handled as given in the following table. No RTL changed.
 | out of context, whole-read lane | the static placer ran 50 minutes (61,844 iterations, block RAM overlap 16.7 %) without converging on seed 1, on several threads and on one | b59e715 stops such a run after 30 minutes so that it fails; on seed 2 the same netlist placed and routed at 121.40 MHz. One of the lane's six DP16KD stays on an occupied site (RAM overlap 16.7 %); the lane is now placed by the heap placer, 114.76 MHz by `make -C tb/unit/lane ooc` (`runs/ooc-lane`) |
 | fill-and-stall, planned | one slow read lives about 8,400 cycles, fewer than 256 exact reads take to be admitted | none; listed (design review G2) |
 
-## 4 Not checked
+## 4 Confirmation at 8d869ee
+
+`make -j10 -k full` was run again from a clean clone of 8d869ee, with rumur
+installed from Debian's packages on the new machine. Its RTL equals 3ad49b7's;
+it adds the later flow scripts and the pin-level cases' backdoor index load.
+It ended with `make full: a stage failed` after 1:45:57, slower than the
+release run because its netlist simulations ran beside the rate and coverage
+runs. Four stages failed: the rate runs, on the planned fill-and-stall run as
+listed, and the three given below. Every figure that both runs give is the
+same, except where named here.
+
+| Stage | Result at 8d869ee |
+|---|---|
+| Murphi models | result_messages 157 s, result_pipeline 249 s, reseed_messages 120 s, reseed_pipeline 24 s, all pass, limit 300 s |
+| both images, seeds 1 to 4 | every target met on all four seeds of both images: golden core 74.64, 80.85, 79.00, 80.26 MHz; update 82.87, 78.60, 76.21, 78.77 MHz; least hold slack 0.437 ns; same pins on every seed; both packed from seed 1 and accepted by check_image.py |
+| out of context | every unit meets its target, the whole-read lane at 114.76 MHz with the heap placer, except the update intake: 86.11 MHz on nextpnr's default seed, on one thread (section 3); scripts/ooc.sh now passes seed 1 (ab8a912): 96.14 MHz |
+| unit table | 30,747 LUT4 sites, 22,486 flip-flops, 128 DP16KD, as before |
+| rate runs | every figure as in section 1; the planned fill-and-stall run fails as listed |
+| line coverage | golden 95.7 %, update 94.9 %, both 97.5 % from the top-level testbenches, reseeding lines 100 %, 98.6 % with the unit benches, every case passed |
+| netlist smoke, golden | passed, host logs and flash traffic of netlist and RTL identical |
+| netlist smoke, update | failed on the netlist and on the RTL alike: its case, reseed_mixed, now took backdoor images, which tb_gate cannot put into the tables, so LOAD_CLOSE answered status 4 and no read was answered; the planted run failed the same way. gatelevel.py and fourstate.py now load the index through frames whatever the case file says |
+| four-state runs | both failed: the cases resets_each and reseed_resets_each took backdoor images, and Icarus warned that the SRAM image is shorter than the memory, a line the runner does not parse; the checks themselves counted 0 unknown samples. 25bb159 gives the two cases back their load through frames, as in the release run |
+| unit mutant sets | every planted fault caught |
+| field update cases | 12 of 12, 1,046 s |
+
+FOURSTATE_AFTER
+
+## 5 Not checked
 
 Nothing has run on hardware. The external timing figures are assumed as the
 specification marks them. The memory self-test case (80 M cycles) ran on
