@@ -64,7 +64,10 @@ rumur for `make model`.
 Release 1.1 adds reseeding to the update image (Field Upgrade document).
 Its full-size run, `make -j10 -k full` from a clean clone of commit 3ad49b7,
 is recorded in `runs/release-1.1`; the figures below come from it unless
-another run is named. Release 1.1 is tagged `v1.1`; the commits from 3ad49b7
+another run is named. A second `make -j10 -k full`, from a clean clone of
+8d869ee, gave the same figures and found three faults of the flow and the
+release checks, fixed after it (`runs/release-1.1`, section 4, and known
+issues 16 and 17). Release 1.1 is tagged `v1.1`; the commits from 3ad49b7
 up to the tag change no RTL, only flow scripts, the testbenches' index load
 for pin-level cases that do not test it, the CI arrangement and documents,
 and each later figure names its commit. Units in the field keep the golden image of release
@@ -199,3 +202,9 @@ boards. The table lists the requirements' targets and where each stands.
     on it; scripts/ooc.sh now passes the committed seed 1, as the full
     device does. The unit's margin thus depends on its placement; its path
     was not shortened, since that would change the RTL of release 1.1.
+17. The backdoor index load of the pin-level cases (a0d9f5e) reached two
+    release checks that cannot take it: in the confirmation run at 8d869ee
+    the four-state runs failed on Icarus's warning about the short SRAM
+    image, and the update image's netlist smoke test on a LOAD_CLOSE
+    mismatch, since tb_gate has no backdoor into the tables. Both now load
+    through frames (25bb159, c5c2395). AFTERFIX

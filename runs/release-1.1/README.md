@@ -120,7 +120,7 @@ same, except where named here.
 | rate runs | every figure as in section 1; the planned fill-and-stall run fails as listed |
 | line coverage | golden 95.7 %, update 94.9 %, both 97.5 % from the top-level testbenches, reseeding lines 100 %, 98.6 % with the unit benches, every case passed |
 | netlist smoke, golden | passed, host logs and flash traffic of netlist and RTL identical |
-| netlist smoke, update | failed on the netlist and on the RTL alike: its case, reseed_mixed, now took backdoor images, which tb_gate cannot put into the tables, so LOAD_CLOSE answered status 4 and no read was answered; the planted run failed the same way. gatelevel.py and fourstate.py now load the index through frames whatever the case file says |
+| netlist smoke, update | failed on the netlist and on the RTL alike: its case, reseed_mixed, now took backdoor images, which tb_gate cannot put into the tables, so LOAD_CLOSE answered status 4 and no read was answered; the planted run failed the same way. gatelevel.py and fourstate.py now load the index through frames whatever the case file says (c5c2395). With that gatelevel.py, on the netlist and RTL binaries of this run (`--reuse`), the update image passed: 400 of 400 long records on the netlist (1,501 s) and the RTL (393 s), host logs and flash traffic identical (1 program, 1 boot log change); the planted run was not repeated |
 | four-state runs | both failed: the cases resets_each and reseed_resets_each took backdoor images, and Icarus warned that the SRAM image is shorter than the memory, a line the runner does not parse; the checks themselves counted 0 unknown samples. 25bb159 gives the two cases back their load through frames, as in the release run |
 | unit mutant sets | every planted fault caught |
 | field update cases | 12 of 12, 1,046 s |
