@@ -207,4 +207,8 @@ boards. The table lists the requirements' targets and where each stands.
     the four-state runs failed on Icarus's warning about the short SRAM
     image, and the update image's netlist smoke test on a LOAD_CLOSE
     mismatch, since tb_gate has no backdoor into the tables. Both now load
-    through frames (25bb159, c5c2395). AFTERFIX
+    through frames (25bb159, c5c2395). With that, the update image's smoke
+    test passed on the confirmation run's netlist (400 of 400); the
+    four-state runs were started again at 25bb159 and had not finished when
+    this README was written, so at the final commit they rest on the
+    release run at 3ad49b7, whose cases they are again.

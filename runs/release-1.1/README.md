@@ -125,7 +125,10 @@ same, except where named here.
 | unit mutant sets | every planted fault caught |
 | field update cases | 12 of 12, 1,046 s |
 
-FOURSTATE_AFTER
+The four-state runs were started again from a clean clone of 25bb159 with
+`make -C tb/release fourstate fourstate-update`. After 50 minutes, with the
+cases loading through frames, they had reached host cycle 632,461 of about
+a million and were stopped unfinished; no figure of them is given here.
 
 ## 5 Not checked
 
