@@ -50,10 +50,12 @@ ROWS = [
     ("sram_command",    {"core"}, {"sram"}, r"\.bank\.(command_(second|pins)|io\.)", 6.75),
     ("sram_toggle",     {"core"}, {"sram"}, r"\.bank\.toggle_\w+", 2.625),
 ]
-# Held payloads of the register bridge, whose captures carry merged names.
+# Held payloads of the register bridge. yosys names some of their capture
+# registers after the logic in front of them, so these rows also match a
+# register by its clock enable, which the bridge's own state drives.
 PAYLOADS = [
-    ("request_payload", "ctrl", "core", ("periods", 2)),
-    ("reply_payload",   "core", "ctrl", ("periods", 2)),
+    ("request_payload", "ctrl", "core", r"\.ctrl\.bridge\.", ("periods", 2)),
+    ("reply_payload",   "core", "ctrl", r"\.ctrl\.bridge\.", ("periods", 2)),
 ]
 
 
@@ -173,8 +175,9 @@ def check(routed):
         if sink_is_sync:
             synchronized[(sorted(sources)[0], target)].append(arc)
             continue
-        for name, source, destination, bound in PAYLOADS:
-            if sources == {source} and target == destination:
+        for name, source, destination, pattern, bound in PAYLOADS:
+            if sources == {source} and target == destination \
+                    and (re.search(pattern, cell) or re.search(pattern, enable)):
                 figures[(name, target, bound)].append(arc)
                 matched = True
         if not matched:
@@ -194,7 +197,7 @@ def check(routed):
             worst = max(rows, key=lambda arc: arc["path"])
             ok &= line("crossing_%s_%s" % (name, target), worst["path"], limit, worst["path"] <= limit,
                        "%d arcs, worst into %s" % (len(rows), worst["to"]["cell"]))
-    for name, source, destination, bound in PAYLOADS:
+    for name, source, destination, pattern, bound in PAYLOADS:
         rows = figures.get((name, destination, bound), [])
         limit = bound_ns(bound, destination)
         if not rows:
