@@ -116,8 +116,11 @@ other type   none         dropped, counted in RX_DROP_OTHER  none
 
 A frame of a known type that ends after its first word is answered with
 status 2 and an arg of zero. A reply with a status other than 0 carries no effect of its frame,
-except that a load frame that ends early keeps the lines or entries received
-before its end. A REG_READ reply always holds a value word, zero when the
+except in three cases of the Specification, section 4.6. A load frame that
+ends early keeps the lines or entries received before its end, a load frame
+with surplus words writes its counted lines or entries, and a LOAD_JUMP or
+LOAD_SUPER frame with an out-of-range entry skips that entry and writes the
+rest. A REG_READ reply always holds a value word, zero when the
 status is not 0.
 
 2.3 Ordering
@@ -203,7 +206,8 @@ Address   Name             Access Reset        Content
 0x038     RX_TRAINING      R      0            receive delay training, below
 0x040     BOOT_STATUS      R      live         boot state, below
 0x044     BOOT_CONTROL     W      0            RETRY or REBOOT key, below
-0x048     BOOT_LENGTH      R      0            image length from the header
+0x048     BOOT_LENGTH      R      0            length field of the header as read,
+                                               also when the header is invalid
 0x04C     BOOT_CRC         R      0            CRC-32 computed over the image
 0x050     FLASH_CONFIG     RW     1            bit 0 quad reads
 0x080     RX_FRAMES        RC     0            frames committed and ARP requests
@@ -456,13 +460,18 @@ Offset Addr   Name                    Event
 0xA8   0x1A8  RECORD_INVALID          INVALID read record
 0xAC   0x1AC  READS_ADMITTED          read record admitted, INVALID included
 0xB0   0x1B0  READS_RELEASED          result released in order
-0xB4   0x1B4  RESULT_FRAMES           RESULT_BATCH frame completed
+0xB4   0x1B4  RESULT_FRAMES           result frame completed, RESULT_BATCH or
+                                      RESULT_RESEED
 0xB8   0x1B8  REPLY_FRAMES            load reply frame completed
 0xBC   0x1BC  LOAD_REFUSED            load frame refused, not in load mode
-0xC0   0x1C0  STEPS_WHOLE_A           step completed, whole-read lane A
-0xC4   0x1C4  STEPS_SEED_A            step completed, seed lane A
-0xC8   0x1C8  STEPS_WHOLE_B           step completed, whole-read lane B
-0xCC   0x1CC  STEPS_SEED_B            step completed, seed lane B
+0xC0   0x1C0  STEPS_WHOLE_A           step taken, whole-read lane A, the step that
+                                      read an uncorrectable line included
+0xC4   0x1C4  STEPS_SEED_A            step taken, seed lane A, the step that
+                                      read an uncorrectable line included
+0xC8   0x1C8  STEPS_WHOLE_B           step taken, whole-read lane B, the step that
+                                      read an uncorrectable line included
+0xCC   0x1CC  STEPS_SEED_B            step taken, seed lane B, the step that
+                                      read an uncorrectable line included
 0xD0   0x1D0  RESEEDS_A               retry started in seed lane A, update image only
 0xD4   0x1D4  RESEEDS_B               retry started in seed lane B, update image only
 ====== ====== ======================= ===============================================
@@ -508,7 +517,7 @@ seen and the host must not depend on it.
    * - load frame while a change to load mode is pending (drain)
      - status 1, nothing written, LOAD_REFUSED counts it
    * - load frame while a change to search mode is pending
-     - executed. Search mode comes into force when the loader is next idle.
+     - a frame already taken when the change was requested is executed, and search mode comes into force when the loader is next idle. A frame that waits behind it, or behind a scan or a self-test, is refused with status 1 and counted in LOAD_REFUSED.
    * - read batch and a load request in flight together
      - a batch whose last word is checked after the request has taken effect is dropped whole and counted in BATCH_DROP_LOAD, with T_latest updated. Reads kept before that are searched and released before load mode comes into force.
    * - read batch while INDEX_VALID is clear

@@ -1886,7 +1886,8 @@ meets a reset are given in the Interface Specification, section 4.2.
 
 The MDIO master uses clause 22 frames with a 32-bit preamble. MDC is the ctrl
 clock divided by 24 (2.08 MHz). After the PHY reset ends, the master polls the
-PHY every 65,536 ctrl cycles (1.3 ms), reading BMSR (register 1) and then the
+PHY, each poll starting 65,536 ctrl cycles after the previous one ends, about
+every 1.37 ms. A poll reads BMSR (register 1) and then the
 speed register given in MDIO_CONFIG. link_up is set after a poll in which all
 of the following hold:
 
@@ -2264,7 +2265,9 @@ rst_core        Clears the intake, lanes, bank pipelines, result unit, loader, c
                 and cost no credit, and the next read takes slot 0. A load frame in progress
                 gets no reply. Keeps MODE_REQUEST, the mode in force, INDEX_VALID, the
                 settings, REP_LIMIT, T_latest, the tables, the SRAM contents, the capture phases
-                and their step counts. The rx to core
+                and their step counts. A line whose write the reset cuts is undefined until
+                it is written again, because a pipelined SRAM takes the data two cycles after
+                the command and the reset deselects the SRAMs and stops driving DQ. The rx to core
                 reader skips to the last committed frame it has seen, and the skipped frames
                 are lost uncounted. The core to tx writer drops its open frame, and a frame
                 whose last word was taken is still committed. An open register access ends as
@@ -2281,7 +2284,8 @@ rst_rx          The receiver goes idle and trains its delay again after the rese
 rst_tx          The core to tx and ctrl to tx readers skip to the last committed frame they
                 have seen, and every frame skipped or cut on the wire is counted in
                 TX_DISCARD_RESET. A pending ARP reply is dropped. core_tx_ready and
-                ctrl_tx_ready are low while tx is in reset, two writer cycles late.
+                ctrl_tx_ready are low while tx is in reset, two writer cycles late. The
+                IPv4 identification restarts at 0.
 rst_ctrl        Global. Resets every domain and zeroes both sides of every FIFO and crossing.
                 The ctrl registers return to their reset values, the boot check runs again,
                 the PHY is reset and the learned peer is forgotten.
