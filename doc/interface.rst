@@ -87,9 +87,9 @@ Frame        Reply        Sent                               Status and cause
 REG_READ     0x81, 12     after the register is read         0, 1 core in reset or bridge
              bytes                                           time-out, 2 bad address or
                                                              body
-REG_WRITE    0x82, 8      after the write has executed       0, 1 refused in this mode, MDIO
-             bytes                                           busy, boot key refused, core
-                                                             in reset, bridge time-out,
+REG_WRITE    0x82, 8      after the write has executed, and  0, 1 refused in this mode, MDIO
+             bytes        before a tx, global or PHY reset   busy, boot key refused, core
+                          that it requests (section 3.2)     in reset, bridge time-out,
                                                              2 bad address, read-only, body
                                                              or key
 LOAD_LINES   0x90, 8      after the last line is in both     0, 1 not in load mode, 2 bad
@@ -279,8 +279,14 @@ to 36 frames can be lost (Specification, section 9.2.1). The host repeats a
 frame that got no reply, as for any frame lost on the link.
 
 A write to RESET requests a reset for each bit that is set, as given in the
-following table. The reply to a write that resets tx or the whole card can be
-lost, and the host then repeats the write.
+following table. The core and rx resets start when the write executes, ahead
+of its reply. The tx, global and PHY resets start after the reply, about 256
+ctrl cycles (5.1 us) after the transmitter has sent it or dropped it on a link
+that is down, so the reply is lost only when the link fails while it is sent.
+When the transmitter does not finish the reply, because its clock has stopped,
+these resets start about 65,536 ctrl cycles (1.31 ms) after the last reply
+word was offered to the queue. Register and flash frames that arrive meanwhile
+wait.
 
 ===== ====================================================================
 Bit   Request

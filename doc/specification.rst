@@ -1710,6 +1710,8 @@ core_rx_*             32+3        stream to core (data, last, valid, ready)
 core_tx_*             32+3        stream from core
 ctrl_rx_*             32+3        stream to ctrl
 ctrl_tx_*             32+3        stream from ctrl
+ctrl_tx_drained       1     out   no ctrl frame open or waiting, each one sent,
+                                  dropped or skipped by a tx reset, ctrl domain
 cfg_mac               48    in    card MAC address, ctrl domain
 cfg_ip                32    in    card IPv4 address, ctrl domain
 cfg_port              16    in    card UDP port, ctrl domain
@@ -1769,6 +1771,12 @@ padded with zeros, and at least 12 idle bytes separate frames. While link_up
 is low, and before a peer has been learned, queued frames are read and dropped
 whole, one word every other cycle.
 
+The ctrl queue reports a frame as finished when the transmitter has sent its
+last byte, dropped it or skipped it in a tx reset. The count of finished frames
+returns to the writer with the read pointer, and ctrl_tx_drained is high while
+it equals the count of committed frames and no frame is open. The control unit
+uses it to hold back a reset that would discard its own reply (section 7.4).
+
 The two transmit queues are read at 125 MHz and use the block RAM output
 register as their second read stage, which cuts the clock-to-out from 5.0 ns
 to 0.8 ns. They are DP16KD cells, two in 1,024 x 18 mode for core to tx and
@@ -1815,6 +1823,7 @@ cmd_data, cmd_last       33    in     command frames
 cmd_valid, cmd_ready     2     in/out
 rep_data, rep_last       33    out    replies
 rep_valid, rep_ready     2     out/in
+rep_drained              1     in     every reply sent, dropped or skipped by a tx reset
 clk_core, rst_core       2     in     core clock and core reset
 rst_core_global          1     in     global reset in the core domain
 creg_valid               1     out    core domain, one cycle per request
@@ -2254,8 +2263,10 @@ its clock returns.
 -----------------------
 
 A reset on one side of a FIFO moves only its own pointer, forward, so neither
-side sees a pointer move backwards. The effect of each reset alone is given in
-the following table.
+side sees a pointer move backwards. A RESET write that requests rst_tx, rst_ctrl
+or the PHY reset starts it only after the transmitter has finished the write's
+reply (Interface Specification, section 3.2), so the reply is not discarded by
+its own reset. The effect of each reset alone is given in the following table.
 
 =============== ================================================================================
 Reset           Effect

@@ -16,7 +16,9 @@ module fmi_ctrl #(
     parameter        RXC_STABLE_CYCLES = 131072,
     parameter        RXC_RATE_WINDOW   = 50000,
     parameter        FLASH_RESET_WAIT  = 4096,
-    parameter        BRIDGE_TIMEOUT    = 65535
+    parameter        BRIDGE_TIMEOUT    = 65535,
+    parameter        RESET_MARGIN      = 256,
+    parameter        RESET_TIMEOUT     = 65535
 ) (
     input  wire        clk_ctrl,
     input  wire        rst_ctrl,
@@ -32,6 +34,7 @@ module fmi_ctrl #(
     output reg         rep_last,
     output reg         rep_valid,
     input  wire        rep_ready,
+    input  wire        rep_drained,
 
     // core register bridge
     input  wire        clk_core,
@@ -136,7 +139,8 @@ module fmi_ctrl #(
                      H_EXEC    = 4'd4,
                      H_BRIDGE  = 4'd5,
                      H_FLASH   = 4'd6,
-                     H_REPLY   = 4'd7;
+                     H_REPLY   = 4'd7,
+                     H_RESET   = 4'd8;
 
     // ================================================ status synchronizers ====
     (* async_reg = "true" *) reg [3:0] core_sync;
@@ -176,6 +180,8 @@ module fmi_ctrl #(
 
     // ======================================================== PHY reset ====
     localparam [19:0] PHY_HOLD = PHY_RESET_CYCLES - 1;
+    localparam [16:0] REPLY_TAIL = RESET_MARGIN;
+    localparam [16:0] REPLY_WAIT = RESET_TIMEOUT;
 
     reg  [19:0] phy_count;
     reg         phy_in_reset;
@@ -477,6 +483,9 @@ module fmi_ctrl #(
     reg  [31:0] reply_body;
     reg  [31:0] stream_word;
     reg  [2:0]  stream_bytes;
+    reg  [2:0]  reset_pending;
+    reg  [16:0] reset_timer;
+    reg         drained;
 
     wire        receiving  = state == H_HEAD0 || state == H_HEAD1 ||
                              state == H_BODY  || state == H_DISCARD;
@@ -552,6 +561,9 @@ module fmi_ctrl #(
             boot_reboot         <= 1'b0;
             reset_request       <= 4'd0;
             phy_reset_request   <= 1'b0;
+            reset_pending       <= 3'd0;
+            reset_timer         <= 17'd0;
+            drained             <= 1'b0;
             counter_clear       <= 7'd0;
             mdio_written        <= 1'b0;
             cfg_mac             <= MAC_DEFAULT;
@@ -569,6 +581,7 @@ module fmi_ctrl #(
             counter_clear       <= 7'd0;
             mdio_written        <= 1'b0;
             rx_enable           <= rxc_stable && link_up;
+            drained             <= rep_drained;
 
             // MDIO setup taken back by the link watchdog
             if (mdio_restore) begin
@@ -674,9 +687,10 @@ module fmi_ctrl #(
                             state        <= H_BRIDGE;
                         end else begin
                             case (reg_offset)
+                                // tx, card and PHY resets wait for the reply
                                 R_RESET: begin
-                                    reset_request     <= body_value[3:0];
-                                    phy_reset_request <= body_value[4];
+                                    reset_request <= {2'b00, body_value[1:0]};
+                                    reset_pending <= body_value[4:2];
                                 end
                                 R_MAC_HIGH: cfg_mac[47:32] <= body_value[15:0];
                                 R_MAC_LOW:  cfg_mac[31:0]  <= body_value;
@@ -792,11 +806,30 @@ module fmi_ctrl #(
                     end
                 end
 
+                // -------------------------------------------- deferred reset ----
+                // A tx, card or PHY reset would discard its own reply in the
+                // queue or in the PHY, so it starts RESET_MARGIN cycles after
+                // the transmitter has finished the reply, or after
+                // RESET_TIMEOUT cycles when the tx clock has stopped.
+                H_RESET: begin
+                    if (!rep_valid && drained && reset_timer > REPLY_TAIL)
+                        reset_timer <= REPLY_TAIL;
+                    else if (reset_timer != 17'd0)
+                        reset_timer <= reset_timer - 17'd1;
+                    else begin
+                        reset_request     <= {reset_pending[1:0], 2'b00};
+                        phy_reset_request <= reset_pending[2];
+                        reset_pending     <= 3'd0;
+                        state             <= H_HEAD0;
+                    end
+                end
+
                 // ---------------------------------------------------- reply ----
                 default: begin
                     if (reply_index == reply_words) begin
                         reply_index <= 9'd0;
-                        state       <= H_HEAD0;
+                        reset_timer <= REPLY_WAIT;
+                        state       <= reset_pending != 3'd0 ? H_RESET : H_HEAD0;
                     end else if (rep_free) begin
                         if (reply_index == 9'd0) begin
                             rep_data    <= {frame_type | `FMI_REPLY, reply_status, frame_seq};

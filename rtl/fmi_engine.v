@@ -109,6 +109,7 @@ module fmi_engine #(
     wire        core_rx_last,  core_tx_last,  ctrl_rx_last,  ctrl_tx_last;
     wire        core_rx_valid, core_tx_valid, ctrl_rx_valid, ctrl_tx_valid;
     wire        core_rx_ready, core_tx_ready, ctrl_rx_ready, ctrl_tx_ready;
+    wire        ctrl_tx_drained;
 
     wire [47:0] cfg_mac;
     wire [31:0] cfg_ip;
@@ -152,6 +153,7 @@ module fmi_engine #(
         .ctrl_tx_last        (ctrl_tx_last),
         .ctrl_tx_valid       (ctrl_tx_valid),
         .ctrl_tx_ready       (ctrl_tx_ready),
+        .ctrl_tx_drained     (ctrl_tx_drained),
         .cfg_mac             (cfg_mac),
         .cfg_ip              (cfg_ip),
         .cfg_port            (cfg_port),
@@ -215,6 +217,7 @@ module fmi_engine #(
         .rep_last            (ctrl_tx_last),
         .rep_valid           (ctrl_tx_valid),
         .rep_ready           (ctrl_tx_ready),
+        .rep_drained         (ctrl_tx_drained),
         .clk_core            (clk_core),
         .rst_core            (rst_core),
         .rst_core_global     (rst_core_global),

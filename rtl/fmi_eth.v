@@ -45,6 +45,7 @@ module fmi_eth #(
     input  wire        ctrl_tx_last,
     input  wire        ctrl_tx_valid,
     output wire        ctrl_tx_ready,
+    output wire        ctrl_tx_drained,
 
     // configuration and link, ctrl domain
     input  wire [47:0] cfg_mac,
@@ -238,7 +239,7 @@ module fmi_eth #(
         .clk_wr (clk_rx), .rst_wr (rst_rx), .global_wr (global_rx),
         .wr_en (rx_core_wr_en), .wr_reserve (1'b0), .wr_data (rx_wr_data),
         .wr_head_en (1'b0), .wr_head_data (33'd0),
-        .wr_commit (rx_core_commit), .wr_abort (rx_abort), .wr_space (rx_core_space),
+        .wr_commit (rx_core_commit), .wr_abort (rx_abort), .wr_space (rx_core_space), .wr_drained (),
         .clk_rd (clk_core), .rst_rd (rst_core), .global_rd (global_core),
         .rd_data (core_rx_word), .rd_valid (core_rx_valid), .rd_ready (core_rx_ready),
         .rd_frame_done (1'b0), .rd_discard (), .rd_discard_frames ()
@@ -254,7 +255,7 @@ module fmi_eth #(
         .clk_wr (clk_rx), .rst_wr (rst_rx), .global_wr (global_rx),
         .wr_en (rx_ctrl_wr_en), .wr_reserve (1'b0), .wr_data (rx_wr_data),
         .wr_head_en (1'b0), .wr_head_data (33'd0),
-        .wr_commit (rx_ctrl_commit), .wr_abort (rx_abort), .wr_space (rx_ctrl_space),
+        .wr_commit (rx_ctrl_commit), .wr_abort (rx_abort), .wr_space (rx_ctrl_space), .wr_drained (),
         .clk_rd (clk_ctrl), .rst_rd (rst_ctrl), .global_rd (global_ctrl),
         .rd_data (ctrl_rx_word), .rd_valid (ctrl_rx_valid), .rd_ready (ctrl_rx_ready),
         .rd_frame_done (1'b0), .rd_discard (), .rd_discard_frames ()
@@ -308,7 +309,7 @@ module fmi_eth #(
 
     fmi_eth_txq #(.ADDR_W(TX_CORE_ADDR_W)) core_queue (
         .clk_wr (clk_core), .rst_wr (rst_core), .global_wr (global_core), .tx_held (tx_held_core),
-        .s_data (core_tx_data), .s_last (core_tx_last), .s_valid (core_tx_valid), .s_ready (core_tx_ready),
+        .s_data (core_tx_data), .s_last (core_tx_last), .s_valid (core_tx_valid), .s_ready (core_tx_ready), .s_drained (),
         .clk_rd (clk_tx), .rst_rd (rst_tx), .global_rd (global_tx),
         .rd_data (tx_core_word), .rd_valid (tx_core_valid), .rd_ready (tx_core_ready),
         .rd_frame_done (tx_core_done),
@@ -317,7 +318,7 @@ module fmi_eth #(
 
     fmi_eth_txq #(.ADDR_W(TX_CTRL_ADDR_W)) ctrl_queue (
         .clk_wr (clk_ctrl), .rst_wr (rst_ctrl), .global_wr (global_ctrl), .tx_held (tx_held_ctrl),
-        .s_data (ctrl_tx_data), .s_last (ctrl_tx_last), .s_valid (ctrl_tx_valid), .s_ready (ctrl_tx_ready),
+        .s_data (ctrl_tx_data), .s_last (ctrl_tx_last), .s_valid (ctrl_tx_valid), .s_ready (ctrl_tx_ready), .s_drained (ctrl_tx_drained),
         .clk_rd (clk_tx), .rst_rd (rst_tx), .global_rd (global_tx),
         .rd_data (tx_ctrl_word), .rd_valid (tx_ctrl_valid), .rd_ready (tx_ctrl_ready),
         .rd_frame_done (tx_ctrl_done),

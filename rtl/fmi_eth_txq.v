@@ -14,6 +14,7 @@ module fmi_eth_txq #(
     input  wire         s_last,
     input  wire         s_valid,
     output wire         s_ready,
+    output wire         s_drained,
 
     // transmitter side
     input  wire         clk_rd,
@@ -34,12 +35,14 @@ module fmi_eth_txq #(
     reg        head_due;
     reg  [8:0] words;
     wire       space;
+    wire       fifo_drained;
 
     wire held   = rst_wr || global_wr;
     wire accept = s_valid && s_ready;
     wire limit  = open && words == MAX_WORDS[8:0];
 
-    assign s_ready = !held && !head_due && (oversize || (space && !tx_held));
+    assign s_ready   = !held && !head_due && (oversize || (space && !tx_held));
+    assign s_drained = !open && !head_due && fifo_drained;
 
     // A prefix write that meets a reset still completes its frame.
     always @(posedge clk_wr)
@@ -78,6 +81,7 @@ module fmi_eth_txq #(
         .wr_commit         (head_due && !global_wr),
         .wr_abort          (accept && !oversize && limit),
         .wr_space          (space),
+        .wr_drained        (fifo_drained),
         .clk_rd            (clk_rd),
         .rst_rd            (rst_rd),
         .global_rd         (global_rd),

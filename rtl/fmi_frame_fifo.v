@@ -18,6 +18,7 @@ module fmi_frame_fifo #(
     input  wire               wr_commit,
     input  wire               wr_abort,
     output reg                wr_space,
+    output wire               wr_drained,
 
     // read side
     input  wire               clk_rd,
@@ -88,7 +89,9 @@ module fmi_frame_fifo #(
     // synchronizer. Each travels as a held register under handshake.
     wire [ADDR_W:0]    committed_seen;
     wire [FRAME_W-1:0] frames_seen;
+    wire [FRAME_W-1:0] frames_done_seen;
     reg  [ADDR_W:0]    read_pointer;
+    reg  [FRAME_W-1:0] frames_read;
 
     fmi_cdc_handshake #(.WIDTH(ADDR_W + 1 + FRAME_W)) cross_write (
         .clk_src   (clk_wr),
@@ -103,18 +106,21 @@ module fmi_frame_fifo #(
         .dst_data  ({frames_seen, committed_seen})
     );
 
-    fmi_cdc_handshake #(.WIDTH(ADDR_W + 1)) cross_read (
+    fmi_cdc_handshake #(.WIDTH(ADDR_W + 1 + FRAME_W)) cross_read (
         .clk_src   (clk_rd),
         .rst_src   (global_rd),
         .src_valid (1'b1),
         .src_ready (),
-        .src_data  (read_pointer),
+        .src_data  ({frames_read, read_pointer}),
         .clk_dst   (clk_wr),
         .rst_dst   (global_wr),
         .dst_ready (1'b1),
         .dst_valid (),
-        .dst_data  (read_pointer_seen)
+        .dst_data  ({frames_done_seen, read_pointer_seen})
     );
+
+    // every committed frame sent, dropped or skipped by a read-side reset
+    assign wr_drained = frames_done_seen == committed_frames;
 
     // ------------------------------------------------------------------
     // Read side
@@ -123,7 +129,6 @@ module fmi_frame_fifo #(
     // output register on advance.
     reg                ram_valid;
     reg                data_valid;
-    reg  [FRAME_W-1:0] frames_read;
     reg  [FRAME_W-1:0] frames_read_next;
 
     wire held_rd   = global_rd || rst_rd;

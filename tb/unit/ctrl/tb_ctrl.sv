@@ -61,6 +61,7 @@ module tb_ctrl;
     wire        rep_last;
     wire        rep_valid;
     reg         rep_ready;
+    reg         rep_drained = 1'b1;
 
     `include "host_tasks.vh"
 
@@ -194,6 +195,7 @@ module tb_ctrl;
         .rep_last            (rep_last),
         .rep_valid           (rep_valid),
         .rep_ready           (rep_ready),
+        .rep_drained         (rep_drained),
         .clk_core            (clk_core),
         .rst_core            (rst_core),
         .rst_core_global     (rst_core_global),

@@ -147,6 +147,7 @@ module tb_recovery;
         .rep_last            (rep_last),
         .rep_valid           (rep_valid),
         .rep_ready           (rep_ready),
+        .rep_drained         (1'b1),
         .clk_core            (clk_core),
         .rst_core            (rst_core),
         .rst_core_global     (rst_core_global),

@@ -60,6 +60,7 @@ module tb_fmi_eth;
     logic [31:0] ctrl_tx_data = 0;
     logic        ctrl_tx_last = 0, ctrl_tx_valid = 0;
     wire         ctrl_tx_ready;
+    wire         ctrl_tx_drained;
     logic        link_up = 1;
     wire ev_rx_frame, ev_rx_crc_error, ev_rx_drop_fifo, ev_rx_drop_other;
     wire ev_tx_frame, ev_tx_discard_reset, ev_tx_drop_link;
@@ -80,7 +81,7 @@ module tb_fmi_eth;
         .ctrl_rx_data (ctrl_rx_data), .ctrl_rx_last (ctrl_rx_last),
         .ctrl_rx_valid (ctrl_rx_valid), .ctrl_rx_ready (ctrl_rx_ready),
         .ctrl_tx_data (ctrl_tx_data), .ctrl_tx_last (ctrl_tx_last),
-        .ctrl_tx_valid (ctrl_tx_valid), .ctrl_tx_ready (ctrl_tx_ready),
+        .ctrl_tx_valid (ctrl_tx_valid), .ctrl_tx_ready (ctrl_tx_ready), .ctrl_tx_drained (ctrl_tx_drained),
         .cfg_mac (CARD_MAC), .cfg_ip (CARD_IP), .cfg_port (CARD_PORT), .link_up (link_up),
         .ev_rx_frame (ev_rx_frame), .ev_rx_crc_error (ev_rx_crc_error),
         .ev_rx_drop_fifo (ev_rx_drop_fifo), .ev_rx_drop_other (ev_rx_drop_other),
