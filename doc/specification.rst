@@ -3931,6 +3931,10 @@ rx_reset          top    rx reset with reads in flight, a frame in the first
                          rx cycle after it
 tx_reset          top    tx reset with reads in flight, a reply held across its R15
                          end, TX_DISCARD_RESET equals the missing frames
+reset_replies     top    RESET writes of tx (four), PHY and global, the last
+                         with reads in flight, each answered with status 0
+                         and its reset started 128 to 512 ctrl cycles after
+                         the reply, no reply discarded or dropped
 rxc_stop          top    RXC stopped in mid-frame with reads in flight and      R4
                          restarted, index kept
 power_up          top    RXC absent from power-up, 100 ppm fast, ARP reply      R4
@@ -3979,10 +3983,11 @@ core            20 cycles with reads in flight. A            RESET bit 0 with re
                 CORE_STATUS read and a held batch in the     checked in the first cycle after it, batches
                 first cycle after it, status, value and      behind it answered, index kept
                 results checked
-global          20 cycles with reads in flight. A            RESET bit 3 with reads in flight. The card
-                CORE_STATUS read (INDEX_VALID clear) and a   answers after the PHY reset, cmd_ready
-                probe in the first cycle after it, the probe checked in the first cycle after the ctrl
-                answered                                     reset, INDEX_VALID clear, index reloaded
+global          20 cycles with reads in flight. A            RESET bit 3 with reads in flight, answered
+                CORE_STATUS read (INDEX_VALID clear) and a   before it starts. The card answers after
+                probe in the first cycle after it, the probe the PHY reset, cmd_ready checked in the
+                answered                                     first cycle after the ctrl reset,
+                                                             INDEX_VALID clear, index reloaded
 core PLL unlock as the global reset, which is what the core  lock low for 10 us with reads in flight, a
                 sees                                         core register read in it answered with
                                                              status 1, settings cleared, index reloaded
@@ -3998,9 +4003,10 @@ RXC lost        not applicable                               RXC stopped for 40 
 link lost       not applicable                               cable out for 160 us with reads in flight,
                                                              results dropped and counted or lost on the
                                                              cable, frame numbers continue, index kept
-tx              not applicable                               RESET bit 2 twice with reads in flight and a
-                                                             reply held across the end, taken within five
-                                                             writer cycles, every missing frame counted
+tx              not applicable                               RESET bit 2 twice with reads in flight, each
+                                                             answered before it starts, and a reply held
+                                                             across the end, taken within five writer
+                                                             cycles, every missing frame counted
 =============== ============================================ ============================================
 
 A core reset cannot meet a core register write in flight from the pins,
@@ -4010,7 +4016,7 @@ ctrl unit testbench.
 
 The CI set at core level holds every core case except selftest and rate. At
 the pins it holds load_mixed, power_up, rxc_stop, rx_reset, tx_reset,
-crc_errors, link_down, core_reset, global_reset, core_unlock, ctrl_unlock,
+reset_replies, crc_errors, link_down, core_reset, global_reset, core_unlock, ctrl_unlock,
 pin_errors, short_frames, ecc_single, ecc_double, settings_close,
 selftest_counters, link_watch and loop_drift, because the other cases exercise the same
 core logic as their core-level runs. The remaining pin-level cases form the
@@ -4028,7 +4034,7 @@ the top testbench, and its core by a build of the core testbench with
 RESEED = 1. Its flash model starts with the boot log of an unconfirmed
 attempt, that is confirm bytes FFh and attempt bit 0 programmed (byte 4 FEh).
 The CI set of the update image holds load_mixed, registers, boot_log,
-image_mismatch and the reseeding cases below, and ``make sim-top`` runs it
+image_mismatch, reset_replies and the reseeding cases below, and ``make sim-top`` runs it
 side by side with the golden cases. A case runs on the update image only when its case file names sets
 for it. Every expectation that depends on the image (IMAGE, BOOT_STATUS and
 the status of each boot key) is given per image in the case file, and a case

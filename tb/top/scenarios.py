@@ -358,15 +358,19 @@ def reset_global(ctx, cycles=20):
         ctx.script.event(EV_GLOBAL_RESET, cycles, FIRST_REGISTER | FIRST_RX, CORE_STATUS - CORE)
         ctx.first_accesses.append((0, 0, STATUS_KEPT))
         ctx.first_rx += 1
+        seq = None
     else:
-        # The global reset also resets the PHY, so the card answers again only
-        # after the PHY reset, the RXC stable time and a link poll.
-        ctx.script.send(frames.reg_write(ctx.script.next_seq(), RESET, RESET_GLOBAL))
+        # The reply leaves before the reset starts. The global reset also
+        # resets the PHY, so the card answers again only after the PHY reset,
+        # the RXC stable time and a link poll.
+        seq = ctx.script.send(frames.reg_write(ctx.script.next_seq(), RESET, RESET_GLOBAL),
+                              expect_status=0, label="global reset request")
         ctx.script.delay(20000)
         ctx.script.reg_read(DEVICE_ID_REGISTER, value=DEVICE_ID, timeout=4_000_000,
                             label="card answers after the global reset")
         ctx.flash.first_reply()
     reseed_after_global_reset(ctx, setting)
+    return seq
 
 
 # The host's probe after a global reset, then RESEED again where the case
@@ -984,15 +988,18 @@ def sc_tx_reset(ctx, p):
     """R15: a tx reset with reads in flight, every discarded frame counted."""
     load_index(ctx, ctx.index)
     ctx.allow_bad_fcs = True
-    ctx.expected_resets = {"tx": (1, 2)}
+    ctx.expected_resets = {"tx": 2}
     ctx.in_flight = ("tx",)
     ctx.first_tx = 1
 
-    # The second request stretches the reset, so that the reply to the read
-    # behind it waits at the ctrl queue when the reset ends.
+    # Each request is answered before its reset starts, and the frames behind
+    # it wait until then. The reply to the second request, and that to the
+    # read behind it, are therefore offered while tx is in reset and wait at
+    # the ctrl queue when the reset ends.
     def event():
-        for _ in range(2):
-            ctx.script.send(frames.reg_write(ctx.script.next_seq(), RESET, RESET_TX))
+        for n in range(2):
+            ctx.script.send(frames.reg_write(ctx.script.next_seq(), RESET, RESET_TX),
+                            expect_status=0, label=f"tx reset request {n + 1}")
         ctx.script.send(frames.reg_read(ctx.script.next_seq(), DEVICE_ID_REGISTER),
                         expect_status=0, value=DEVICE_ID, label="read across the tx reset")
 

@@ -314,8 +314,9 @@ def sc_mdio_bridge(ctx, p):
     script.poll(PHY_STATUS, 0xFFFF, 0x0800)
     script.reg_read(MDIO_SPEED, value=MDIO_SPEED_DEFAULT, label="MDIO_SPEED")
 
-    # PHY reset by request. The link drops, so the reply may be lost.
-    script.send(frames.reg_write(script.next_seq(), RESET, RESET_PHY))
+    # PHY reset by request, answered before the link drops
+    script.send(frames.reg_write(script.next_seq(), RESET, RESET_PHY), expect_status=0,
+                label="PHY reset request")
     script.delay(20000)
     script.reg_read(DEVICE_ID_REGISTER, value=DEVICE_ID, timeout=4_000_000,
                     label="card answers after the PHY reset")
@@ -367,12 +368,14 @@ def sc_resets_each(ctx, p):
     # meets the rest of them in the lanes, their results on the wire and the
     # second half on its way. A batch is admitted only once it is in whole,
     # so a request sent right behind it would find no read in flight.
-    for phase, request in enumerate((RESET_CORE, RESET_RX, RESET_TX)):
+    requests = ((RESET_CORE, "core"), (RESET_RX, "rx"), (RESET_TX, "tx"))
+    for phase, (request, domain) in enumerate(requests):
         items = make_reads(ctx, bases_list[phase::4])
         half = len(items) // 2
         ctx.reads.send(items[:half])
         script.wait_results(answered + 1)
-        script.send(frames.reg_write(script.next_seq(), RESET, request))
+        script.send(frames.reg_write(script.next_seq(), RESET, request), expect_status=0,
+                    label=f"{domain} reset request")
         ctx.reads.send(items[half:])
         script.wait_all()
         answered += len(items)

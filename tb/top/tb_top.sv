@@ -371,6 +371,9 @@ module tb_top;
         end
     end
 
+    always @(negedge phy_reset_n)
+        $display("NOTE phy_reset_n fell %0d", host.cycle);
+
 
     // ------------------------------------------------------------- host ----
     wire [31:0] host_out_data;

@@ -5,8 +5,10 @@
 
 module tb_ctrl;
 
-    localparam RXC_STABLE   = 1000;
-    localparam RESET_PULSE  = 64;
+    localparam RXC_STABLE    = 1000;
+    localparam RESET_PULSE   = 64;
+    localparam RESET_MARGIN  = 256;
+    localparam RESET_TIMEOUT = 65535;
 
     // ------------------------------------------------------------- clocks ----
     reg clk_ctrl = 1'b0;
@@ -299,6 +301,54 @@ module tb_ctrl;
             end
         end
 
+    // The PHY drops a management frame in its reset and releases MDIO, also
+    // from a drive it scheduled just before the reset.
+    always @(posedge phy_rst_oe) begin
+        phy.in_frame = 1'b0;
+        phy.ones     = 0;
+        #(phy.OUTPUT_DELAY + 1);
+        phy.drive_enable = 1'b0;
+    end
+
+    // While queue_holds is set, the bench stands for a transmit queue that
+    // has not yet sent the reply, so rep_drained falls after the first reply
+    // word it takes, as the transmit queue's flag does.
+    reg queue_holds = 1'b0;
+
+    always @(posedge clk_ctrl)
+        if (queue_holds && rep_valid && rep_ready)
+            rep_drained <= 1'b0;
+
+    // reply ends and request rises, in ctrl cycles. Bit 4 is the PHY reset.
+    wire [4:0] requests = {phy_rst_oe, dut_reset_request};
+    integer    ctrl_cycle    = 0;
+    integer    reply_offered = 0;
+    integer    reply_taken   = 0;
+    integer    request_rise [0:4];
+    integer    request_bit;
+    reg        offer_seen    = 1'b0;
+    reg  [4:0] requests_before = 5'd0;
+
+    initial
+        for (request_bit = 0; request_bit < 5; request_bit = request_bit + 1)
+            request_rise[request_bit] = 0;
+
+    always @(posedge clk_ctrl) begin
+        ctrl_cycle = ctrl_cycle + 1;
+        if (rep_valid && rep_last && !offer_seen) begin
+            reply_offered = ctrl_cycle;
+            offer_seen    = 1'b1;
+        end
+        if (rep_valid && rep_ready && rep_last) begin
+            reply_taken = ctrl_cycle;
+            offer_seen  = 1'b0;
+        end
+        for (request_bit = 0; request_bit < 5; request_bit = request_bit + 1)
+            if (requests[request_bit] && !requests_before[request_bit])
+                request_rise[request_bit] = ctrl_cycle;
+        requests_before = requests;
+    end
+
     // ============================================================ helpers ====
     reg  [31:0] value;
     reg  [7:0]  status;
@@ -308,6 +358,9 @@ module tb_ctrl;
     integer     waited;
     integer     executed_before;
     integer     clears_before;
+    integer     issued_at;
+    integer     drained_at;
+    integer     delay;
     real        started;
 
     task wait_ctrl(input integer cycles);
@@ -609,7 +662,8 @@ module tb_ctrl;
             n = (k == 0) ? rise_core : (k == 1) ? rise_rx : rise_tx;
             reg_write(32'h00C, 32'd1 << k, status);
             check(status == 8'd0, "reset register write accepted");
-            wait_ctrl(RESET_PULSE + 40);
+            // the tx request starts the margin after its reply
+            wait_ctrl(RESET_PULSE + 40 + (k == 2 ? RESET_MARGIN : 0));
             check(rise_ctrl + rise_core + rise_core_global + rise_rx + rise_tx == count_before + 1,
                   "one reset register bit pulses exactly one reset");
             check(((k == 0) ? rise_core : (k == 1) ? rise_rx : rise_tx) == n + 1,
@@ -631,6 +685,132 @@ module tb_ctrl;
                 @(negedge clk_ctrl) tb_reset_request[0] = 1'b0;
             end
         join
+
+        // ----------------------------------------- requests after the reply ----
+        $display("--- core and rx requests at once, tx, global and PHY after the reply");
+
+        // core and rx
+        issued_at = ctrl_cycle;
+        reg_write(32'h00C, 32'h0000_0003, status);
+        check(status == 8'd0, "core and rx reset write accepted");
+        check(request_rise[0] > issued_at && request_rise[0] <= reply_taken &&
+              request_rise[1] > issued_at && request_rise[1] <= reply_taken,
+              "core and rx requests start ahead of the reply");
+        wait_ctrl(RESET_PULSE + 40);
+
+        // tx, global and PHY, the reply's last word refused with rep_drained high
+        stall_percent = 0;
+        issued_at = ctrl_cycle;
+        fork
+            reg_write(32'h00C, 32'h0000_001C, status);
+            begin
+                wait (rep_valid === 1'b1 && rep_last === 1'b1);
+                stall_percent = 100;
+                wait_ctrl(2 * RESET_MARGIN);
+                check(request_rise[2] < issued_at && request_rise[3] < issued_at &&
+                      request_rise[4] < issued_at,
+                      "no tx, global or PHY request before the reply is taken");
+                stall_percent = 0;
+            end
+        join
+        check(status == 8'd0, "tx, global and PHY reset write answered");
+        check(reply_taken - reply_offered >= 2 * RESET_MARGIN, "last reply word held");
+        wait (rst_ctrl === 1'b1);
+        wait_ctrl(4);
+        for (k = 2; k < 5; k = k + 1) begin
+            delay = request_rise[k] - reply_taken;
+            $display("    request bit %0d %0d ctrl cycles after the reply was taken", k, delay);
+            check(delay >= RESET_MARGIN && delay <= RESET_MARGIN + 8,
+                  "tx, global and PHY requests the margin after the reply is taken");
+        end
+        wait (rst_ctrl === 1'b0 && rst_core === 1'b0 && rst_tx === 1'b0);
+        wait (link_up === 1'b1 && rst_rx === 1'b0);
+
+        // the same with the reply taken and still in the queue
+        queue_holds = 1'b1;
+        issued_at = ctrl_cycle;
+        reg_write(32'h00C, 32'h0000_001C, status);
+        check(status == 8'd0, "tx, global and PHY reset write answered");
+        wait_ctrl(2 * RESET_MARGIN);
+        check(rep_drained === 1'b0 && request_rise[2] < issued_at && request_rise[3] < issued_at &&
+              request_rise[4] < issued_at,
+              "no tx, global or PHY request before the queue drains");
+        @(negedge clk_ctrl) begin
+            queue_holds = 1'b0;
+            rep_drained = 1'b1;
+        end
+        drained_at = ctrl_cycle + 1;
+        wait (rst_ctrl === 1'b1);
+        wait_ctrl(4);
+        for (k = 2; k < 5; k = k + 1) begin
+            delay = request_rise[k] - drained_at;
+            $display("    request bit %0d %0d ctrl cycles after the queue drained", k, delay);
+            check(delay >= RESET_MARGIN && delay <= RESET_MARGIN + 8,
+                  "tx, global and PHY requests the margin after the queue drains");
+        end
+        wait (rst_ctrl === 1'b0 && rst_core === 1'b0 && rst_tx === 1'b0);
+        wait (link_up === 1'b1 && rst_rx === 1'b0);
+
+        // a register frame behind the PHY request waits for the reset
+        queue_holds = 1'b1;
+        issued_at = ctrl_cycle;
+        reg_write(32'h00C, 32'h0000_0010, status);
+        check(status == 8'd0, "PHY reset write answered");
+        count_before = rx_frames;
+        fork
+            reg_read(32'h000, value, status);
+            begin
+                wait_ctrl(2 * RESET_MARGIN);
+                check(request_rise[4] < issued_at, "no PHY reset before the queue drains");
+                check(rx_frames == count_before, "frame behind the PHY request waits");
+                @(negedge clk_ctrl) begin
+                    queue_holds = 1'b0;
+                    rep_drained = 1'b1;
+                end
+                drained_at = ctrl_cycle + 1;
+            end
+        join
+        check(status == 8'd0 && value == 32'h464D4931, "frame behind the PHY request answered");
+        check(reply_taken > request_rise[4], "frame behind the PHY request answered after it");
+        delay = request_rise[4] - drained_at;
+        $display("    PHY reset %0d ctrl cycles after the queue drained", delay);
+        check(delay >= RESET_MARGIN && delay <= RESET_MARGIN + 8,
+              "PHY reset the margin after the queue drains");
+        wait (link_up === 1'b1 && rst_rx === 1'b0);
+
+        // The queue never sends the reply, so the requests follow the
+        // time-out, which counts from the reply's last word offered, not taken.
+        queue_holds  = 1'b1;
+        count_before = rise_ctrl;
+        fork
+            reg_write(32'h00C, 32'h0000_001C, status);
+            begin
+                wait (rep_valid === 1'b1 && rep_last === 1'b1);
+                stall_percent = 100;
+                wait_ctrl(1000);
+                stall_percent = 0;
+            end
+        join
+        check(status == 8'd0, "tx, global and PHY reset write answered");
+        check(reply_taken - reply_offered >= 1000, "last reply word held");
+        waited = 0;
+        while (rise_ctrl == count_before && waited < RESET_TIMEOUT + 1000) begin
+            @(posedge clk_ctrl);
+            waited = waited + 1;
+        end
+        wait_ctrl(4);
+        @(negedge clk_ctrl) begin
+            queue_holds = 1'b0;
+            rep_drained = 1'b1;
+        end
+        for (k = 2; k < 5; k = k + 1) begin
+            delay = request_rise[k] - reply_offered;
+            $display("    request bit %0d %0d ctrl cycles after the reply was offered", k, delay);
+            check(delay >= RESET_TIMEOUT && delay <= RESET_TIMEOUT + 8,
+                  "tx, global and PHY requests the time-out after the offer");
+        end
+        wait (rst_ctrl === 1'b0 && rst_core === 1'b0 && rst_tx === 1'b0);
+        wait (link_up === 1'b1 && rst_rx === 1'b0);
 
         // global reset in the middle of a frame, then a frame presented in
         // the first cycle after the reset ends

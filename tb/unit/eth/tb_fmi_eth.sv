@@ -340,6 +340,75 @@ module tb_fmi_eth;
     endtask
 
     // ==================================================================
+    // ctrl queue drained flag
+    // ==================================================================
+    // While watched, each ctrl frame is kept from the edge that takes its
+    // first word to its end on the wire, and the flag at every ctrl edge.
+    bit     drain_watch = 0;
+    bit     ctrl_word_first = 1;
+    longint drain_taken[$];
+    longint drain_sent[$];
+    longint drain_sample_time[$];
+    int     drain_sample_value[$];
+
+    always @(posedge clk_ctrl) begin
+        if (drain_watch) begin
+            drain_sample_time.push_back($time);
+            drain_sample_value.push_back(ctrl_tx_drained);
+            if (ctrl_tx_valid && ctrl_tx_ready && ctrl_word_first)
+                drain_taken.push_back($time);
+        end
+        if (rst_ctrl)
+            ctrl_word_first = 1;
+        else if (ctrl_tx_valid && ctrl_tx_ready)
+            ctrl_word_first = ctrl_tx_last;
+    end
+
+    task automatic expect_flag(input string step, input bit want);
+        if (ctrl_tx_drained !== want)
+            fail($sformatf("%s: ctrl_tx_drained %b, expected %b", step, ctrl_tx_drained, want));
+        else
+            $display("  %-28s drained %b", step, want);
+    endtask
+
+    // The flag must be low at every edge after a frame was taken until the
+    // wire monitor has seen the frame end, and high again within DRAIN_LATE
+    // of the last end. The return crosses from tx to ctrl in a handshake,
+    // which takes up to about 10 ctrl cycles.
+    localparam longint DRAIN_LATE = 600000;
+
+    task automatic check_drain_windows(input string step);
+        longint last_end = 0, risen = -1;
+        int low_edges = 0;
+        if (drain_taken.size() != drain_sent.size() || drain_taken.size() == 0)
+            fail($sformatf("%s: %0d ctrl frames taken, %0d seen on the wire", step,
+                           drain_taken.size(), drain_sent.size()));
+        for (int f = 0; f < drain_sent.size(); f++)
+            if (drain_sent[f] > last_end) last_end = drain_sent[f];
+        for (int s = 0; s < drain_sample_time.size(); s++) begin
+            longint at = drain_sample_time[s];
+            bit busy = 0;
+            for (int f = 0; f < drain_taken.size() && f < drain_sent.size(); f++)
+                if (drain_taken[f] < at && at < drain_sent[f]) busy = 1;
+            if (busy) begin
+                low_edges++;
+                if (drain_sample_value[s] != 0)
+                    fail($sformatf("%s: ctrl_tx_drained high at %0t with a ctrl frame unsent",
+                                   step, at));
+            end
+            if (at > last_end && risen < 0 && drain_sample_value[s] == 1) risen = at;
+        end
+        if (risen < 0 || risen > last_end + DRAIN_LATE)
+            fail($sformatf("%s: ctrl_tx_drained not high within %0d ns of the last frame",
+                           step, DRAIN_LATE / 1000));
+        else
+            $display("  %-28s %0d edges low, high %0d ns after the last frame", "drained flag",
+                     low_edges, (risen - last_end) / 1000);
+        drain_taken.delete(); drain_sent.delete();
+        drain_sample_time.delete(); drain_sample_value.delete();
+    endtask
+
+    // ==================================================================
     // PHY side: transmit receiver and checks
     // ==================================================================
     logic [7:0]  wire_bytes[$];
@@ -428,6 +497,7 @@ module tb_fmi_eth;
                     fail($sformatf("payload word %0d of tag %04x is wrong", i, tag));
             if (tag >= 16'h2000) matched = take_ctrl_tx(tag, words);
             else                 matched = take_core_tx(tag, words);
+            if (matched && tag >= 16'h2000 && drain_watch) drain_sent.push_back($time);
             if (!matched) fail($sformatf("unexpected frame tag %04x, %0d words", tag, words));
             $fdisplay(capture_file, "UDP %012x %08x %0d %s", expect_peer_mac, expect_peer_ip,
                       expect_peer_port, text);
@@ -627,6 +697,26 @@ module tb_fmi_eth;
         expect_count("tx frames on the wire", wire_udp, 10);
 
         // ------------------------------------------------------------
+        $display("-- ctrl queue drained flag, alone and behind a core frame");
+        snapshot();
+        expect_flag("ctrl queue empty", 1);
+        drain_watch = 1;
+        ctrl_send(2);
+        settle();
+        fork
+            core_send(368);
+            begin
+                wait (dut.transmitter.state[dut.transmitter.PAYLOAD]);
+                ctrl_send(2);
+                ctrl_send(3);
+            end
+        join
+        settle();
+        drain_watch = 0;
+        expect_drained("ctrl queue drained flag");
+        check_drain_windows("ctrl queue drained flag");
+
+        // ------------------------------------------------------------
         $display("-- receive FIFO full");
         snapshot();
         core_ready_mode = 2;
@@ -705,6 +795,31 @@ module tb_fmi_eth;
         expect_drained("core reset, first cycle");
 
         // ------------------------------------------------------------
+        $display("-- ctrl frames skipped by a tx reset");
+        snapshot();
+        tx_skip_ok = 1; wire_cut_ok = 1;
+        fork
+            core_send(368);
+            begin
+                wait (dut.transmitter.state[dut.transmitter.PAYLOAD]);
+                ctrl_send(2); ctrl_send(2); ctrl_send(3);
+                wait_cycles(10);
+                expect_flag("ctrl frames queued", 0);
+                pulse_tx_reset(30);
+            end
+        join
+        wait_cycles(30);
+        expect_flag("ctrl frames skipped", 1);
+        core_send(4);
+        ctrl_send(2);
+        settle();
+        wire_cut_ok = 0;
+        expect_drained("ctrl frames skipped");
+        expect_count("frames skipped", tx_skipped, 4);
+        expect_count("frames discarded by tx reset", n_tx_discard - base_tx_discard, tx_skipped);
+        expect_flag("ctrl queue empty", 1);
+
+        // ------------------------------------------------------------
         $display("-- ctrl reset in mid-traffic, access in the first cycle after it");
         snapshot();
         ctrl_ready_mode = 1;
@@ -726,6 +841,7 @@ module tb_fmi_eth;
         core_send(20); core_send(3); ctrl_send(2);
         settle();
         expect_count("tx dropped, link down", n_tx_link - base_tx_link, 3);
+        expect_flag("ctrl frame dropped", 1);
         expect_count("tx frames", n_tx_frame - base_tx_frame, 0);
         tx_core_tags.delete(); tx_core_sizes.delete();
         tx_ctrl_tags.delete(); tx_ctrl_sizes.delete();
