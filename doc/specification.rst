@@ -4034,7 +4034,7 @@ the top testbench, and its core by a build of the core testbench with
 RESEED = 1. Its flash model starts with the boot log of an unconfirmed
 attempt, that is confirm bytes FFh and attempt bit 0 programmed (byte 4 FEh).
 The CI set of the update image holds load_mixed, registers, boot_log,
-image_mismatch, reset_replies and the reseeding cases below, and ``make sim-top`` runs it
+image_mismatch and the reseeding cases below, and ``make sim-top`` runs it
 side by side with the golden cases. A case runs on the update image only when its case file names sets
 for it. Every expectation that depends on the image (IMAGE, BOOT_STATUS and
 the status of each boot key) is given per image in the case file, and a case
