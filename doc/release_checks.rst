@@ -110,10 +110,10 @@ resets_each   a core, an rx and a tx reset alone, each meeting reads in flight,
 
 The figures per file are given in the following table, in run-time lines,
 for each image's cases alone and for both images together. They come from
-the coverage run of section 6 on a3bd82e, whose RTL and testbenches are
-those of release 1.1 (3ad49b7): 105 cases, all passed. The golden image
-holds 3,472 of the 3,588 run-time lines; the others are the reseeding
-branches, which the update image alone holds, and all 116 of them are hit.
+the coverage run of section 6 on e30636f, whose RTL is that of release 1.2:
+107 cases, all passed. The golden image holds 3,487 of the 3,603 run-time
+lines; the others are the reseeding branches, which the update image alone
+holds, and all 116 of them are hit.
 
 ==================== ======= ============= ============= ============= ============= ==============================
 File                 Lines   Golden        Update        Top-level     With unit     Lines missed at top level
@@ -129,12 +129,12 @@ fmi_cdc_sync.v       16      100.0 %       100.0 %       100.0 %       100.0 %
 fmi_clocks.v         26      100.0 %       100.0 %       100.0 %       100.0 %
 fmi_core_regs.v      124     99.1 %        99.2 %        99.2 %        100.0 %       read of SELFTEST_FAIL_ADDR_B
 fmi_crc32.v          8       100.0 %       100.0 %       100.0 %       100.0 %
-fmi_ctrl.v           317     96.5 %        96.2 %        97.5 %        99.7 %        frames the MAC never passes,
+fmi_ctrl.v           332     96.7 %        96.4 %        97.6 %        99.7 %        frames the MAC never passes,
                                                                                      a flash frame behind a read
 fmi_eth.v            27      85.2 %        85.2 %        85.2 %        85.2 %        global request during its
                                                                                      release, state default
 fmi_eth_rx.v         179     98.9 %        98.9 %        98.9 %        100.0 %       RX_ER inside a frame, full FIFO
-fmi_eth_tx.v         178     100.0 %       100.0 %       100.0 %       100.0 %
+fmi_eth_tx.v         178     96.6 %        100.0 %       100.0 %       100.0 %
 fmi_eth_txq.v        18      77.8 %        77.8 %        77.8 %        88.9 %        oversize transmit frame
 fmi_frame_fifo.v     74      100.0 %       100.0 %       100.0 %       100.0 %
 fmi_half.v           2       100.0 %       100.0 %       100.0 %       100.0 %
@@ -154,12 +154,12 @@ fmi_reg_bridge.v     106     83.0 %        83.0 %        83.0 %        87.7 %   
 fmi_reset.v          55      100.0 %       100.0 %       100.0 %       100.0 %
 fmi_result.v         184     98.9 %        98.9 %        98.9 %        98.9 %        state default
 fmi_rgmii_rx.v       13      100.0 %       100.0 %       100.0 %       100.0 %
-fmi_rx_train.v       127     94.5 %        94.5 %        94.5 %        98.4 %        training on failing frames
+fmi_rx_train.v       127     97.6 %        97.6 %        97.6 %        98.4 %        training on failing frames
 fmi_secded.v         3       100.0 %       100.0 %       100.0 %       100.0 %       48 elaboration-time lines
 fmi_sram_io.v        9       100.0 %       100.0 %       100.0 %       100.0 %
 fmi_tables.v         27      100.0 %       100.0 %       100.0 %       100.0 %
-rtl/\*.v, run-time   3,588   95.6 %        94.8 %        97.4 %        98.6 %
-rtl/\*.v, all lines  3,636   94.3 %        93.6 %        96.1 %        97.3 %
+rtl/\*.v, run-time   3,603   95.6 %        94.9 %        97.6 %        98.6 %
+rtl/\*.v, all lines  3,651   94.3 %        93.7 %        96.3 %        97.3 %
 ==================== ======= ============= ============= ============= ============= ==============================
 
 In the run on e4246ec, with the golden image alone, the top-level
@@ -268,46 +268,36 @@ the record. The planted runs start once their netlist is synthesized.
 3.3 Results
 -----------
 
-The results are given in the following table. On e4246ec synthesis took
-114 s and the Verilator build of the netlist 253 s.
+The results of the release 1.2 run on e30636f are given in the following
+table. The runs shared the machine with the coverage run, the four-state
+runs and the unit-mutant sets, at a load average of 6 to 28 on 15 cores.
 
 ============ =========== ===== =========== ========= ===================================
-Design       Run         Reads Core cycles Wall time Result
+Image        Run         Reads Core cycles Wall time Result
 ============ =========== ===== =========== ========= ===================================
-e4246ec      netlist     400   1,132,021   1,123 s   every result as the model
-e4246ec      RTL         400   1,132,021   305 s     every result as the model, host
-                                                     logs of the two runs identical
-e4246ec      planted     400   1,132,021   1,221 s   fails, lines one short in every read
+golden       netlist     400   1,132,021   1,324 s   every result as the model
+golden       RTL         400   1,132,021   342 s     every result as the model, host
+                                                     logs and flash traffic of the two
+                                                     runs identical
+golden       planted     400   1,132,021   1,355 s   fails, lines one short in every read
              fault                                   with an odd count (read 1: 124
                                                      against 125)
-fc7d12f      netlist     400   1,129,513   945 s     every result as the model
-fc7d12f      RTL         400   1,129,513   129 s     every result as the model, host
-                                                     logs of the two runs identical
-fc7d12f      planted     400   1,129,513   917 s     fails, lines one short in every read
-             fault                                   with an odd count (read 1: 124
-                                                     against 125)
-d939554      netlist     400   1,132,021   2,069 s   every result as the model
-d939554      RTL         400   1,132,021   620 s     every result as the model, host
-                                                     logs and flash traffic identical
-d939554      planted     400   1,132,021   1,781 s   fails as on fc7d12f
-             fault
-d939554      netlist     400   1,135,903   1,954 s   400 long records as the model, one
-update                                               boot log write as predicted
-d939554      RTL         400   1,135,903   447 s     as the netlist, host logs and flash
-update                                               traffic of the two runs identical
-d939554      planted     400   1,135,572   1,785 s   fails on 18 reads, a reseeded bottom
-update       fault                                   one short or a later retry from the
+update       netlist     400   1,135,903   1,348 s   400 long records as the model, one
+                                                     program and one boot log write as
+                                                     predicted
+update       RTL         400   1,135,903   330 s     as the netlist, host logs and flash
+                                                     traffic of the two runs identical
+update       planted     400   1,135,572   1,388 s   fails on 18 reads, a reseeded bottom
+             fault                                   one short or a later retry from the
                                                      wrong interval (read 87: bot
                                                      0x5066 against 0x5067)
 ============ =========== ===== =========== ========= ===================================
 
-The runs on d939554 shared the machine with other simulations and routes
-at a load average of 20 to 60 on 15 cores, so their wall times are about
-twice those of an idle machine. Synthesis took 336 s for the golden image
-and 345 s for the update image, and the Verilator builds of their netlists
-1,408 s and 1,618 s. The update netlist has 20,936 LUT4, 3,208 CCU2C,
-812 TRELLIS_DPR16X4, 22,352 TRELLIS_FF and 128 DP16KD, with the other cell
-counts of the golden netlist.
+Synthesis took 376 s for the golden image and 387 s for the update image,
+and the Verilator builds of their netlists 717 s and 852 s. The golden
+netlist has 19,514 LUT4, 21,227 TRELLIS_FF and 121 DP16KD, the update
+netlist 21,094 LUT4, 22,526 TRELLIS_FF and 128 DP16KD. The flash comparison
+fails, as it must, on the netlist run's output with one program added.
 
 4 Four-State Run
 ================
@@ -366,63 +356,51 @@ rx     rx_peer_valid, rx_arp_valid, rx_arp_ready
 4.2 Results
 -----------
 
-On commit 4ed9c9d the resets ended at 2.060 us (ctrl), 2.088 us (tx),
-2.115 us (core) and 210.772 us (rx), and resets_each passed against the
-model with 400 of 400 results. The reset windows after power-up are given in
-the following table.
+The figures of the release 1.2 run on e30636f are given here. The resets
+ended at 2.060 us (ctrl), 2.088 us (tx), 2.115 us (core) and 210.772 us (rx).
+The golden image ran resets_each and passed against the model with 400 of
+400 results. The reset windows after power-up are given in the following
+table.
 
 ====== ============ ============ ====================== ========== ========
 Domain Rise         Fall         Other domains in reset Samples    Unknown
 ====== ============ ============ ====================== ========== ========
 core   3,828.900 us 3,830.205 us none                   8,128      0
 rx     4,030.420 us 4,031.737 us none                   8,162      0
-tx     4,155.540 us 4,156.864 us none                   8,231      0
-ctrl   4,330.900 us 4,332.260 us core, tx, rx           7,970      0
-tx     4,330.900 us 4,332.304 us ctrl, core, rx         8,224      0
-core   4,330.900 us 4,332.315 us ctrl, tx, rx           8,311      0
-rx     4,330.900 us 4,540.977 us ctrl, core, tx         1,289,594  0
+tx     4,161.760 us 4,163.080 us none                   8,228      0
+ctrl   4,337.120 us 4,338.480 us core, tx, rx           8,320      0
+tx     4,337.120 us 4,338.520 us ctrl, core, rx         8,574      0
+core   4,337.120 us 4,338.540 us ctrl, tx, rx           8,675      0
+rx     4,337.120 us 4,651.520 us ctrl, core, tx         1,940,251  0
 ====== ============ ============ ====================== ========== ========
 
-Up to 8,223.180 us, 51,146,293 samples were taken and none was unknown.
+Up to 8,406.240 us, 52,287,731 samples were taken and none was unknown, in
+3,900 s on a shared machine. The tx reset and the global reset now start
+after the reply to the RESET write that requests them, so their windows lie
+later than the request by the reply and the 256-cycle margin.
 
-On commit e4246ec the same run found 2,598 unknown samples, all of
-status_led from 2.090 us until RXC first ran. The fault light takes the
-receiver's ready flag as its rx lock, and that flag was reset only on the rx
-clock. Commit 9d69f24 gives it a configuration value, and the windows and
-sample count were otherwise the same.
-
-On commit fc7d12f, with the monitor of 4ed9c9d and load_mixed ended
-100 us after the last power-up reset, 1,845,770 samples up to 310.770 us
-held no unknown. A copy of that RTL in which one status LED is driven as
-1'bx failed with 15,435 unknown samples, the first at 2.070 us.
-
-On commit d939554 the golden image gave the windows and the sample count of
-4ed9c9d given above, none unknown, in 4,880 s on a shared machine.
-
-On commit d939554 the update image ran reseed_resets_each and passed
-against the model with 400 of 400 results, all in long records, with the
-outcomes NONE (664 seeds), REPETITIVE (71), RETRY_EMPTY (52) and BLOCKED
-(13). Its resets ended at the times of the golden image. The reset windows
-after power-up, with the reads that each reset met between admission and
-release and that had retries in the model, are given in the following
-table.
+The update image ran reseed_resets_each and passed against the model with
+400 of 400 results, all in long records, with the outcomes NONE (664 seeds),
+REPETITIVE (71), RETRY_EMPTY (52) and BLOCKED (13). Its resets ended at the
+times of the golden image. The reset windows after power-up, with the reads
+that each reset met between admission and release and that had retries in
+the model, are given in the following table.
 
 ====== ============ ============ ====================== ========== ======= =======
 Domain Rise         Fall         Other domains in reset Samples    Unknown Retried
 ====== ============ ============ ====================== ========== ======= =======
 core   3,831.945 us 3,833.235 us none                   8,049      0       8
 rx     4,080.820 us 4,082.137 us none                   8,162      0       18
-tx     4,258.420 us 4,259.744 us none                   8,231      0       23
-ctrl   4,442.380 us 4,443.740 us core, tx, rx           8,165      0
-tx     4,442.380 us 4,443.784 us ctrl, core, rx         8,419      0       33
-core   4,442.380 us 4,443.795 us ctrl, tx, rx           8,506      0       33
-rx     4,442.380 us 4,756.779 us ctrl, core, tx         1,940,241  0       33
+tx     4,264.640 us 4,265.960 us none                   8,228      0       23
+ctrl   4,448.640 us 4,450.000 us core, tx, rx           8,125      0
+tx     4,448.640 us 4,450.040 us ctrl, core, rx         8,320      0       33
+core   4,448.640 us 4,450.050 us ctrl, tx, rx           8,407      0       33
+rx     4,448.640 us 4,763.043 us ctrl, core, tx         1,940,248  0       33
 ====== ============ ============ ====================== ========== ======= =======
 
-Up to 8,361.075 us, 52,006,207 samples were taken and none was unknown. The
-run took 4,737 s on a machine shared with other runs. The copy with one
-status LED driven as 1'bx failed on the update image as on the golden
-image, with 15,436 unknown samples from 2.070 us.
+Up to 8,522.220 us, 53,010,678 samples were taken and none was unknown, in
+3,993 s. The copy of the RTL with one status LED driven as 1'bx failed on
+both images with 15,436 unknown samples, the first at 2.070 us.
 
 5 Limits
 ========
@@ -437,39 +415,11 @@ branch or expression coverage.
 6 Runs
 ======
 
-The figures of this document come from the runs given in the following
-table, each started in tb/release on the RTL of the commit named. The make
-targets of section 1 run the same scripts.
-
-==================== =========================================== ===========
-Check                Command                                     RTL
-==================== =========================================== ===========
-coverage             ``coverage.py --jobs 2``                    e4246ec
-coverage             ``coverage.py --jobs 8``, both images       a3bd82e
-                     (make coverage JOBS=8)                      (RTL of
-                                                                 3ad49b7)
-gatelevel            ``gatelevel.py --jobs 3``                   e4246ec,
-                                                                 fc7d12f
-gatelevel-planted    ``gatelevel.py --jobs 2 --reuse --planted`` e4246ec,
-                                                                 fc7d12f
-fourstate            ``fourstate.py``                            4ed9c9d,
-                                                                 e4246ec,
-                                                                 d939554
-fourstate, short     ``fourstate.py --case load_mixed``          fc7d12f
-                     ``--after-ns 100000``
-fourstate-planted    ``fourstate.py --planted``                  fc7d12f,
-                                                                 d939554
-gatelevel            ``gatelevel.py --jobs 3``                   d939554
-gatelevel-planted    ``gatelevel.py --jobs 3 --reuse --planted`` d939554
-gatelevel-update     ``gatelevel.py --image update --reads 200`` d939554
-                     ``--jobs 3``
-gatelevel-update-    ``gatelevel.py --image update --reads 200`` d939554
-planted              ``--jobs 3 --reuse --planted``
-fourstate-update     ``fourstate.py --image update``             d939554
-fourstate-update-    ``fourstate.py --image update --planted``   d939554
-planted
-==================== =========================================== ===========
-
-The runs on d939554 were given the RTL of that commit with --rtl, and the
-planted netlist runs were started once the netlist was synthesized, as
-the make targets start them.
+The figures of this document come from the release checks of release 1.2,
+run with ``make -j10 -k release-checks mutants-full sims-full`` from a clean
+clone of e30636f, which ran the make targets of section 1 side by side in
+66 min 37 s. The coverage run used ``coverage.py --jobs 4``, the netlist runs
+``gatelevel.py --jobs 4`` (the update image's with ``--image update --reads
+200``), the planted netlist runs ``--reuse --planted`` once the netlist was
+synthesized, and the four-state runs ``fourstate.py`` and ``fourstate.py
+--image update``, each with its ``--planted`` copy.

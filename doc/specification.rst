@@ -2089,7 +2089,7 @@ full design after every place and route.
      - core, ctrl to tx
      - held register, four-phase handshake
      - 8 ns
-   * - FIFO read pointer
+   * - FIFO read pointer and finished-frame count
      - tx to core, ctrl
      - held register, four-phase handshake
      - 1 destination period

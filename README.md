@@ -37,8 +37,8 @@ its planted inputs (`make flow-checks`), requires every planted fault of
 `tests/cases/mutations/table.txt` to be caught, and runs the fast unit-mutant
 sets. Its stages run side by side, eight at a time, longest first, and each
 prints its wall and processor time. From a clean clone on the otherwise
-idle 15-core machine `.ci/run` took 19 min 25 s at e1a1f43 and 19 min 49 s
-at 8d869ee, the commit of release 1.1 (`runs/ci`, section 4).
+idle 15-core machine `.ci/run` took 19 min 8 s at e30636f
+(`runs/release-1.2`, section 4).
 
 The full-size work runs outside CI with `make -j10 full`. It runs the
 Murphi models alone first (`make model`, needs rumur), because their limit
@@ -61,63 +61,58 @@ rumur for `make model`.
 
 ## Status
 
-Release 1.1 adds reseeding to the update image (Field Upgrade document).
-Its full-size run, `make -j10 -k full` from a clean clone of commit 3ad49b7,
-is recorded in `runs/release-1.1`; the figures below come from it unless
-another run is named. A second `make -j10 -k full`, from a clean clone of
-8d869ee, gave the same figures and found three faults of the flow and the
-release checks, fixed after it (`runs/release-1.1`, section 4, and known
-issues 16 and 17). Release 1.1 is tagged `v1.1`; the commits from 3ad49b7
-up to the tag change no RTL, only flow scripts, the testbenches' index load
-for pin-level cases that do not test it, the CI arrangement and documents,
-and each later figure names its commit. Units in the field keep the golden image of release
-1.0 (tag `v1.0`, 565a38f) in flash, and the release 1.1 update image is
-written over the update slot from it (`tb/top/upgrade.py`). The golden image
-of release 1.1 differs from release 1.0 in the loader, the Ethernet
-transmitter and the recalibration parameter, and is shipped only with new
-boards. The table lists the requirements' targets and where each stands.
+Release 1.2 answers every RESET write before a tx, global or PHY reset that
+it requests (Interface Specification, section 3.2) and tightens the crossing
+check of the route flow. Both boot images were laid out again for it, and
+the figures below come from its full-size runs from clean clones, recorded
+in `runs/release-1.2`: the layout, out-of-context, unit-table and rate runs
+from b38bbd4, the commit of the RTL change, the Murphi models from cb19b9b
+and the release checks, slower unit-mutant sets and field update cases from
+e30636f. The commits from b38bbd4 to the tag `v1.2` change no RTL,
+constraints or flow script. No ECO or netlist patch is applied; both images
+are built from the RTL by `make images`. Units in the field keep the golden
+image of release 1.0 (tag `v1.0`, 565a38f) in flash, and the release 1.2
+update image is written over the update slot from it (`tb/top/upgrade.py`).
+The golden image of release 1.2 differs from release 1.0 in the loader, the
+Ethernet transmitter, the recalibration parameter and the RESET reply, and
+is shipped only with new boards. The table lists the requirements' targets
+and where each stands.
 
 | Target | Status | Figure and run |
 |---|---|---|
 | 85 M index-line reads/s | met in Verilator | golden image on the full index: 133.15 M lines/s mixed (20,000 reads), 132.95 M exact 150-base, 132.41 M exact 75-base, at the pins through RGMII at 1 Gb/s with a host turnaround of 20 us and of 1 ms (assumed) 133.17 M (steady window 133.34 M); two-line workload 133.04 M with 99.97 % of steps on two lines. Every result and line count equal to the model |
 | field upgrade: rate with reseeding on (R = 4) | met in Verilator | update image on the full index: mixed 133.15 M lines/s, largest reorder occupancy 153 (mean 111.2); repeats at REP_LIMIT 0 132.53 M, largest 152; at the pins through RGMII at 1 Gb/s with a 20 us assumed host turnaround 133.15 M (steady window 133.34 M), transmit wire busy 54.6 %; worst reads 133.04 M lines/s, 250,572 reads/s against 156,000, 530.96 lines per read against 538 (2.5 % of the reads at 538); fill-and-stall with random fast reads 106.44 M, all 256 slots in use in 171,395 cycles. RESEEDS_A + RESEEDS_B equal to the model's retries. The planned fill-and-stall run misses its check, known issue 5 |
-| field upgrade: growth within a tenth | met | update image 30,747 LUT4 sites, 22,486 flip-flops, 128 DP16KD against the budget of 31,619, 23,158 and 133 (a tenth over 9d69f24); +7.0 %, +6.1 %, +5.8 % over the golden image of the same commit (28,732, 21,187, 121). Packed by nextpnr: 34,548 TRELLIS_COMB, 22,486 FF, 128 DP16KD against 32,401, 21,187, 121 golden. Per unit in `runs/release-1.1`; the seed lane and the result unit exceed their estimates, known issue 9 |
-| every clock meets timing, hold too, on the committed seed and one of three others | met | golden image, every route-flow check on seeds 1 to 4: core 74.64, 80.85, 79.00, 80.26 MHz against 66.67; tx 183.96 to 196.85 against 125; rx 158.86 to 183.05; ctrl 94.11 to 101.92; sram 319.69 to 337.27; least hold slack with the 0.30 ns assumed skew 0.437 ns |
-| field upgrade: closed at the same clocks | met on seeds 1 to 4 | update image: core 82.87, 78.60, 76.21, 77.89 MHz; tx 191.61 to 206.48; rx 157.65 to 190.26; ctrl 86.10 to 97.51; sram 238.66 to 379.36; least hold slack 0.437 ns. In the release run every check passed on seeds 1, 2 and 3 and seed 4 missed one synchronizer route (2.123 ns against 2.000); after 2478ddd, `make images` from a clean clone met every target on seeds 1 to 4 of both images (update seed 4 core 78.77 MHz), known issue 1. Both images packed from seed 1 |
+| field upgrade: growth within a tenth | met | update image 30,784 LUT4 sites, 22,526 flip-flops, 128 DP16KD against the budget of 31,619, 23,158 and 133 (a tenth over 9d69f24); +6.9 %, +6.1 %, +5.8 % over the golden image of the same commit (28,788, 21,227, 121). Packed by nextpnr: 34,593 TRELLIS_COMB, 22,526 FF, 128 DP16KD against 32,465, 21,227, 121 golden. Per unit in `runs/release-1.2`; the seed lane and the result unit exceed their estimates, known issue 9 |
+| every clock meets timing, hold too, on the committed seed and one of three others | met on seeds 1 to 4 | golden image, every route-flow check on seeds 1 to 4: core 73.12, 80.93, 79.71, 81.61 MHz against 66.67; tx 184.88 to 193.87 against 125; rx 173.43 to 186.88; ctrl 87.90 to 95.39; sram 238.66 to 318.37; least hold slack with the 0.30 ns assumed skew 0.437 ns |
+| field upgrade: closed at the same clocks | met on seeds 1 to 4 | update image, every route-flow check on seeds 1 to 4: core 82.96, 81.79, 82.54, 79.61 MHz; tx 177.09 to 192.90; rx 153.61 to 185.22; ctrl 99.80 to 103.38; sram 318.07 to 358.68; least hold slack 0.437 ns. Both images packed from seed 1 |
 | field upgrade: same pins | met, checked by the flow | `scripts/check_same_pins.py` on every seed: all 221 pins on the same ball, site and I/O settings, both PLLs' settings equal |
 | field upgrade: with R = 0 the update image answers as the golden image | met at core level and at the pins | load_mixed on both images in CI: every result frame identical word for word, limit words and the split into frames included (34 frames at core level, 37 at the pins, a0d9f5e); the comparison fails when one limit word differs |
-| each unit a third faster than its clock out of context | met | Ethernet unit tx 198.73 to 211.10 MHz on seeds 1 to 3 against 167; seed lane with reseeding 96.77 MHz, result unit with reseeding 94.78 and 110.18 MHz, update intake 96.14, 97.81 and 97.80 MHz on seeds 1 to 3 and 86.11 MHz on nextpnr's default seed (known issue 16), register file 124.89 MHz; every golden unit meets its target. The whole-read lane, on which the static placer does not converge, is placed by the heap placer: 114.76 MHz by `make -C tb/unit/lane ooc` (`runs/ooc-lane`) |
+| each unit a third faster than its clock out of context | met | every unit meets its target (`make ooc`): Ethernet unit tx 192.75 to 211.28 MHz on seeds 1 to 3 against 167; control unit clk_ctrl 102.06 MHz against 67; seed lane with reseeding 96.77 MHz, result unit with reseeding 94.78 and 110.18 MHz, update intake 96.14 MHz on the committed seed (known issue 16), register file 124.91 MHz. The whole-read lane, on which the static placer does not converge, is placed by the heap placer: 114.76 MHz |
 | every port has its ball and I/O standard | met | 221 ports, `make pins` |
 | pin rules (halves, 2.5 V SRAM banks, PHY on banks 4 and 8, flash on configuration balls, clock frequencies) | met | `scripts/check_pins.py` with eight planted bad plans rejected, in `make test` |
-| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 of both images | every row of the specification's crossing table checked by `check_crossings.py`, no unlisted crossing, synchronizer stage routes within a quarter period; update seed 4 of the release run missed one stage route, met after 2478ddd (known issue 1) |
+| clock crossings listed, synchronized, bounded in routed delays | met on seeds 1 to 4 of both images | every row of the specification's crossing table checked by `check_crossings.py`, the register bridge's payloads matched on the bridge's own cells or clock enables, no unlisted crossing (an unlisted ctrl-to-core or core-to-ctrl arc fails, planted inputs in `make flow-checks`), synchronizer stage routes within a quarter period |
 | external interfaces have timing budgets with assumed figures marked | done, checked on every seed | specification section 9; the receive delay is trained at run time and the SRAM capture phase calibrated, and the route flow checks the trainable range, the write slot, the address eye and the capture transfer. Figures assumed, see known issue 2 |
 | index build of 32 million bases in minutes | met | 12.1 s, 2.0 GiB (`runs/model-index-build`) |
 | mapping rates from the model | done | 65.7 % whole, 30.3 % seeded, 3.4 % unmapped, 105.3 lines per read (`runs/model-workload`); with reseeding at R = 4, 105.66 lines per read (`runs/model-reseed`) |
-| Murphi models, each under five minutes | met | result ordering 126 s and 159 s, field upgrade 100 s and 20 s. See known issue 10 |
-| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | in CI: core level 26 cases and pin level 31 cases over both images (at the pins the cases that do not test the load path take their first index load from backdoor images with a real LOAD_CLOSE scan), the reseeding cases of the Field Upgrade, section 8.3, every outcome code at the pins, the drift case over full shortened recalibration periods, every reset alone with port monitors and a checked first-cycle access, losses reconciled exactly (`runs/ci`). Every present case on the update image in the coverage run |
-| 90 % line coverage | met on both images | core-level and pin-level testbenches alone: golden image 95.6 %, update image 94.8 %, both 97.4 % of the run-time lines; the reseeding lines 116 of 116; 98.6 % with the unit benches. 105 cases, all passed, with `make -C tb/release coverage` on a clean clone of a3bd82e, whose RTL, testbenches and cases are those of 3ad49b7 (`runs/release-1.1`, section 2) |
+| Murphi models, each under five minutes | met | result ordering 139 s and 245 s, field upgrade 130 s and 24 s (`make model` from a clean clone of cb19b9b). See known issue 10 |
+| self-checking testbenches against the model (short frames, stalls, errors, resets, drifting clocks) | met | in CI: core level 26 cases and pin level 32 cases over both images (at the pins the cases that do not test the load path take their first index load from backdoor images with a real LOAD_CLOSE scan), the reseeding cases of the Field Upgrade, section 8.3, every outcome code at the pins, the drift case over full shortened recalibration periods, every reset alone with port monitors and a checked first-cycle access, every RESET write answered before its reset (reset_replies, tx_reset, global_reset), losses reconciled exactly. Every present case on the update image in the coverage run |
+| 90 % line coverage | met on both images | core-level and pin-level testbenches alone: golden image 95.6 %, update image 94.9 %, both 97.6 % of the 3,603 run-time lines; the reseeding lines 116 of 116; 98.6 % with the unit benches. 107 cases, all passed (`runs/release-1.2`, section 3) |
 | smoke test on the synthesized netlist | met on both images | fmi_top as built for the device, through RGMII: golden load_mixed 400 of 400 results, update image at R = 4 with 200 mixed and 200 repeats reads 400 of 400 long records; host logs and flash traffic (program and erase counts, boot log changes) of netlist and RTL identical and enforced. Planted netlist faults fail: golden record bit 156 stuck at 0, update image seed lane A's reseed write register bit 0 stuck at 0 (18 reads wrong) |
-| four-state run shows no unknown control output after reset | met on both images | core, rx and tx reset each alone in mid-traffic and a global reset: golden 51,146,293 samples, update image at R = 4 with reads in retry at every reset 52,006,207 samples, 0 unknown; a planted unknown fails on both (15,436 unknown samples) |
-| bitstream packs | met | both images packed and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table |
-| field upgrade: shipped through the update slot | met in simulation | `tb/top/upgrade.py`: the release 1.0 golden RTL writes the new update image over Ethernet, the modelled dual boot loads what the flash selects after PROGRAMN and after a power cycle, and power lost in the erase, program, header and boot log phases boots the release 1.0 golden image, after which a retried update boots; 7 cases and 5 planted faults pass or fail as they must (12 of 12, release run; the plain update and the power loss while programming also in CI). The image written is a stand-in with a valid header, known issue 12 |
-| planted faults caught | met | 24 live rows over every unit area, the reseeding RTL, the constraints and the flow checks, all caught; 4 equivalent, 1 dropped (`tests/cases/mutations/table.txt`, in `make test`); every unit-mutant set caught in full in the release run, the seed lane's 16 retry-path faults included (lane 22, intake 19, loader 17, result 16, bank 13, control 10, Ethernet 3) |
-| CI within about twenty minutes | met | `.ci/run` from a clean clone of e1a1f43 on the idle machine: 19 min 25 s, every stage passed; its stages used 14,652 s of processor time, 977 s of the 15 cores, so there is little room left (`runs/ci`, section 4) |
+| four-state run shows no unknown control output after reset | met on both images | core, rx and tx reset each alone in mid-traffic and a global reset, each requested by a RESET write: golden 52,287,731 samples, update image at R = 4 with reads in retry at every reset 53,010,678 samples, 0 unknown; a planted unknown fails on both (15,436 unknown samples) |
+| bitstream packs | met | both images packed from seed 1 and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table |
+| field upgrade: shipped through the update slot | met in simulation | `tb/top/upgrade.py`: the release 1.0 golden RTL writes the new update image over Ethernet, the modelled dual boot loads what the flash selects after PROGRAMN and after a power cycle, and power lost in the erase, program, header and boot log phases boots the release 1.0 golden image, after which a retried update boots; 7 cases and 5 planted faults pass or fail as they must (12 of 12 in `make sims-full`; the plain update and the power loss while programming also in CI). The image written is a stand-in with a valid header, known issue 12 |
+| planted faults caught | met | 24 live rows over every unit area, the reseeding RTL, the constraints and the flow checks, all caught; 4 equivalent, 1 dropped (`tests/cases/mutations/table.txt`, in `make test`); every unit-mutant set caught in full in `make mutants-full`, the seed lane's 16 retry-path faults included (lane 22, intake 19, loader 17, result 16, bank 13, control 10, Ethernet 3) |
+| CI within about twenty minutes | met | `.ci/run` from a clean clone of e30636f on the idle machine: 19 min 8 s, every stage passed; its stages used 14,064 s of processor time, 938 s of the 15 cores, so there is little room left (`runs/release-1.2`, section 4) |
 | hand-off: pin and bank plan, clock and reset plan, floorplan, interface | done | specification sections 7 and 8, `doc/interface.rst` |
 
 ## Known issues
 
-1. The update image missed one synchronizer route on seed 4 of the release
-   run: the stages of cross_arp's request synchronizer were left 25 rows
-   apart, because scripts/sync_placement.py found no free slice near the
-   first stage (2.123 ns against the 2.000 ns quarter period). 2478ddd
-   places the second stage on the nearest free flip-flop in that case; a
-   clean clone of 2478ddd then met every target on seeds 1 to 4 of both
-   images (`runs/release-1.1`, section 3). The short block RAM input hold of release 1.0 (0.237 ns
-   against the 0.30 ns assumed skew) is removed at its cause, the DIB pins'
-   0.228 ns hold reached over one wire from the tile above, by
-   scripts/hold_placement.py (`runs/hold-placement`); the least such slack
-   in the release run is 0.437 ns. That script, clock_input_route.py and
-   passing_seed.sh are not covered by a planted fault.
+1. The placement scripts of the route flow are not covered by a planted
+   fault: scripts/hold_placement.py, which keeps block RAM data inputs off
+   one-wire routes from the tile above (their 0.228 ns hold against the
+   0.30 ns assumed skew, `runs/hold-placement`), scripts/sync_placement.py's
+   fall-back to the nearest free flip-flop, clock_input_route.py and
+   passing_seed.sh. The least hold slack of release 1.2 is 0.437 ns.
 2. Every external timing figure of the SRAM, RGMII, QSPI and MDIO budgets is
    assumed, as marked in the specification, and so are the fast-corner
    factor of 0.6, the receive clock-tree delay of 2.285 +- 0.40 ns, the
@@ -125,7 +120,7 @@ boards. The table lists the requirements' targets and where each stands.
    fall-back. Nothing has run on hardware.
 3. The SRAM model and the IDDRX1F model both apply the capture cell's setup
    and hold, so the window in simulation is 0.568 ns narrower than the
-   budget's. The drift case now shortens RECALIBRATION_CYCLES to 8,192
+   budget's. The drift case shortens RECALIBRATION_CYCLES to 8,192
    through fmi_top and fmi_core and drifts the read loop of bank B by 0.5 ns
    per period over four periods; a planted start condition that ignores the
    lanes' quiet cycle was not caught, because every start in the case came
@@ -139,7 +134,8 @@ boards. The table lists the requirements' targets and where each stands.
    centring margin is 0.227 to 0.278 ns against a 0.2 ns bound.
 5. The fill-and-stall run planned in the Field Upgrade, section 8.4, one
    fully retried read ahead of 31 exact 75-base reads, never fills the
-   reorder buffer: 132.16 M lines/s, zero mismatches, mean occupancy 183.9 and at most 243 of 256 slots (247 with one slow read per 64 in an earlier run). A slow read lives about 8,400 cycles and a
+   reorder buffer: 132.16 M lines/s, zero mismatches, mean occupancy 183.9
+   and at most 243 of 256 slots. A slow read lives about 8,400 cycles and a
    read is admitted every 44 cycles (design review finding G2). It stays in
    `make rate`, last, and fails; the run with random fast reads fills the
    buffer. The worst-read run reaches the 538-line bound in 2.5 % of its
@@ -161,13 +157,14 @@ boards. The table lists the requirements' targets and where each stands.
    the specification claims nothing more.
 9. The requirements' estimates are exceeded by the Ethernet, control and
    register units together, the intake's block RAM (42 against 8, for the
-   64 KiB input buffer) and the loader; in the update image the seed lane
-   grew by 735 and 738 LUT4 sites and 366 flip-flops each against the Field
-   Upgrade's 474 and 313, and the result unit by 399 sites and 481
+   64 KiB input buffer) and the loader; in the update image the seed lanes
+   grew by 760 and 717 LUT4 sites and 366 flip-flops each against the Field
+   Upgrade's 474 and 313, and the result unit by 216 sites and 481
    flip-flops against 224 and 130. The update image stays within the
    budget (see Status). Nothing was padded or cut. Per-unit attribution
-   moves between netlists (bank controller B 1,837 sites in the golden
-   image, 1,147 in the update image, with no bank change).
+   moves between netlists, so units that the update leaves unchanged differ
+   by up to a few hundred sites between the two images (control unit
+   2,103 and 1,754).
 10. The Murphi models are cut down to finish in five minutes; the messages
     model leaves out multi-read batches, the batch-does-not-fit drop, a
     second frame in flight and the global reset, and the pipeline model has
@@ -191,24 +188,18 @@ boards. The table lists the requirements' targets and where each stands.
     reset, not that a retry was running at that moment; the lane
     testbench's reset sweep reached the result stage once. The netlist smoke
     case of the update image does not produce RETRY_ECC.
-15. CI takes 19 min 25 s on the idle machine and 14,652 s of processor
-    time, so it is near the floor of 16 minutes that the 15 cores allow, and
-    any new CI stage lengthens it. Within make test the planted-fault rows
-    rely on make test's own stages for the clean runs of their checks.
+15. CI takes 19 min 8 s on the idle machine and 14,064 s of processor
+    time, so it is near the floor of 16 minutes that the 15 cores allow,
+    and any new CI stage lengthens it. Within make test the planted-fault
+    rows rely on make test's own stages for the clean runs of their checks.
 16. The update image's intake out of context reaches 96.14, 97.81 and
     97.80 MHz on seeds 1 to 3 but 86.11 MHz, short of 89, when nextpnr is
-    given no seed, on one thread or several. The release run and its
-    confirmation at 8d869ee placed it without a seed and failed `make ooc`
-    on it; scripts/ooc.sh now passes the committed seed 1, as the full
-    device does. The unit's margin thus depends on its placement; its path
-    was not shortened, since that would change the RTL of release 1.1.
-17. The backdoor index load of the pin-level cases (a0d9f5e) reached two
-    release checks that cannot take it: in the confirmation run at 8d869ee
-    the four-state runs failed on Icarus's warning about the short SRAM
-    image, and the update image's netlist smoke test on a LOAD_CLOSE
-    mismatch, since tb_gate has no backdoor into the tables. Both now load
-    through frames (25bb159, c5c2395). With that, the update image's smoke
-    test passed on the confirmation run's netlist (400 of 400); the
-    four-state runs were started again at 25bb159 and had not finished when
-    this README was written, so at the final commit they rest on the
-    release run at 3ad49b7, whose cases they are again.
+    given no seed, so scripts/ooc.sh places it with the committed seed 1,
+    as the full device is placed. Its margin thus depends on its placement.
+17. The RESET replies are checked at the pins with the link up. The
+    time-out that starts a tx, global or PHY reset when the transmitter
+    never finishes the reply (tx clock stopped) is checked only by the
+    control unit's testbench, and a global reset during the calibration on
+    entry to load mode was not run. The 256 ctrl cycles (5.1 us) between the
+    reply's last byte and the reset assume that the PHY has put that byte
+    on the cable by then; no PHY figure is given (known issue 2).
