@@ -188,8 +188,9 @@ and where each stands.
     reset, not that a retry was running at that moment; the lane
     testbench's reset sweep reached the result stage once. The netlist smoke
     case of the update image does not produce RETRY_ECC.
-15. CI takes 19 min 8 s on the idle machine and 14,064 s of processor
-    time, so it is near the floor of 16 minutes that the 15 cores allow,
+15. CI took 19 min 8 s (14,064 s of processor time) at e30636f and
+    20 min 21 s (15,144 s) at 8085baa, whose tests are the same, on the
+    idle machine, so it is near the floor of 16 minutes that the 15 cores allow,
     and any new CI stage lengthens it. Within make test the planted-fault
     rows rely on make test's own stages for the clean runs of their checks.
 16. The update image's intake out of context reaches 96.14, 97.81 and

@@ -146,7 +146,10 @@ floor of 1,011 s on the 15 cores), and sim-top was the last stage at
 1,046 s. At e30636f sim-top runs ten cases at a time and reset_replies is in
 the golden image's CI set only; `.ci/run` then passed in 19 min 8 s (14,064 s
 of processor time), sim-top 902 s. During both runs one rate simulation of
-the layout run was still going on the machine.
+the layout run was still going on the machine. A third run at 8085baa, with
+the same tests and nothing else on the machine, passed in 20 min 21 s
+(15,144 s of processor time, sim-top 958 s), so the run time varies by about
+a minute between runs.
 
 ## 5 Not checked
 
