@@ -32,9 +32,27 @@ CI_STAGES := mutation-in-test sim-top mutants-lane mutants-loader sim-core sim-u
              model-test lint
 CI_JOBS   ?= 8
 
+# Every stage runs even when one fails (-k), each stage's output is kept in
+# $(BUILD)/ci, and the run ends with the failing stages named and the last
+# lines of each, so that the end of the log tells what failed.
+CI_LOGS := $(BUILD)/ci
+
 test:
-	@$(MAKE) --no-print-directory -j$(CI_JOBS) -O $(addprefix ci-,$(CI_STAGES))
-	@echo "make test: all stages passed"
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) -O $(addprefix ci-,$(CI_STAGES)) || status=1; \
+	failed=""; \
+	for stage in $(CI_STAGES); do \
+	    [ -f $(CI_LOGS)/$$stage.passed ] || failed="$$failed $$stage"; \
+	done; \
+	if [ $$status -eq 0 ] && [ -z "$$failed" ]; then echo "make test: all stages passed"; exit 0; fi; \
+	for stage in $$failed; do \
+	    echo "==== stage $$stage did not pass; its last 25 lines:"; \
+	    if [ -f $(CI_LOGS)/$$stage.log ]; then tail -n 25 $(CI_LOGS)/$$stage.log; \
+	    else echo "(the stage did not start: a stage it waits for failed)"; fi; \
+	done; \
+	echo "make test: FAIL, stages not passed:$$failed"; \
+	exit 1
 
 ci-mutants-lane:   | ci-unit-lane
 ci-mutants-loader: | ci-unit-loader
@@ -43,7 +61,11 @@ ci-mutants-eth:    | ci-unit-eth
 
 ci-%:
 	@TIMEFORMAT="stage $*: %R s wall, %U s user, %S s system"; \
-	time $(MAKE) --no-print-directory $*
+	if { time $(MAKE) --no-print-directory $*; } > $(CI_LOGS)/$*.log 2>&1; then \
+	    cat $(CI_LOGS)/$*.log; touch $(CI_LOGS)/$*.passed; \
+	else \
+	    cat $(CI_LOGS)/$*.log; echo "stage $*: FAIL"; exit 1; \
+	fi
 
 build-check:
 	$(MAKE) --no-print-directory synth pins pack
