@@ -109,17 +109,20 @@ PINS = ("{python} scripts/check_pins.py %s --ports {ports} && "
 # hung mutant is reported by the bench. tb_core and tb_top stop a case at
 # three times its length measured on the unmutated copy (lengths.json,
 # written by the lengths command), or at 4,000,000 core cycles when it is
-# not listed. The result unit script kills a case after 600 s, so its
-# limit is shorter and that kill is never a catch.
+# not listed. The result unit script kills a case after 1,800 s, so its
+# limit is shorter and that kill is never a catch. The limits are five to
+# ten times the longest clean run seen with make test's other stages beside
+# them (unit-loader 87 s, unit-bank 171 s, unit-lane 175 s), so that a slower
+# machine does not turn a caught mutant into a time-out.
 CHECKS = {
     # name           command                                                 seconds
-    "unit-intake":   (["make", "-C", "tb/unit/intake", "sim"],                   300),
-    "unit-bank":     (["sh", "tb/unit/bank/run.sh"],                             900),
-    "unit-loader":   (["sh", "tb/unit/loader/run.sh", "verilator"],              300),
-    "unit-lane":     (["make", "-C", "tb/unit/lane", "test"],                    600),
-    "unit-result":   (["bash", "tb/unit/result/run.sh", "icarus"],               500),
+    "unit-intake":   (["make", "-C", "tb/unit/intake", "sim"],                   900),
+    "unit-bank":     (["sh", "tb/unit/bank/run.sh"],                            1800),
+    "unit-loader":   (["sh", "tb/unit/loader/run.sh", "verilator"],              900),
+    "unit-lane":     (["make", "-C", "tb/unit/lane", "test"],                   1500),
+    "unit-result":   (["bash", "tb/unit/result/run.sh", "icarus"],              1500),
     "unit-eth":      (["make", "-C", "tb/unit/eth", "sim", "cdc"],              1200),
-    "unit-ctrl":     (["env", "SIMULATORS=icarus", "sh", "tb/unit/ctrl/run.sh"], 600),
+    "unit-ctrl":     (["env", "SIMULATORS=icarus", "sh", "tb/unit/ctrl/run.sh"], 1500),
     "pins":          (["sh", "-c", PINS],                                        120),
     "sim-core":      (["{python}", "tb/top/run.py", "--level", "core", "--sim", "verilator",
                        "--build", "build/verif", "--jobs", "{jobs}", "--lengths", LENGTHS], 1500),

@@ -26,14 +26,14 @@ for reseed in $builds; do
         icarus)
             iverilog -g2012 -P tb_result.RESEED=$reseed -I"$root/rtl" -o "$out/tb_result.vvp" \
                 "$root/tb/unit/result/tb_result.v" "$rtl" || { echo "FAIL: testbench did not build"; exit 1; }
-            run_case() { timeout 600 vvp -n "$out/tb_result.vvp" "$@"; }
+            run_case() { timeout 1800 vvp -n "$out/tb_result.vvp" "$@"; }
             ;;
         verilator)
             verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GRESEED=$reseed -I"$root/rtl" \
                 --top-module tb_result --Mdir "$out/obj" -o tb_result \
                 "$root/tb/unit/result/tb_result.v" "$rtl" > "$out/build.log" 2>&1 \
                 || { echo "FAIL: testbench did not build"; tail -20 "$out/build.log"; exit 1; }
-            run_case() { timeout 600 "$out/obj/tb_result" "$@"; }
+            run_case() { timeout 1800 "$out/obj/tb_result" "$@"; }
             ;;
         *)
             echo "FAIL: unknown simulator $simulator"; exit 1 ;;
