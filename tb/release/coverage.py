@@ -106,7 +106,7 @@ def run_levels(selection, build, rtl, jobs, names):
         started = time.time()
         try:
             result = subprocess.run(command, capture_output=True, text=True, cwd=folder,
-                                    timeout=2 * case.get("wall_seconds", 1800))
+                                    timeout=2 * case.get("wall_seconds", 3600))
             output, code = result.stdout + result.stderr, result.returncode
         except subprocess.TimeoutExpired as error:
             output = error.stdout.decode() if isinstance(error.stdout, bytes) \

@@ -37,6 +37,11 @@ CI_GENOME_BASES = 50_000
 RESULT_SLOTS = 256
 INPUT_WORDS = 16384
 RATE_TARGET = 85e6
+# Wall-time kill of one case unless the case gives its own. The longest CI
+# case, top selftest_counters, took 223 s alone on an idle machine and 597 s
+# with the CI stages on six cores, so an hour leaves room for a slower
+# machine. A kill is a failure, never a pass.
+WALL_SECONDS = 3600
 
 # Synchronizers resolve a change this close to their edge either way at
 # random, as in the Ethernet unit testbench.
@@ -1026,7 +1031,7 @@ def main():
                 return handle.read(), 0, 0.0
         try:
             run = subprocess.run(command, capture_output=True, text=True,
-                                 timeout=case.get("wall_seconds", 1800))
+                                 timeout=case.get("wall_seconds", WALL_SECONDS))
             output = run.stdout + run.stderr
             code = run.returncode
         except subprocess.TimeoutExpired as error:
