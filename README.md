@@ -36,9 +36,13 @@ the LFE5U-85F with `nextpnr-ecp5 --pack-only`, runs every route-flow check on
 its planted inputs (`make flow-checks`), requires every planted fault of
 `tests/cases/mutations/table.txt` to be caught, and runs the fast unit-mutant
 sets. Its stages run side by side, eight at a time, longest first, and each
-prints its wall and processor time. From a clean clone on the otherwise
-idle 15-core machine `.ci/run` took 19 min 8 s at e30636f
-(`runs/release-1.2`, section 4).
+prints its wall and processor time. Every stage runs even when another
+fails, and the run ends by naming each stage that did not pass, with its
+last lines. From a clean clone on an otherwise idle 15-core machine
+`.ci/run` took 9 min 37 s at eace740 (`runs/ci`, section 5); on the machine
+of release 1.2's runs, whose cores took about twice the processor time for
+the same stages, it took 19 min 8 s at e30636f (`runs/release-1.2`,
+section 4).
 
 The full-size work runs outside CI with `make -j10 full`. It runs the
 Murphi models alone first (`make model`, needs rumur), because their limit
@@ -102,7 +106,7 @@ and where each stands.
 | bitstream packs | met | both images packed from seed 1 and read back by `check_image.py`: golden boot address 0x400000, USERCODE 0x464D4900, update 0x464D4901, flash image with header and jump table |
 | field upgrade: shipped through the update slot | met in simulation | `tb/top/upgrade.py`: the release 1.0 golden RTL writes the new update image over Ethernet, the modelled dual boot loads what the flash selects after PROGRAMN and after a power cycle, and power lost in the erase, program, header and boot log phases boots the release 1.0 golden image, after which a retried update boots; 7 cases and 5 planted faults pass or fail as they must (12 of 12 in `make sims-full`; the plain update and the power loss while programming also in CI). The image written is a stand-in with a valid header, known issue 12 |
 | planted faults caught | met | 24 live rows over every unit area, the reseeding RTL, the constraints and the flow checks, all caught; 4 equivalent, 1 dropped (`tests/cases/mutations/table.txt`, in `make test`); every unit-mutant set caught in full in `make mutants-full`, the seed lane's 16 retry-path faults included (lane 22, intake 19, loader 17, result 16, bank 13, control 10, Ethernet 3) |
-| CI within about twenty minutes | met | `.ci/run` from a clean clone of e30636f on the idle machine: 19 min 8 s, every stage passed; its stages used 14,064 s of processor time, 938 s of the 15 cores, so there is little room left (`runs/release-1.2`, section 4) |
+| CI within about twenty minutes | met here, one failed run unexplained | `.ci/run` from clean clones, every stage passed: eace740 9 min 37 s on an idle machine, 1fcb8fc 20 min 54 s on six of its cores and 17 to 18 min with two runs side by side (`runs/ci`, section 5); e30636f 19 min 8 s on the machine of release 1.2, 14,064 s of processor time (`runs/release-1.2`, section 4). One CI run of 1fcb8fc failed after 22 min 17 s without naming the stage, known issue 15 |
 | hand-off: pin and bank plan, clock and reset plan, floorplan, interface | done | specification sections 7 and 8, `doc/interface.rst` |
 
 ## Known issues
@@ -188,11 +192,23 @@ and where each stands.
     reset, not that a retry was running at that moment; the lane
     testbench's reset sweep reached the result stage once. The netlist smoke
     case of the update image does not produce RETRY_ECC.
-15. CI took 19 min 8 s (14,064 s of processor time) at e30636f and
-    20 min 21 s (15,144 s) at 8085baa, whose tests are the same, on the
-    idle machine, so it is near the floor of 16 minutes that the 15 cores allow,
-    and any new CI stage lengthens it. Within make test the planted-fault
-    rows rely on make test's own stages for the clean runs of their checks.
+15. One CI run of 1fcb8fc, on a machine whose stages took about 2.3 times the
+    processor time they take on the machine of `runs/ci` section 5
+    (mutants-loader 1,864 s against 812 s), failed after 22 min 17 s with
+    make's exit code 2. The part of its log on record shows passing stages
+    only and names no failing stage, so the cause was not found. The same
+    commit passed from clean clones in 9 min 18 s on an idle machine, in 20
+    min 54 s on six of its cores and in 18 min 15 s and 17 min 20 s with two
+    runs side by side, and before that on another machine in 24 min 25 s; the
+    core- and pin-level stimuli and results and the receive benches' outputs
+    were identical between the first three. The wall-time limits that stood within
+    about three and a half times of a clean run were raised (4f32461,
+    eace740), and make test now names every stage that did not pass (04898f9).
+    CI's time depends on the machine: 9 min 37 s at eace740 on the idle
+    machine of `runs/ci` section 5, 19 to 20 min on the machine of release
+    1.2, where it was near the floor that the 15 cores allow. Within make test
+    the planted-fault rows rely on make test's own stages for the clean runs
+    of their checks.
 16. The update image's intake out of context reaches 96.14, 97.81 and
     97.80 MHz on seeds 1 to 3 but 86.11 MHz, short of 89, when nextpnr is
     given no seed, so scripts/ooc.sh places it with the committed seed 1,

@@ -129,6 +129,62 @@ same tree, and make test fails when one of them does. The builds, lint and
 one case at each level, for the checker's own planted fault, still run on
 the copy. `make mutation` alone runs the whole baseline, as before.
 
-## 5 Not checked
+## 5 A failed CI run at 1fcb8fc
+
+One CI run of 1fcb8fc (the record commit of release 1.2) failed after
+22 min 17 s with make's exit code 2. Only part of its log is on record: it
+shows the field update bench and the loader's unit-mutant set passing, the
+latter in 618.9 s of wall and 1,864 s of processor time, then
+
+    make: *** [Makefile:36: test] Error 2
+
+and no line that names the failing stage. The same commit was then run
+here from clean clones with `.ci/run`, an empty HOME and a bare PATH:
+
+| Run | Machine | Result |
+|---|---|---|
+| 1 | idle, 15 cores | passed, 9 min 18 s; mutants-loader 250 s wall, 812 s processor |
+| 2 | `taskset -c 0-5`, six cores | passed, 20 min 54 s; sim-top 1,081 s, longest case top selftest_counters 597 s |
+| 3, 4 | two clones side by side on 15 cores | passed, 18 min 15 s and 17 min 20 s |
+
+An earlier run of the same commit on another machine had passed in
+24 min 25 s. The core- and pin-level case scripts, expected results and
+host logs (116 files) were identical between runs 1, 3 and 4, and the
+receive sequencer and receive window benches printed the same lines but
+for their wall times, so these stimuli do not depend on the run. The failing stage
+was not found.
+
+What was changed, since a machine two to three times slower with the other
+stages beside it could reach them:
+
+- 04898f9: make test runs every stage with `-k`, keeps each stage's output
+  in `build/ci`, and ends with each stage that did not pass and its last
+  25 lines, then `make test: FAIL, stages not passed: ...`. Seen to fail on
+  a bad input: `make test CI_STAGES="lint nosuchstage"` printed
+  `==== stage nosuchstage did not pass`, the stage's last lines and
+  `make test: FAIL, stages not passed: nosuchstage`, exit code 2;
+  `CI_STAGES=lint` printed `make test: all stages passed`, exit code 0.
+- 4f32461: the planted-fault checks' wall-time limits, which were as little
+  as 3.4 times the longest clean run seen in run 3 (unit-loader 87 s
+  against 300 s), are now unit-intake 900 s, unit-loader 900 s, unit-lane
+  1,500 s, unit-result 1,500 s (the result script's own case kill 1,800 s,
+  still longer), unit-ctrl 1,500 s, unit-bank 1,800 s. A time-out is still
+  never a catch (`scripts/mutate.py self-test`).
+- eace740: the core- and pin-level cases' wall-time kill, 3 times the
+  longest case of run 2, is an hour unless a case gives its own.
+
+At eace740, from a clean clone on the idle machine:
+
+    24 passed, 0 failed, 243 s                       (planted-fault rows)
+    26 passed, 0 failed, 0 image comparisons failed  (core level)
+    32 passed, 0 failed, 0 image comparisons failed  (pin level)
+    6 passed, 0 failed, wall 295 s                   (field update bench)
+    stage sim-top: 434.858 s wall, 1817.090 s user, 10.423 s system
+    stage mutants-loader: 252.876 s wall, 801.902 s user, 52.277 s system
+    make test: all stages passed
+    real    9m37.129s
+    user    115m8.204s
+
+## 6 Not checked
 
 The figures of CI's own runs after a submission are not recorded here.
